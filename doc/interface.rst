@@ -26,9 +26,9 @@ Test                 ``scan_``,    mixed      South
 ===================  ============  =========  ==========================
 
 A transfer on a valid/ready interface takes place at a rising clock edge at
-which valid and ready are both high. Sizes used below are ROB_DEPTH (64
-tags, TAG_W = 6), 128 staging lines of 64 bytes, at most 16 lines per primitive,
-four streams and an L2 credit pool of 16.
+which valid and ready are both high. Sizes used below are ROB_DEPTH (80
+tags, numbered modulo 80 in TAG_W = 7 bits), 128 staging lines of 64 bytes, at
+most 16 lines per primitive, four streams and an L2 credit pool of 16.
 
 2. Clocks and resets
 ====================
@@ -62,7 +62,7 @@ emit_ready     out  1      Beat accepted when emit_valid is also high
 emit_data      in   256    Eight dwords, dword i in emit_data[32*i +: 32]
 emit_dwords    in   4      Number of valid dwords in the beat, 1 to 8, dwords 0
                            up to emit_dwords - 1
-emit_tag       in   6      Tag of the primitive, sampled on its first beat
+emit_tag       in   7      Tag of the primitive, 0 to 79, sampled on its first beat
 emit_stream    in   2      Output stream of the primitive, sampled on its first
                            beat
 emit_last      in   1      Last beat of the primitive
@@ -90,23 +90,24 @@ in every cycle on average, which is the sustained rate of section 6.4.
 4. Completion records and returns
 =================================
 
-The front end sends one completion record for each wave, and the unit returns
-tags and staging lines as it frees them. The ports are listed below.
+The front end sends one completion record for each wave, or for each batch of
+a wave that is reserved in batches (section 5), and the unit returns tags and
+staging lines as it frees them. The ports are listed below.
 
 ===============  ===  =====  =====================================================
 Port             Dir  Width  Function
 ===============  ===  =====  =====================================================
 cmp_valid        in   1      Completion record valid
 cmp_ready        out  1      Record accepted when cmp_valid is also high
-cmp_tag          in   6      First tag of the wave
-cmp_count        in   7      Number of tags the wave reserved, 1 to 64
+cmp_tag          in   7      First tag of the wave or batch, 0 to 79
+cmp_count        in   7      Number of tags the wave or batch reserved, 1 to 80
 cmp_data_count   in   7      Number of those tags that carry data, 0 to cmp_count
 cmp_tag_free     out  1      One-cycle pulse for each tag released
 cmp_line_free    out  1      One-cycle pulse for each staging line returned to
                              the free list
 ===============  ===  =====  =====================================================
 
-A record covers the tags cmp_tag to cmp_tag + cmp_count - 1, modulo 64. The
+A record covers the tags cmp_tag to cmp_tag + cmp_count - 1, modulo 80. The
 first cmp_data_count of them carry data, and the rest were reserved but produced
 no primitive. cmp_ready is driven from a register, which is loaded at every clk
 rising edge with 1 when the power controller is in operation and memory BIST is
@@ -135,27 +136,36 @@ them is a protocol error, and the behaviour that follows is not specified.
 1. Both sides start with tag 0 as the next tag, every tag free and all 128 lines
    free, after rst_n and after every power cycle. The front end resets its tag
    counter to 0 when it lowers pwr_req at the end of a power cycle.
-2. Each launched primitive takes the next tag in API order, modulo 64. A wave is
+2. Each launched primitive takes the next tag in API order, modulo 80. A wave is
    launched only while the front end holds free tags for the wave's largest
    primitive count, and free lines for that count times the most lines that one
    of its primitives can take. Both figures follow from the shader's declared
    output.
-3. A primitive of B bytes uses ceil(B / 64) lines. When the wave's record has
-   been sent, the front end returns the unused part of its reservation to its
-   own pool. It takes back the used lines from the cmp_line_free pulses and the
-   tags from the cmp_tag_free pulses.
-4. Beats are sent only for the tags that carry data in the wave, and every beat
-   of the wave is accepted before its record is presented. The record is
+3. A wave whose figures exceed 80 tags or 128 lines is reserved in batches
+   instead, in API order. Each batch takes the tags and lines that are free when
+   it is reserved, up to what the rest of the wave can still need, and at least
+   one tag and the lines of one primitive. The front end exports only primitives
+   whose tags are reserved. A batch ends when its tags are used, or when its
+   remaining lines are fewer than one primitive can take, and it is completed by
+   a record of its own, in which its unused tags carry no data. The next batch
+   is reserved after that record is sent. No later wave is launched while an
+   earlier wave still has batches to reserve.
+4. A primitive of B bytes uses ceil(B / 64) lines. When the record of a wave or
+   batch has been sent, the front end returns the unused part of its
+   reservation to its own pool. It takes back the used lines from the
+   cmp_line_free pulses and the tags from the cmp_tag_free pulses.
+5. Beats are sent only for the tags that carry data in the wave or batch, and every beat
+   of it is accepted before its record is presented. The record is
    therefore presented in the cycle after the last beat's transfer at the
    earliest.
-5. No two records in flight cover the same tag.
-6. pwr_req is raised only when the front end holds every tag and every line and
+6. No two records in flight cover the same tag.
+7. pwr_req is raised only when the front end holds every tag and every line and
    has nothing left to send. A request raised with tags or lines outstanding is
    a protocol error. Nothing is sent on the emit port or the completion port
    while pwr_req or pwr_ack is high.
-7. pwr_req is high whenever VDD_SO is not stable, also while rst_n is low and
+8. pwr_req is high whenever VDD_SO is not stable, also while rst_n is low and
    after it rises, until VDD_SO is stable.
-8. mbist_en is raised only under the same condition as pwr_req and while pwr_req
+9. mbist_en is raised only under the same condition as pwr_req and while pwr_req
    and pwr_ack are low, and nothing is sent while mbist_en or mbist_done is high.
 
 6. L2 link
@@ -192,6 +202,9 @@ of every restore. A request takes one credit and is sent only while the counter
 is above zero. Each l2_credit pulse returns one credit, and a pulse in the same
 cycle as a request is counted as well, so the counter is unchanged. The L2 side
 returns exactly one credit for each request and never more than it has taken.
+It returns the credits in the order of the requests, each once the request's
+write is visible to every reader of memory. The committed offsets of section
+8.5 rest on this rule.
 l2_credit is ignored while the SO domain is in reset or off, when no credit can
 be outstanding. The drain before power-down waits until the counter is back at
 16.
@@ -232,11 +245,24 @@ of these cases:
   Open lines are therefore sent one per cycle while no new data arrive.
 - The open line that takes the first new data after a cycle without new data is
   sent in the next cycle, ahead of any other line.
+- The line has aged, as described below.
 
 Every request needs a credit, and a line waits while none is available. The
-last case keeps the latency bound of section 9.5 when further primitives follow
+fourth case keeps the latency bound of section 9.5 when further primitives follow
 the head primitive into the same line. Requests of different streams may be
 sent in any order.
+
+The age of an open line counts the cycles in which at least one credit is
+available since the line last took new data. New data start it again at 0. A
+line whose age has reached the open-line bound of 64 has aged. An aged line is
+loaded into the request register in the next cycle in which a credit is
+available, ahead of the line that the merge would send and of every line that
+has not aged, with the lowest stream first among aged lines. It is not sent in a
+cycle in which new data of its own stream reach the merge, because they restart
+its age. Counting only the cycles in which a credit is available, an open line
+is therefore loaded no later than the 68th such cycle after the one in which it
+last took new data, and l2_req_valid presents it in the following cycle. This
+holds also while other streams release in every cycle.
 
 6.4 Throughput
 --------------
@@ -289,8 +315,8 @@ the read data has been taken, and axi_rvalid rises within three cycles of it.
 While no transfer is pending, the ready outputs are high.
 
 An access to an unmapped address returns SLVERR. A write to it changes nothing,
-and a read returns 0. A write to STATUS, which is read only, returns OKAY and
-changes nothing. Each byte of a register is written only where its strobe is
+and a read returns 0. A write to STATUS or COMMITTED, which are read only,
+returns OKAY and changes nothing. Each byte of a register is written only where its strobe is
 set, and bytes without a strobe keep their value. Bits shown as 0 in section 8
 read 0 and ignore writes.
 
@@ -328,6 +354,7 @@ Address              Name           Access  Clock     Reset  Fields
 0x118 + 0x40 * s     WRITTEN_HI     RW      clk       0      Vertices written, bits 63:32
 0x11C + 0x40 * s     NEEDED_LO      RW      clk       0      Vertices needed, bits 31:0
 0x120 + 0x40 * s     NEEDED_HI      RW      clk       0      Vertices needed, bits 63:32
+0x124 + 0x40 * s     COMMITTED      RO      clk       0      [31] WRAP, [30:2] byte offset
 ===================  =============  ======  ========  =====  ===================================
 
 Registers on clk_axi are reset by rst_axi_n and registers on clk by rst_n. Bits
@@ -345,12 +372,12 @@ of 0 disables the stream.
 WRITE_OFFSET holds the byte offset at which the next primitive of the stream
 starts, with the wrap bit in bit 31. The allocator advances it, and software may
 write it. WRITE_OFFSET, WRITTEN and NEEDED advance when a primitive is
-allocated, which is before its data have reached L2. Software must not take
-either offset or counter as a sign that the data are in memory. It waits for the
-L2 writes by its own means, for example by draining the unit with the power
-handshake of section 10. READ_OFFSET holds the byte offset of the oldest byte that the consumer
-still needs, with its own wrap bit, which software toggles each time its offset
-passes the end of the ring. Both offsets are dword aligned.
+allocated, which is before its data have reached L2, so software must not take
+them as a sign that the data are in memory. COMMITTED, in the same format as
+WRITE_OFFSET, marks the end of the data that are in memory (section 8.5).
+READ_OFFSET holds the byte offset of the oldest byte that the consumer still
+needs, with its own wrap bit, which software toggles each time its offset
+passes the end of the ring. All three offsets are dword aligned.
 
 WRITTEN counts the vertices of the primitives of the stream that were written,
 and NEEDED the vertices of every primitive of the stream that carried data,
@@ -378,6 +405,36 @@ lost. Bytes of the register without a strobe keep the value from before the
 lost update. For a counter each half is its own register, so the other half
 still takes the increment, including its carry. A read returns the value of the
 register before the update of the clk cycle in which it samples.
+
+8.5 Committed offsets
+---------------------
+
+Each written primitive has an end offset, which is the value {ww, wo} that its
+allocation gave WRITE_OFFSET (section 9.2). Its last request is the request that
+holds its last byte. When the credit of a primitive's last request returns,
+COMMITTED of its stream takes the primitive's end offset, no later than the third
+clk rising edge after the edge at which the l2_credit pulse is high. Because
+credits return in request order (section 6.2), every byte that this and every
+earlier written primitive of the stream placed in memory is then visible. A
+primitive that overflows does not change COMMITTED.
+
+Each stream has an epoch bit, which every WRITE_OFFSET write of the stream
+toggles in the cycle in which it lands, and each allocation records the epoch of
+its cycle. A WRITE_OFFSET write also loads COMMITTED with the value that
+WRITE_OFFSET takes in that cycle. The credit return of a primitive whose epoch
+differs from its stream's epoch leaves COMMITTED unchanged, so primitives placed
+before the write, including one allocated in the cycle in which it lands, no
+longer move the register. The epoch is one bit, so a second WRITE_OFFSET write of
+a stream while primitives placed before the first are still waiting for their
+credits lets those primitives move COMMITTED again. Software writes WRITE_OFFSET
+of a stream at most once while primitives of the stream are in flight, for
+example once after the unit has drained (section 10).
+
+COMMITTED reads 0 after rst_n, together with WRITE_OFFSET, and the epoch bits
+are 0. rst_axi_n alone leaves COMMITTED and the epochs unchanged, and
+primitives allocated before it still move COMMITTED when their credits return.
+Through a power cycle COMMITTED keeps its value. The drain before power-down
+waits for every credit, so COMMITTED equals WRITE_OFFSET while VDD_SO is off.
 
 9. Allocation and release
 =========================
@@ -462,6 +519,9 @@ all of these hold:
 - The head tag carries data that fits its stream.
 - The last beat of the head primitive was accepted before cycle 1.
 
+The bound holds also when the record covers further primitives, which follow the
+head primitive into the release pipeline and may fall into the same open line.
+
 10. Power handshake
 ===================
 
@@ -541,8 +601,8 @@ the pwr_req synchronizer, which has no reset either, then hold pwr_req's level
 when the reset ends, and the controller stays in the off state until the
 synchronized pwr_req is low.
 
-When it takes effect, rst_n resets WRITE_OFFSET, WRITTEN and NEEDED of every
-stream to 0 and puts the power controller into the off state of section 10,
+When it takes effect, rst_n resets WRITE_OFFSET, COMMITTED, WRITTEN, NEEDED
+and the epoch bit of every stream to 0 and puts the power controller into the off state of section 10,
 with the clamps enabled, the SO clock stopped and pwr_ack high. Every primitive
 in flight, every open line and every queued request is dropped, and the SO
 registers are reset in the restore that follows. rst_n is also the reset of the
@@ -576,8 +636,9 @@ rst_axi_n is also the reset of the AXI4-Lite master.
 
 The SO domain keeps running. Primitives allocated before the reset are written
 where they were placed. Every later primitive overflows until software
-configures the stream again, because SIZE is 0. WRITE_OFFSET, the counters and
-the power controller keep their state. The first transfer offered when the
+configures the stream again, because SIZE is 0. WRITE_OFFSET, COMMITTED, the
+epoch bits, the counters and the power controller keep their state, and
+primitives allocated before the reset move COMMITTED when their credits return. The first transfer offered when the
 ready outputs rise after the reset is accepted.
 
 11.3 Rest values
@@ -658,8 +719,11 @@ of the same stream in one clk cycle                primitive is still written wh
                                                    the next primitive starts at the written offset
 AXI write of a counter half and an increment of    The written half takes the AXI bytes, the other half
 that counter in one clk cycle                      takes the incremented value (8.4)
-AXI read of a counter or WRITE_OFFSET and its      The read returns the value before that cycle's
-update in one clk cycle                            update
+AXI read of a counter, WRITE_OFFSET or COMMITTED   The read returns the value before that cycle's
+and its update in one clk cycle                    update
+AXI write of WRITE_OFFSET and the credit return    The write loads COMMITTED and the return is lost,
+of a primitive of the same stream in one clk       since the primitive belongs to the earlier epoch
+cycle                                              (8.5)
 Read of a LO half, increments, then the HI half    HI returns the shadow captured by the LO read (8.3)
 AXI read and write accepted in one cycle           The write is served first and the read returns the
                                                    written value (7.3)
@@ -673,7 +737,10 @@ Tag release and reuse of that tag                  Reuse from the cycle after cm
 Line return and reuse of that line                 Reuse from the cycle after cmp_line_free
 Tag pulses, line pulses and L2 requests            Their order relative to each other is free
 Credit return and a request in one cycle           Both are counted (6.2)
-Open lines of several streams ready in one cycle   Sent one per cycle in a free order (6.3)
+Open lines of several streams ready in one cycle   Sent one per cycle in a free order (6.3), except
+                                                   that aged lines go first, lowest stream first
+An aged line and new data of its stream in one     The data are merged and the line is not sent in
+cycle                                              that cycle (6.3)
 Two primitives of one stream writing one byte      Enabled in two requests, in release order (6.3)
 Primitives of two streams writing one byte         Order and final value not specified (6.3)
 pwr_req falling before pwr_ack rises               The unit completes the power-down and then restores

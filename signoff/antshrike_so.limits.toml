@@ -80,3 +80,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_l2_bytes_per_cycle"
 min = 32
+
+# Outline frozen with the RTL: the scan netlist's cells and the ten macros at
+# 52% utilization with the keep-out, 120.20 x 144.18 um, plus two rows of rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 17400
