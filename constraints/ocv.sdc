@@ -8,7 +8,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
 # Register files
-# The register-file macros have a typical view only, so their own delays take
-# twice the derate of the characterized cells.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_*]
+# The register files have a typical view only. Their delays take the kit's
+# largest slow-to-typical and smallest fast-to-typical ratios of comparable cells
+# times the variation above (Antshrike-SO Specification, section 11), in every
+# corner, which only adds margin where the corner is not slow or fast.
+set_timing_derate -cell_delay -early 0.65 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_delay -late  1.67 [get_lib_cells */fakeregfile_*]

@@ -399,12 +399,18 @@ Utilization, cells after scan and macros   51.1%                        signoff-
 Utilization as sign-off counts it          55.1%                        signoff-4
 =========================================  ===========================  ===============
 
-The frozen outline follows from the scan netlist. Its standard cells take
-5,418 um2 before the layout adds tree, repair and port buffers, and the macros
-2,715 um2. At 52% that asks for a core of 15,640 um2 plus the keep-out. The
-floorplan stage sized the core from the cell area it placed (51.8%), in whole rows and sites, and
-the die with its 1.08 um margin is 120.20 x 144.18 um, 17,331 um2. That die area
-is the figure that can join the locked limits as the block's outline.
+The frozen outline follows from the scan netlist of the RTL frozen at
+signoff-4. Its standard cells take 5,418 um2 before the layout adds tree, repair
+and port buffers, and the macros 2,715 um2. At 52% that asks for a core of
+15,640 um2 plus the keep-out. The core was sized in whole rows and sites from
+the cell area placed then (51.8%), and the die with its 1.08 um margin is
+120.20 x 144.18 um, 17,331 um2. The die area is held at 17,400 um2 at most, which
+is this outline with two rows of rounding.
+
+The floorplan stage now takes the die as fixed figures (120.204 x 144.180 um)
+instead of deriving it from the netlist, so that later RTL changes do not move
+it. Utilization then follows the netlist, and the floorplan check holds it
+within 51 to 54%.
 
 The project's own check counts 5,400 um2 of cells after scan insertion and
 2,715 um2 of macros over the core less the keep-out, on the layout of
@@ -703,6 +709,33 @@ The offset loop runs from a write offset register in u_ao through the allocator
 in u_core and a clamp back into the same register within one core cycle. The
 allocator is placed at the south end of the SO east region against the offset
 registers to keep that loop short.
+
+The register files have a typical view only (25 C, 0.70 V), so their own delays
+are derated in every corner. The factors come from the kit's comparable cells:
+the clock-to-output of DFFHQNx1 and the delay of BUFx2, in the R, L, SL and
+SRAM flavours, at 20 ps input slew and the third load point of each table
+(2.88 fF for the flop and 5.76 fF for the buffer). The
+slow-to-typical ratios lie between 1.32 and 1.58 and the fast-to-typical ones
+between 0.68 and 0.80, as the next table shows for the flavour with the widest
+spread.
+
+=====================================  ============  ============
+Cell (SRAM flavour)                    SS over TT    FF over TT
+=====================================  ============  ============
+DFFHQNx1, clock to QN, rise            1.533         0.693
+DFFHQNx1, clock to QN, fall            1.584         0.685
+BUFx2, rise                            1.471         0.724
+BUFx2, fall                            1.498         0.719
+=====================================  ============  ============
+
+The largest slow ratio, 1.584, times the 1.05 on-chip variation gives a late
+derate of 1.67, and the smallest fast ratio, 0.685, times 0.95 gives an early
+derate of 0.65. Both apply to the register files' delay arcs in every corner,
+because the constraints are written by mode and not by corner. A late derate at
+the fast corner and an early one at the slow corner only add margin. The read
+delay of 218 ps becomes 364 ps for setup and 142 ps for hold. The register
+files' setup and hold requirements of 50 ps stay as the typical view gives them.
+Every figure through a register file remains an estimate.
 
 12. Static IR drop
 ==================

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # floorplan.py
-# Derives outline, always-on region and macro columns
+# Places the outline, always-on region and macro columns
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -184,10 +184,9 @@ def plan(settings, area, macros, sizes, l2_outputs):
     cell_area = sum(area.values())
     macro_area = sum(sizes[m][0] * sizes[m][1] * len(paths) for m, paths in macros.items())
 
-    # Outline: core at the target utilization outside the keep-out
-    core_area = (cell_area + macro_area) / fp["utilization"] + (keepout - margin) ** 2
-    core_width = snap(math.sqrt(core_area / fp["aspect"]), site)
-    core_height = snap(core_width * fp["aspect"], 2 * row)
+    # Outline: the frozen die, on the site and row grid
+    core_width = snap(fp["die_width"] - 2 * margin, site, up=False)
+    core_height = snap(fp["die_height"] - 2 * margin, 2 * row, up=False)
     width = round(core_width + 2 * margin, 4)
     height = round(core_height + 2 * margin, 4)
     core = [margin, margin, round(width - margin, 4), round(height - margin, 4)]

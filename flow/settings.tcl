@@ -20,7 +20,14 @@ set kit(macro_masters)   {fakeregfile_128x64 fakeregfile_64x64}
 # Floorplan
 # =============================================================================
 
+# The outline was frozen with the RTL: the scan netlist's cells and the ten
+# macros at 52% utilization and an aspect of 1.2. Later RTL changes keep it, so
+# utilization may move within 51 to 54%.
+set floorplan(die_width)       120.204
+set floorplan(die_height)      144.180
 set floorplan(utilization)     0.52
+set floorplan(utilization_min) 0.51
+set floorplan(utilization_max) 0.54
 set floorplan(aspect)          1.2
 set floorplan(keepout)         30.0
 set floorplan(core_margin)     1.080

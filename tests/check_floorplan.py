@@ -102,9 +102,11 @@ class Report:
 
 
 def check_utilization(report, design, plan, settings, sizes):
-    target = settings["floorplan"]["utilization"]
-    report.check(abs(plan["utilization"] - target) <= 0.02,
-                 f"utilization at the floorplan {100 * plan['utilization']:.1f}% against {100 * target:.0f}%")
+    low = settings["floorplan"]["utilization_min"]
+    high = settings["floorplan"]["utilization_max"]
+    report.check(low <= plan["utilization"] <= high,
+                 f"utilization at the floorplan {100 * plan['utilization']:.1f}% "
+                 f"within {100 * low:.0f} to {100 * high:.0f}%")
     units = design["units"]
     core = plan["core"]
     keepout = plan["keepout"]
