@@ -41,7 +41,7 @@ check-scan:
 	@mkdir -p $(SCAN_DIR)
 	@status=0; \
 	python3 tests/scan/scan_chains.py --netlist $(VIEW_NETLIST) --kit-models $(KIT_MODELS) \
-	    --seq-models tests/scan/seq_cells.v --macro-models $(MACRO_MODELS) --out $(SCAN_DIR) \
+	    --seq-models tests/cases/seq_cells.v --macro-models $(MACRO_MODELS) --out $(SCAN_DIR) \
 	    > $(SCAN_DIR)/chains.log 2>&1 || status=1; \
 	cat $(SCAN_DIR)/chains.log; \
 	printf '%s\n' $(abspath tests/scan/scan_shift_tb.sv) cells.v netlist.v $(abspath $(MACRO_MODELS)) \

@@ -55,7 +55,7 @@ file_list() {
 }
 
 file_list rtl/macros/fakeregfile_128x64.v > "$OUT/design.f"
-file_list tests/power/fakeregfile_128x64_stuck.v > "$OUT/stuck.f"
+file_list tests/cases/fakeregfile_128x64_stuck.v > "$OUT/stuck.f"
 
 # =============================================================================
 # Checks

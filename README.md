@@ -94,7 +94,7 @@ repository.
 | flow/ | Layout stages: floorplan, pins, grid, scan, placement, clock tree, routing, finish, ECO |
 | upf/ | Power intent of the two domains |
 | signoff/ | Sign-off configuration, locked limits and the own checks' make fragment |
-| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests |
+| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, and their own test inputs in tests/cases/ |
 | handoff/ | Scripts that write the integrator's views |
 | tools/ | Everything that names the team's tools |
 | doc/ | Specification, interface specification, integration notes, design review, protocol models |
