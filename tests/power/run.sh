@@ -27,15 +27,17 @@ failed=0
 # also holds filler and tap cells, whose empty models are in empty.v.
 if [ -n "$NETLIST" ]; then
   python3 tests/power/cell_variants.py "$OUT/cells" "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v"
-  python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/clamp_forces.log" || exit 1
+  python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/forces.log" || exit 1
+else
+  python3 tests/power/core_forces.py rtl/so_core.sv "$OUT/core_forces.svh" > "$OUT/forces.log" || exit 1
 fi
 
 # The bench imports the size package, so it is read with a netlist too
 file_list() {
   local macro_128=$1
+  sim_include_dir "$OUT"
   if [ -n "$NETLIST" ]; then
     sim_define SO_NETLIST
-    sim_include_dir "$OUT"
     echo rtl/so_pkg.sv
     echo "$NETLIST"
     for cells in "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v" "$OUT"/cells/*.v; do

@@ -21,50 +21,13 @@ module so_power_x_tb;
   int    windows;
   string dump_file;
 
-  // A flat netlist has no u_core ports, so its forces act on the switched
-  // input of every clamp cell, listed from the netlist at run time.
+  // The forces act on every output of u_core in RTL. A flat netlist has no
+  // u_core ports, so there they act on the switched input of every clamp cell.
+  // Both lists are written at run time, from so_core's ports or the netlist.
 `ifdef SO_NETLIST
   `include "clamp_forces.svh"
 `else
-  task automatic force_outputs();
-    force tb.dut.u_core.emit_ready       = 'x;
-    force tb.dut.u_core.cmp_ready        = 'x;
-    force tb.dut.u_core.cmp_tag_free     = 'x;
-    force tb.dut.u_core.cmp_line_free    = 'x;
-    force tb.dut.u_core.l2_req_valid     = 'x;
-    force tb.dut.u_core.l2_req_addr      = 'x;
-    force tb.dut.u_core.l2_req_data      = 'x;
-    force tb.dut.u_core.l2_req_be        = 'x;
-    force tb.dut.u_core.upd_valid        = 'x;
-    force tb.dut.u_core.upd_fits         = 'x;
-    force tb.dut.u_core.upd_stream       = 'x;
-    force tb.dut.u_core.upd_write_offset = 'x;
-    force tb.dut.u_core.upd_vertices     = 'x;
-    force tb.dut.u_core.so_idle          = 'x;
-    force tb.dut.u_core.mbist_done       = 'x;
-    force tb.dut.u_core.mbist_fail       = 'x;
-    force tb.dut.u_core.scan_out         = 'x;
-  endtask
-
-  task automatic release_outputs();
-    release tb.dut.u_core.emit_ready;
-    release tb.dut.u_core.cmp_ready;
-    release tb.dut.u_core.cmp_tag_free;
-    release tb.dut.u_core.cmp_line_free;
-    release tb.dut.u_core.l2_req_valid;
-    release tb.dut.u_core.l2_req_addr;
-    release tb.dut.u_core.l2_req_data;
-    release tb.dut.u_core.l2_req_be;
-    release tb.dut.u_core.upd_valid;
-    release tb.dut.u_core.upd_fits;
-    release tb.dut.u_core.upd_stream;
-    release tb.dut.u_core.upd_write_offset;
-    release tb.dut.u_core.upd_vertices;
-    release tb.dut.u_core.so_idle;
-    release tb.dut.u_core.mbist_done;
-    release tb.dut.u_core.mbist_fail;
-    release tb.dut.u_core.scan_out;
-  endtask
+  `include "core_forces.svh"
 `endif
 
   // The always-on block is dumped only inside the windows; a flat netlist
