@@ -96,6 +96,19 @@ result "outputs clamped and model matched after forced power cycles" $status "se
 python3 tests/power/check_always_on.py ${NETLIST:+--netlist} "$OUT/power_x.vcd" > "$OUT/always_on.log" 2>&1
 result "always-on block known while the switched domain is unknown" $? "$(tail -1 "$OUT/always_on.log")"
 
+# rst_n pulsed while powered down, with pwr_req held high; the dump covers
+# that pulse and the restore after it, and another seed varies the traffic
+sim_run so_power_x_tb "$OUT/design.f" "$OUT/power_reset.log" +test=power +seed=2 +reset_window \
+  +dump="$OUT/power_reset.vcd"
+status=$?
+bench_status "$OUT/power_reset.log" || status=1
+grep -q "^power_reset: PASS" "$OUT/power_reset.log" || status=1
+result "rst_n while powered down: held off, outputs clamped, model matched after restore" $status \
+  "$(grep -o -m1 -E 'BENCH FAIL.*|power_reset: FAIL .+' "$OUT/power_reset.log" || echo "see $OUT/power_reset.log")"
+
+python3 tests/power/check_always_on.py ${NETLIST:+--netlist} "$OUT/power_reset.vcd" > "$OUT/power_reset_always_on.log" 2>&1
+result "rst_n while powered down: always-on block known" $? "$(tail -1 "$OUT/power_reset_always_on.log")"
+
 # Memory BIST with a stuck bit in every staging macro model
 sim_run antshrike_so_tb "$OUT/stuck.f" "$OUT/bist_stuck.log" +test=mbist +mbist_faulty
 status=$?
