@@ -58,8 +58,8 @@ testbench run, script, check or model that covers it.
        through the restore with pwr_req low. rst_n also resets the L2 link and
        the front end.
      - test=reset_core, with rst_n alone in mid-traffic and an access in the
-       first cycle after it. Power-cycle four-state simulation that pulses rst_n
-       with the SO outputs forced unknown.
+       first cycle after it. The four-state run of rst_n while powered down,
+       with the SO outputs forced unknown, on the RTL and the netlist.
    * - pwr_req falls because new work arrived, one cycle before the drain
        ends and two before the clamps close. A withdrawal cannot be told from a
        restore.
@@ -169,8 +169,8 @@ change it caused and the test that covers it.
      - pwr_req stays high whenever VDD_SO is not stable, through and after
        rst_n. This is a front-end rule in the Antshrike-SO Integration Notes,
        section 5.2, and the Antshrike-SO Interface Specification, section 5.
-     - test=power, with an rst_n pulse while powered down. Power-cycle
-       four-state simulation.
+     - test=power, with an rst_n pulse while powered down. The four-state
+       run of rst_n while powered down.
    * - The controller leaves the powered-down state after rst_n before it has
        seen the request. With a pwr_req synchronizer that comes out of reset
        low, VDD_SO is removed from a live domain.
@@ -179,8 +179,8 @@ change it caused and the test that covers it.
        synchronizer has no reset and is clocked through rst_n, which must stay
        low for at least three clk cycles, so it carries pwr_req's level when
        the reset ends.
-     - test=power, with an rst_n pulse while powered down. Power-cycle
-       four-state simulation.
+     - test=power, with an rst_n pulse while powered down. The four-state
+       run of rst_n while powered down.
    * - The front end keeps its tag counter over a power cycle while the unit's
        head returns to 0, and tags come back out of order.
      - Serious
