@@ -96,8 +96,8 @@ result "outputs clamped and model matched after forced power cycles" $status "se
 python3 tests/power/check_always_on.py ${NETLIST:+--netlist} "$OUT/power_x.vcd" > "$OUT/always_on.log" 2>&1
 result "always-on block known while the switched domain is unknown" $? "$(tail -1 "$OUT/always_on.log")"
 
-# rst_n pulsed while powered down, with pwr_req held high; the dump covers
-# that pulse and the restore after it, and another seed varies the traffic
+# rst_n pulsed while powered down with pwr_req held high, on another seed. The
+# dump runs from the pulse until the clamps open after the restore.
 sim_run so_power_x_tb "$OUT/design.f" "$OUT/power_reset.log" +test=power +seed=2 +reset_window \
   +dump="$OUT/power_reset.vcd"
 status=$?
