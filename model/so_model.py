@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 # Sizes
 # -----------------------------------------------------------------------------
 
-ROB_DEPTH = 64
+ROB_DEPTH = 80
 LINES = 128
 MAX_LINES = 16
 STREAMS = 4
@@ -38,6 +38,7 @@ WRITTEN_LO = 0x14
 WRITTEN_HI = 0x18
 NEEDED_LO = 0x1C
 NEEDED_HI = 0x20
+COMMITTED = 0x24
 
 OKAY = 0
 SLVERR = 2
@@ -108,6 +109,8 @@ class Stream:
     needed: int = 0
     written_shadow: int = 0
     needed_shadow: int = 0
+    committed: tuple = (0, 0)
+    epoch: int = 0
 
 
 @dataclass
@@ -128,6 +131,9 @@ class Release:
     nbytes: int
     addresses: list = field(default_factory=list)
     values: bytes = b""
+    end_offset: tuple = None
+    epoch: int = 0
+    visible: bool = False
 
 
 @dataclass
@@ -147,7 +153,9 @@ class SoModel:
     def __init__(self):
         self.streams = [Stream() for _ in range(STREAMS)]
         self.memory = {}
+        self.visible = {}
         self.byte_writes = {}
+        self.in_flight = []
         self.releases = []
         self.tags_freed = []
         self.lines_freed = 0
@@ -173,7 +181,13 @@ class SoModel:
             stream.write_offset = (0, 0)
             stream.written = 0
             stream.needed = 0
+            stream.committed = (0, 0)
+            stream.epoch = 0
         self._restart_tags()
+
+        # Requests in flight are dropped with the L2 link, so their primitives
+        # never move COMMITTED and their bytes may or may not be in memory.
+        self.in_flight = []
         self._collisions = {}
         self.powered = True
 
@@ -188,6 +202,7 @@ class SoModel:
     def power_down(self):
         if not self.idle():
             raise ProtocolError("power request with tags or lines outstanding")
+        self.drain()
         self.powered = False
 
     def power_up(self):
@@ -212,7 +227,7 @@ class SoModel:
         if STREAM_PAGE <= address < STREAM_PAGE + STREAMS * STREAM_STRIDE:
             stream = (address - STREAM_PAGE) // STREAM_STRIDE
             register = (address - STREAM_PAGE) % STREAM_STRIDE
-            if register <= NEEDED_HI:
+            if register <= COMMITTED:
                 return stream, register
         return None, None
 
@@ -243,7 +258,9 @@ class SoModel:
         if register == NEEDED_LO:
             stream.needed_shadow = stream.needed >> 32
             return stream.needed & 0xFFFFFFFF, OKAY
-        return stream.needed_shadow, OKAY
+        if register == NEEDED_HI:
+            return stream.needed_shadow, OKAY
+        return encode_offset(stream.committed), OKAY
 
     def axi_write(self, address, data, strobe=0xF, with_next_update=False):
         """Write a register. with_next_update makes the write land in the same
@@ -271,6 +288,8 @@ class SoModel:
         elif register == WRITE_OFFSET:
             value = merge_bytes(encode_offset(stream.write_offset), data, strobe)
             stream.write_offset = decode_offset(value)
+            stream.committed = stream.write_offset
+            stream.epoch ^= 1
         elif register == READ_OFFSET:
             value = merge_bytes(encode_offset(stream.read_offset), data, strobe)
             stream.read_offset = decode_offset(value)
@@ -292,6 +311,8 @@ class SoModel:
     def emit(self, tag, stream, data, vertices):
         if not self.powered:
             raise ProtocolError("beat sent while VDD_SO is off")
+        if not 0 <= tag < ROB_DEPTH:
+            raise ProtocolError(f"tag {tag} out of range")
         if tag in self.metadata:
             raise ProtocolError(f"tag {tag} emitted twice")
         if not 0 <= stream < STREAMS:
@@ -306,6 +327,8 @@ class SoModel:
     def complete(self, first_tag, count, data_count):
         if not self.powered:
             raise ProtocolError("record sent while VDD_SO is off")
+        if not 0 <= first_tag < ROB_DEPTH:
+            raise ProtocolError(f"record tag {first_tag} out of range")
         if not 1 <= count <= ROB_DEPTH or not 0 <= data_count <= count:
             raise ProtocolError(f"record count {count}, data count {data_count}")
         for index in range(count):
@@ -341,12 +364,13 @@ class SoModel:
 
         fits, new_offset = allocate(stream.size, stream.write_offset, stream.read_offset, nbytes)
         release = Release(len(self.releases), primitive.tag, primitive.stream, fits,
-                          primitive.vertices, nbytes)
+                          primitive.vertices, nbytes, epoch=stream.epoch)
 
         stream.needed = (stream.needed + primitive.vertices) & COUNTER_MASK
         if fits:
             stream.written = (stream.written + primitive.vertices) & COUNTER_MASK
             stream.write_offset = new_offset
+            release.end_offset = new_offset
             position = before_offset[1]
             release.values = primitive.data
             for index, value in enumerate(primitive.data):
@@ -357,6 +381,8 @@ class SoModel:
 
         self.lines_freed += lines_for(nbytes)
         self.releases.append(release)
+        if fits:
+            self.in_flight.append(release)
         self._apply_collisions(primitive.stream, before_offset, before_written, before_needed)
 
     def _apply_collisions(self, stream_index, before_offset, before_written, before_needed):
@@ -374,6 +400,39 @@ class SoModel:
                 mask = 0xFFFFFFFF << shift
                 stream.needed = (stream.needed & ~mask) | (before_needed & mask)
             self._write_register(stream, register, data, strobe)
+
+    # -------------------------------------------------------------------------
+    # Credit returns and committed offsets
+    # -------------------------------------------------------------------------
+
+    def waiting(self, stream):
+        """Written primitives of a stream whose last credit has not returned."""
+        return [release for release in self.in_flight if release.stream == stream]
+
+    def return_credits(self, stream, primitives=1):
+        """Return the credit of the last request of the oldest waiting
+        primitives of a stream. Requests of one stream are sent, and their
+        credits return, in release order."""
+        for _ in range(primitives):
+            waiting = self.waiting(stream)
+            if not waiting:
+                raise ProtocolError(f"credit returned with no request of stream {stream} in flight")
+            self._land(waiting[0])
+
+    def drain(self):
+        for release in list(self.in_flight):
+            self._land(release)
+
+    def _land(self, release):
+        self.in_flight.remove(release)
+        release.visible = True
+        for address, value in zip(release.addresses, release.values):
+            self.visible[address] = value
+
+        # A primitive placed before the last WRITE_OFFSET write leaves COMMITTED alone
+        stream = self.streams[release.stream]
+        if release.epoch == stream.epoch:
+            stream.committed = release.end_offset
 
     # -------------------------------------------------------------------------
     # L2 requests
@@ -427,9 +486,11 @@ class SoModel:
         lines.append(f"requests       {len(self.requests())} (each primitive alone)")
         for index, stream in enumerate(self.streams):
             wrap, position = stream.write_offset
+            committed_wrap, committed_position = stream.committed
             lines.append(f"stream {index}  base 0x{stream.base:012x}  size {stream.size:6d}  "
-                         f"write offset {wrap}:{position:<6d}  written {stream.written:5d}  "
-                         f"needed {stream.needed:5d}")
+                         f"write offset {wrap}:{position:<6d}  "
+                         f"committed {committed_wrap}:{committed_position:<6d}  "
+                         f"written {stream.written:5d}  needed {stream.needed:5d}")
         return "\n".join(lines)
 
 
@@ -489,6 +550,49 @@ class FrontEnd:
         self.collect()
         return [(first_tag + index) % ROB_DEPTH for index in range(reserved)]
 
+    def batched_wave(self, primitives, most_count, most_lines=MAX_LINES):
+        """Reserve a wave whose figures exceed the tags or lines in batches,
+        each completed by its own record. Returns the records as (first tag,
+        count, data count)."""
+        if len(primitives) > most_count:
+            raise ProtocolError("wave exports more primitives than its declared count")
+        remaining = list(primitives)
+        need = most_count
+        records = []
+
+        while True:
+            # Batch sized from what is free now, up to what the wave can still need
+            self.collect()
+            tags = min(self.free_tags, need)
+            reserved_lines = min(self.free_lines, need * most_lines)
+            if tags < 1 or reserved_lines < most_lines:
+                raise ProtocolError("batch reserved without a free tag or the lines of one primitive")
+            self.free_tags -= tags
+            self.free_lines -= reserved_lines
+
+            # Export until the tags are used or the lines fall below one primitive
+            first_tag = self.next_tag
+            data_count = 0
+            used_lines = 0
+            while remaining and data_count < tags and reserved_lines - used_lines >= most_lines:
+                stream, nbytes, vertices = remaining.pop(0)
+                if lines_for(nbytes) > most_lines:
+                    raise ProtocolError(f"primitive of {nbytes} bytes beyond the declared lines")
+                tag = (first_tag + data_count) % ROB_DEPTH
+                self.model.emit(tag, stream, self.pattern(nbytes), vertices)
+                data_count += 1
+                used_lines += lines_for(nbytes)
+            self.model.complete(first_tag, tags, data_count)
+            records.append((first_tag, tags, data_count))
+
+            # Unused lines go back with the record, unused tags with their release
+            self.free_lines += reserved_lines - used_lines
+            self.next_tag = (first_tag + tags) % ROB_DEPTH
+            need -= data_count
+            self.collect()
+            if not remaining:
+                return records
+
     def power_cycle(self):
         self.collect()
         if self.free_tags != ROB_DEPTH or self.free_lines != LINES:
@@ -525,6 +629,7 @@ def example():
         if round_index == 4:
             front_end.power_cycle()
 
+    model.drain()
     mismatches = model.check_requests(model.requests())
     print(model.summary())
     print(f"request check  {'pass' if not mismatches else 'fail'}")
