@@ -12,7 +12,8 @@ const
   NLINES  : 6;    -- staging lines
   MAXL    : 2;    -- lines per primitive
   NCRED   : 2;    -- L2 credit pool
-  NWAVES  : 2;    -- waves open at the front end
+  NWAVES  : 2;    -- waves or batches open at the front end
+  BIGP    : NTAGS + 1;  -- declared primitives of a wave reserved in batches
   NRESETS : 1;    -- rst_n pulses per run
 
 type
@@ -21,6 +22,8 @@ type
   line_n    : 0..NLINES;
   plines_n  : 0..MAXL;
   cred_n    : 0..NCRED;
+  big_n     : 0..BIGP;
+  need_n    : 0..BIGP*MAXL;
   wave_t    : 0..NWAVES-1;
   queue_t   : 0..NLINES-1;
   l2q_t     : 0..NCRED-1;
@@ -30,11 +33,13 @@ type
   fe_tag_t : enum { F_FREE,     -- held by the front end
                     F_TODO,     -- reserved, burst not sent
                     F_SENT,     -- burst accepted by the port
-                    F_NODATA,   -- reserved, carries no data
+                    F_NODATA,   -- reserved, carries no data (yet, in a batch)
                     F_OUT };    -- completion sent, waiting for cmp_tag_free
 
+  -- A batch exports its tags in order, and data counts the tags exported
   wave_r : record
     valid    : boolean;
+    batch    : boolean;
     first    : tag_t;
     count    : tag_n;
     data     : tag_n;
@@ -71,6 +76,7 @@ var
   fe_burst      : boolean;
   fe_burst_tag  : tag_t;
   fe_burst_left : plines_n;
+  fe_big_need   : big_n;     -- primitives the wave in batches may still export
   pwr_req       : boolean;
 
   -- Port registers
@@ -114,6 +120,7 @@ var
   -- Checker state
   pending     : pending_n;   -- primitives with data sent and not yet written or dropped
   resets_left : 0..NRESETS;
+  overtaken   : boolean;     -- a wave was launched while a wave in batches was open
 
 -- =============================================================================
 -- Functions
@@ -146,8 +153,37 @@ end;
 
 function fe_holds_all() : boolean;
 begin
-  return fe_free_tags() = NTAGS & fe_lines = NLINES & !fe_burst
+  return fe_free_tags() = NTAGS & fe_lines = NLINES & !fe_burst & fe_big_need = 0
        & (forall w : wave_t do !fe_wave[w].valid end);
+end;
+
+function is_batch(w : wave_t) : boolean;
+begin
+  return fe_wave[w].valid & fe_wave[w].batch;
+end;
+
+function batch_open() : boolean;
+begin
+  return exists w : wave_t do is_batch(w) end;
+end;
+
+-- The open batch is the last one when it holds a tag and the lines of a
+-- whole primitive for everything that the wave can still export
+function batch_is_last() : boolean;
+begin
+  return exists w : wave_t do
+    is_batch(w) & fe_wave[w].count = fe_big_need & fe_wave[w].reserved = fe_big_need * MAXL
+  end;
+end;
+
+function batches_left() : boolean;
+begin
+  return fe_big_need > 0 & !batch_is_last();
+end;
+
+function min_n(a : need_n; b : need_n) : need_n;
+begin
+  return (a < b) ? a : b;
 end;
 
 function rob_empty() : boolean;
@@ -233,6 +269,7 @@ end;
 procedure clear_wave(w : wave_t);
 begin
   fe_wave[w].valid := false;
+  undefine fe_wave[w].batch;
   undefine fe_wave[w].first;
   undefine fe_wave[w].count;
   undefine fe_wave[w].data;
@@ -272,6 +309,8 @@ begin
   fe_burst  := false;
   undefine fe_burst_tag;
   fe_burst_left := 0;
+  fe_big_need   := 0;
+  overtaken     := false;
 end;
 
 procedure reset_link();
@@ -319,14 +358,18 @@ ruleset w : wave_t; count : 1..NTAGS; data : 0..NTAGS do
     fe_may_send() & !fe_wave[w].valid & data <= count
     & count <= fe_free_tags() & count * MAXL <= fe_lines
     & (w = 0 | fe_wave[0].valid)
+    & !batches_left()
   ==>
   begin
+    if fe_big_need > 0 then overtaken := true; end;
     for i : 0..NTAGS-1 do
       if i < count then
+        assert fe_tag[tag_add(fe_next, i)] = F_FREE "wave reserves a tag still in use";
         fe_tag[tag_add(fe_next, i)] := (i < data) ? F_TODO : F_NODATA;
       end;
     end;
     fe_wave[w].valid    := true;
+    fe_wave[w].batch    := false;
     fe_wave[w].first    := fe_next;
     fe_wave[w].count    := count;
     fe_wave[w].data     := data;
@@ -334,6 +377,71 @@ ruleset w : wave_t; count : 1..NTAGS; data : 0..NTAGS do
     fe_wave[w].used     := 0;
     fe_lines := fe_lines - count * MAXL;
     fe_next  := tag_add(fe_next, count);
+  end;
+end;
+
+-- Batch of a wave larger than the tags or lines: the free tags and lines, up
+-- to what the wave can still need, at least one tag and one primitive's lines
+procedure reserve_batch(w : wave_t);
+var count : tag_n;
+var lines : line_n;
+begin
+  count := min_n(fe_free_tags(), fe_big_need);
+  lines := min_n(fe_lines, fe_big_need * MAXL);
+  for i : 0..NTAGS-1 do
+    if i < count then
+      assert fe_tag[tag_add(fe_next, i)] = F_FREE "batch reserves a tag still in use";
+      fe_tag[tag_add(fe_next, i)] := F_NODATA;
+    end;
+  end;
+  fe_wave[w].valid    := true;
+  fe_wave[w].batch    := true;
+  fe_wave[w].first    := fe_next;
+  fe_wave[w].count    := count;
+  fe_wave[w].data     := 0;
+  fe_wave[w].reserved := lines;
+  fe_wave[w].used     := 0;
+  fe_lines := fe_lines - lines;
+  fe_next  := tag_add(fe_next, count);
+end;
+
+ruleset w : wave_t do
+  rule "fe launch wave in batches"
+    fe_may_send() & !fe_wave[w].valid & (w = 0 | fe_wave[0].valid)
+    & fe_big_need = 0 & fe_free_tags() > 0 & fe_lines >= MAXL
+  ==>
+  begin
+    fe_big_need := BIGP;
+    reserve_batch(w);
+  end;
+
+  -- The next batch once the record of the previous one is sent
+  rule "fe reserve next batch"
+    fe_may_send() & !fe_wave[w].valid & (w = 0 | fe_wave[0].valid)
+    & fe_big_need > 0 & !batch_open() & fe_free_tags() > 0 & fe_lines >= MAXL
+  ==>
+  begin
+    assert !overtaken "later wave took tags ahead of a batch (API order)";
+    reserve_batch(w);
+  end;
+end;
+
+-- Batch export in tag order while a whole primitive's lines remain
+ruleset w : wave_t; lines : 1..MAXL do
+  rule "fe start burst in batch"
+    fe_may_send() & !fe_burst & is_batch(w)
+    & fe_wave[w].data < fe_wave[w].count
+    & fe_wave[w].reserved - fe_wave[w].used >= MAXL
+  ==>
+  var t : tag_t;
+  begin
+    t := tag_add(fe_wave[w].first, fe_wave[w].data);
+    fe_burst      := true;
+    fe_burst_tag  := t;
+    fe_burst_left := lines;
+    fe_tag[t]     := F_SENT;
+    fe_wave[w].data := fe_wave[w].data + 1;
+    fe_wave[w].used := fe_wave[w].used + lines;
   end;
 end;
 
@@ -369,14 +477,28 @@ begin
   end;
 end;
 
--- Completion record once every burst of the wave is accepted
-ruleset w : wave_t do
+-- Completion record once every burst of the wave is accepted. A batch ends
+-- when its tags are used or its lines fall below one primitive, with more of
+-- the wave to come, or when the wave has nothing more to export.
+ruleset w : wave_t; more : boolean do
   rule "fe send completion"
     fe_may_send() & fe_wave[w].valid & !cmp_reg.valid & ctrl = RUN & !clamps
     & (forall t : tag_t do in_wave(t, w) -> fe_tag[t] != F_TODO end)
     & !(fe_burst & in_wave(fe_burst_tag, w))
+    & (more -> is_batch(w) & fe_big_need > fe_wave[w].data
+               & (fe_wave[w].data = fe_wave[w].count
+                  | fe_wave[w].reserved - fe_wave[w].used < MAXL))
   ==>
   begin
+    if is_batch(w) then
+      if more then
+        fe_big_need := fe_big_need - fe_wave[w].data;
+      else
+        fe_big_need := 0;
+        overtaken   := false;
+      end;
+    end;
+
     cmp_reg.valid := true;
     cmp_reg.first := fe_wave[w].first;
     cmp_reg.count := fe_wave[w].count;
@@ -388,6 +510,17 @@ ruleset w : wave_t do
     -- Unused line reservation goes back to the front end's own pool
     fe_lines := fe_lines + fe_wave[w].reserved - fe_wave[w].used;
     clear_wave(w);
+
+    -- Open waves are kept in launch order from slot 0, so that the same
+    -- waves never make two states
+    for v : wave_t do
+      if v >= w & v + 1 < NWAVES then
+        if fe_wave[v + 1].valid then
+          fe_wave[v] := fe_wave[v + 1];
+          clear_wave(v + 1);
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -689,7 +822,24 @@ invariant "clamps open only on a powered domain"
   !clamps -> vdd_so & (ctrl = RUN | ctrl = DRAIN);
 
 invariant "front end silent during the handshake"
-  (pwr_req | pwr_ack) -> !fe_burst & (forall w : wave_t do !fe_wave[w].valid end);
+  (pwr_req | pwr_ack) -> !fe_burst & fe_big_need = 0
+                       & (forall w : wave_t do !fe_wave[w].valid end);
+
+invariant "open waves from slot 0"
+  forall w : wave_t do
+    fe_wave[w].valid -> (w = 0 | fe_wave[0].valid)
+  end;
+
+invariant "one batch open at a time"
+  forall v : wave_t do forall w : wave_t do
+    is_batch(v) & is_batch(w) -> v = w
+  end end;
+
+invariant "batch within the wave's need"
+  forall w : wave_t do
+    is_batch(w) -> fe_wave[w].data <= fe_wave[w].count & fe_wave[w].count <= fe_big_need
+                 & fe_wave[w].used <= fe_wave[w].reserved
+  end;
 
 -- From every state, the unit can reach idle with both rails on and no request
 liveness "drains and restarts"
