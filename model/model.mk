@@ -18,7 +18,7 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --value-type int16_t --deadlock-dete
 RUMUR_FLAGS   += --set-capacity 268435456 --pack-state off
 MODEL_CFLAGS  := -O2 -mcx16
 
-.PHONY: model model-tool
+.PHONY: model model-tool model-variants
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
 
 model: $(MODEL_NAMES:%=model-run-%)
@@ -49,3 +49,7 @@ model-run-%: $(MODEL_BUILD)/%.bin
 	  echo "model: $* FAILED"; exit 1; \
 	fi; \
 	echo "model: $* passed"
+
+# Broken variants of the message model, each of which must fail
+model-variants: | model-tool
+	python3 $(MODEL_SOURCE)/variants.py --build $(MODEL_BUILD)/variants
