@@ -12,17 +12,24 @@ the allocator and the writer one core cycle at a time. Both are checked with
 Rumur (Debian package rumur, v2025.02.02) by ``make model``. Each verifier is
 compiled with ``cc -O2 -mcx16`` and has a limit of five minutes. The target
 fails on an assertion, an invariant, a stuck state, a liveness failure or the
-time limit.
+time limit. The verifiers run with four checker threads unless MODEL_THREADS
+gives another number, and start with a state set of 256 MB and unpacked
+states, which took about a sixth off each run.
 
-The results of the last run are given in the following table. Each model was
-run with eight checker threads, and each time includes the liveness proof.
+The results of the last run of ``make model`` are given in the following
+table. Each time includes the liveness proof, which runs on one thread and
+took 98 s of the message model's 156 s.
 
-=================  ==========================  =========  ===========  ====
+=================  ==========================  =========  ===========  =====
 Model              Size                        States     Rules fired  Time
-=================  ==========================  =========  ===========  ====
-``so_messages.m``  3 tags, 6 lines, 2 credits  1,825,182  8,561,265    34 s
-``so_release.m``   2 tags, 1 stream, 1 credit  1,353,667  10,065,939   69 s
-=================  ==========================  =========  ===========  ====
+=================  ==========================  =========  ===========  =====
+``so_messages.m``  3 tags, 6 lines, 2 credits  4,872,204  23,665,620   156 s
+``so_release.m``   2 tags, 1 stream, 1 credit  1,353,667  10,065,939   97 s
+=================  ==========================  =========  ===========  =====
+
+The reorder depth of the design is 80 tags, numbered modulo 80. Both models
+keep the reduced depths above, at which requests for tags and lines already
+collide, and section 5 says what this leaves out.
 
 2. Message model
 ================
@@ -36,7 +43,24 @@ primitive takes one or two staging lines and is sent as one beat per line.
 Completion records carry the first tag, the reserved count and the data
 count. The front end returns a wave's unused lines to its own pool when it
 sends the record. It raises ``pwr_req`` only while it holds every tag and
-line, and it sends nothing while ``pwr_req`` or ``pwr_ack`` is high.
+line and no wave has batches left, and it sends nothing while ``pwr_req`` or
+``pwr_ack`` is high.
+
+The front end can also launch a wave that declares four primitives, one more
+than the tags, so that it is reserved in batches. Each batch takes the free
+tags and lines up to what the wave can still export, and needs at least one
+tag and two lines. It exports its tags in order, each while two lines of the
+batch remain. The batch ends when its tags are used or its lines fall below
+two, and the wave goes on with a further batch, or it ends because the wave
+has nothing more to export. Its record carries the exported tags as data and
+the rest as tags without data, and returns the batch's unused lines. The next
+batch is reserved after that record. One wave in batches is open at a time,
+and it shares the two wave slots with ordinary waves, so a batch can find
+tags and lines held by an earlier wave. A wave of four primitives needs two
+batches at least and four at most.
+
+Open waves are kept in launch order from slot 0. This changes no behaviour
+and removes states that differed only in the slot of a wave.
 
 The unit holds the emit and completion port registers, the packer, the line
 pool, the reorder flags and metadata, a writer queue and the credit counter.
@@ -57,9 +81,15 @@ The model checks the following:
 * Tags. A tag is held by the front end or by the unit, never both. Tags held
   by the front end, in flight on ``cmp_tag_free`` and complete in the unit add
   up to the reorder depth. The unit's head tag equals the front end's oldest
-  tag plus the releases in flight, so tags return in order.
+  tag plus the releases in flight, so tags return in order. A wave or batch
+  reserves only free tags.
 * Lines. The unit's free lines plus the lines held by primitives make 6. Every
-  free line in the pool is backed by one front-end credit.
+  free line in the pool is backed by one front-end credit. This holds only if
+  the unused lines of a batch return to the front end's pool with its record.
+* Batches. At most one batch is open. A batch holds no more tags than the wave
+  can still export and exports no more than its tags and lines. When a batch
+  after the first is reserved, no later wave has taken tags since the wave in
+  batches was launched, so the tags follow API order.
 * Credits. The unit's credits, requests in flight and returns in flight make 2.
 * Messages. A beat for a tag with metadata, a second completion for a tag, data
   for a tag completed without data, a release that the front end does not
@@ -67,11 +97,13 @@ The model checks the following:
   request still in flight when the clamps close are errors.
 * Handshake. ``pwr_ack`` is high only with the clamps on and SO reset asserted.
   VDD_SO is off only in OFF. The clamps are open only in RUN and DRAIN with
-  VDD_SO on. Restore starts only with VDD_SO on.
+  VDD_SO on. Restore starts only with VDD_SO on. No wave has batches left
+  while ``pwr_req`` or ``pwr_ack`` is high.
 * Data. Every primitive sent by the front end has been written to L2 or counted
   as an overflow when VDD_SO is removed.
 * Progress. From every state, a state is reachable in RUN with both rails on,
-  no request, and all tags, lines and credits back (Rumur liveness).
+  no request, no batches left, and all tags, lines and credits back (Rumur
+  liveness). No state is stuck.
 
 2.3 Findings and decisions
 --------------------------
@@ -104,6 +136,24 @@ The drain condition does not include the return pulses. The front end holds
 every tag and line before it raises the request, so none is in flight, and
 the model found none lost to the clamps. With a front end that breaks this
 rule, the pulses are lost (section 4).
+
+A later wave may be launched while the open batch is the last one of its wave,
+because it then takes its tags after every tag of the earlier wave. The model
+takes a batch as the last one only when it holds a tag and two lines for every
+primitive that the wave can still export. Judged by its tags alone, a batch
+that ends on its lines with tags unused is followed by another batch, and the
+model found a later wave with tags ahead of it in 39 steps (section 4). The
+rule of the Antshrike-SO Interface Specification, section 5, that no later
+wave is launched while an earlier wave still has batches to reserve, is read
+this way.
+
+A batch exports its tags in order, so its tags with data come first in its
+record. Its unused tags are released by the unit like other tags without
+data and return on ``cmp_tag_free``. Its unused lines return to the front
+end's pool with the record, and a record that does not return them breaks
+the line ownership check in 6 steps. Because each batch is sized from what is
+free when it is reserved, the next batch waits only for lines in use, which
+return as their primitives are written.
 
 3. Release pipeline model
 =========================
@@ -205,32 +255,70 @@ counts as idle.
 4. Broken variants
 ==================
 
-Each model was run once by hand with one deliberate change, to show that its
-checks fail. The changed models are not kept. The results are given in the
-following table.
+Each check is shown to fail on a model with one deliberate change.
+``make model-variants`` writes each broken variant of the message model under
+build/model/variants/, checks it with one checker thread, which gives the
+shortest counterexample, and fails unless every variant fails with the
+expected message. Its last run gave the message model rows of the following
+table, 13 of 13 as expected, in 274 s. The release model rows come from an
+earlier run by hand, whose changed models were not kept. Steps count the
+rules fired after the start state.
 
-=======  =======================================================  =================================  =====
-Model    Change                                                   Failure                            Steps
-=======  =======================================================  =================================  =====
-Message  The front end raises ``pwr_req`` with tags outstanding.  Return pulse lost to the clamps    14
-Message  ``rst_n`` clears ``pwr_req``.                            Restore started with VDD_SO off    12
-Message  The ``pwr_req`` synchronizer resets to 0.                VDD_SO removed from a live domain  2
-Message  The front end keeps its tag counter over a power cycle.  Tag order invariant                18
-Message  A beat for a tag whose flag is set is refused.           Beat for a tag still in use        11
-Release  The metadata bypass is removed.                          Head decision on stale metadata    5
-Release  Open lines follow the original sending rule.             No ``l2_req_valid`` by cycle 7     8
-Release  The latency limit is cycle 6.                            No ``l2_req_valid`` by cycle 6     6
-=======  =======================================================  =================================  =====
+=======  =========================================================  ===================================  =====
+Model    Change                                                     Failure                              Steps
+=======  =========================================================  ===================================  =====
+Message  The front end raises ``pwr_req`` with tags outstanding.    Return pulse lost to the clamps      12
+Message  ``rst_n`` clears ``pwr_req``.                              Restore started with VDD_SO off      12
+Message  The ``pwr_req`` synchronizer resets to 0.                  VDD_SO removed from a live domain    2
+Message  The front end keeps its tag counter over a power cycle.    Tag order invariant                  18
+Message  A beat for a tag whose flag is set is refused.             Beat for a tag still in use          10
+Message  A later wave is launched while batches are left.           Later wave took tags ahead of a      17
+                                                                    batch
+Message  A batch counts as the last one by its tags alone.          Later wave took tags ahead of a      39
+                                                                    batch
+Message  A batch's record does not return its unused lines.         Line ownership invariant             6
+Message  A batch takes the tags it needs, free or not.              Batch reserves a tag still in use    6
+Message  A batch takes every free tag.                              Batch within the wave's need         20
+Message  The next batch is reserved before the open one's record.   One batch open at a time             11
+Message  A batch's record counts every tag as carrying data.        Stuck state                          8
+Message  The front end raises ``pwr_req`` with batches left.        Front end silent during handshake    21
+Release  The metadata bypass is removed.                            Head decision on stale metadata      5
+Release  Open lines follow the original sending rule.               No ``l2_req_valid`` by cycle 7       8
+Release  The latency limit is cycle 6.                              No ``l2_req_valid`` by cycle 6       6
+=======  =========================================================  ===================================  =====
 
-A variant in which the drain never completes was reported as a stuck state
-after ``rst_n``, and a variant with an extra rule that toggles a spare bit
-forever was reported as a liveness failure.
+In the first batch variant, a wave of two tags without data is launched, then
+the wave in batches, whose first batch finds one tag free and exports one
+primitive. Both records are sent, the two tags return, and a wave of one tag
+is launched and takes tag 0. The next batch would then take tag 1, after the
+later wave, and the check printed ``Assertion failed: ... later wave took
+tags ahead of a batch (API order)``.
+
+In earlier runs by hand, a variant in which the drain never completes was
+reported as a stuck state after ``rst_n``, and a variant with an extra rule
+that toggles a spare bit forever was reported as a liveness failure.
 
 5. Limits of the models
 =======================
 
 The message model leaves out the data within a primitive, the stream
 registers and the cycle timing. The 16 cycles of restore are one step.
+
+The message model has 3 tags against the design's 80, so tag numbers wrap
+modulo 3. The wrap of a completion range from tag 79 to tag 0 and a record of
+all 80 tags are checked in the reference model's tests, and not in either
+Murphi model. Its wave in batches declares four primitives, so it needs at
+most four batches, and only one such wave is open at a time. The primitives
+of one wave are not told apart from those of another beyond the order check
+of the batches.
+
+Neither model holds the committed offsets, their epoch bits or the WRITE_OFFSET
+write that loads them. The rules of the Antshrike-SO Interface Specification,
+section 8.5, are checked in the reference model's tests only, including the
+order of credit returns on which they rest. Those tests run in CI with
+``python3 -m pytest -q tests/model``, whose last run passed 24 of 24. Neither model has the open-line
+age bound of section 6.3. The release model has one stream, and the bound
+matters where other streams keep the merge busy.
 
 The release pipeline model is cut down to run within the limit, and leaves
 out the following:
