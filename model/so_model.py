@@ -133,7 +133,6 @@ class Release:
     values: bytes = b""
     end_offset: tuple = None
     epoch: int = 0
-    visible: bool = False
 
 
 @dataclass
@@ -425,7 +424,6 @@ class SoModel:
 
     def _land(self, release):
         self.in_flight.remove(release)
-        release.visible = True
         for address, value in zip(release.addresses, release.values):
             self.visible[address] = value
 
