@@ -148,8 +148,9 @@ them is a protocol error, and the behaviour that follows is not specified.
    whose tags are reserved. A batch ends when its tags are used, or when its
    remaining lines are fewer than one primitive can take, and it is completed by
    a record of its own, in which its unused tags carry no data. The next batch
-   is reserved after that record is sent. No later wave is launched while an
-   earlier wave still has batches to reserve.
+   is reserved after that record is sent. A batch is the wave's last when its
+   tags and lines cover every primitive that the wave can still export, and no
+   later wave is launched before the last batch of an earlier wave is reserved.
 4. A primitive of B bytes uses ceil(B / 64) lines. When the record of a wave or
    batch has been sent, the front end returns the unused part of its
    reservation to its own pool. It takes back the used lines from the
