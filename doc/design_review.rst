@@ -229,6 +229,119 @@ change it caused and the test that covers it.
        reach L2, so software that reads them as a sign of data in memory reads
        stale memory.
      - Moderate
-     - None in the design. The Antshrike-SO Interface Specification, section
-       8.2, says that neither is such a sign.
-     - No test. The rule binds software.
+     - At first none, with a rule for software. Later replaced by the
+       committed offset of section 3, which software reads instead.
+     - test=commit, and the background check of COMMITTED in every run.
+
+3. Second review and change review
+==================================
+
+A second review of the plan worked six cases through it after the first
+layout. Five of them are listed below, and the sixth, the full ring, is the
+last case of section 1. Their fixes changed the plan, and the changes were
+reviewed in turn against the requirements, which found the faults marked
+Change. The same review found nothing against reorder depth 80, and the
+sizing case below is the plan's own wrong limit on that depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A wave whose worst-case output needs more than the tags or the 128
+       lines never launches, even with the unit idle, and every later wave
+       waits behind it. Nine primitives of 1 KB need 144 lines.
+     - Serious
+     - Such a wave is reserved in batches in API order, each with its own
+       completion record. Export waits for reserved tags (Antshrike-SO
+       Interface Specification, section 5, rule 3).
+     - test=batches, with a wave of 100 primitives of 32 bytes and one of
+       nine 1 KB primitives. Murphi message model with two batches.
+   * - rst_n pulsed while VDD_SO is off and pwr_req is high resets the
+       controller into operation, which opens the clamps onto an unpowered
+       domain.
+     - Serious
+     - Already handled. rst_n puts the controller in the off state, and the
+       pwr_req synchronizer has no reset, so the restore starts only on a
+       low pwr_req.
+     - test=reset_off. Four-state run of rst_n while powered down, on RTL
+       and netlist.
+   * - An open line that takes no new data waits without bound while other
+       streams keep the release pipeline busy, and software cannot tell when
+       data are in memory.
+     - Serious
+     - An open line is sent after an age bound of 64 cycles with a credit
+       available. Each stream has a COMMITTED register, advanced when the
+       credit of a primitive's last request returns.
+     - test=commit, with one 32-byte primitive on stream 0 and stream 1
+       releasing in every cycle for 1,000 cycles.
+   * - rst_axi_n asserted alone near a clk_axi edge clears base and size at
+       different edges, and a primitive is written outside its ring.
+     - Serious
+     - Already handled. Both edges of rst_axi_n pass a two-flop
+       synchronizer, so every clk_axi register enters reset at one edge.
+     - test=reset_axi, with falls from 1 ps to half a cycle before a
+       clk_axi edge, on RTL and netlists.
+   * - One completion record covering eight primitives over four streams at
+       an empty head keeps the first line from filling until cycle 9, and
+       l2_req_valid comes in cycle 11.
+     - Moderate
+     - Already handled. The open line that takes the first data after a
+       cycle without new data is sent in the next cycle.
+     - test=latency, with eight 32-byte and eight 16-byte primitives in one
+       record, l2_req_valid required by cycle 8.
+   * - The plan limited the reorder depth to 64 because two 64x64 metadata
+       macros were taken to hold 64 entries. An entry takes under 32 bits.
+     - Moderate
+     - Each macro keeps whole entries for half of the tags, banked by the
+       tag's low bit, and the depth is 80 (Antshrike-SO Specification,
+       section 10).
+     - Synthesis at depths 32, 64 and 80. Every bench run at depth 80.
+   * - Change. The committed offset advances when a request is sent, and
+       software reads data that L2 still holds in a queue.
+     - Serious
+     - COMMITTED advances only when the credit of the primitive's last
+       request returns. Credits return in request order once the write is
+       visible.
+     - test=commit, with credits held for 400 cycles, and the check in every
+       run that COMMITTED covers no byte that is not yet in the L2 model's
+       memory.
+   * - Change. After software writes WRITE_OFFSET, a primitive of the old
+       placement still moves COMMITTED, or a rebound ring reads the old
+       value.
+     - Serious
+     - A WRITE_OFFSET write loads COMMITTED and toggles the stream's epoch
+       bit, and a return with the old epoch is ignored. The one-bit epoch
+       leaves a rule for software (Antshrike-SO Interface Specification,
+       section 8.5).
+     - test=commit, with a write while an old primitive is in flight and a
+       ring rebound across a power cycle. test=reset_axi with primitives in
+       flight. Model tests.
+   * - Change. A later wave takes tags between two batches of one wave, out
+       of API order, and the batch can starve.
+     - Serious
+     - No later wave is launched before the last batch of an earlier one,
+       and a batch is sized from what is free when it is reserved.
+     - test=batches, with small waves following the large ones at once.
+       Murphi message model.
+   * - Change. A batch keeps its unused lines until its wave completes, so
+       the next batch never gets them.
+     - Moderate
+     - The unused tags and lines of a batch return when its record is sent.
+     - test=batches, which checks that tags and lines return to 80 and 128.
+       Murphi message model, line ownership.
+   * - Change. With one credit every four cycles, three busy streams take
+       every credit and the aged line of the fourth waits without bound.
+     - Moderate
+     - An aged line takes the next credit ahead of the merge.
+     - test=commit, with one credit in four cycles and three busy streams.
+   * - Change. An aged line sent in the cycle in which new data of its
+       stream reach the merge sends those bytes twice.
+     - Moderate
+     - An aged line is not sent in such a cycle, because the new data
+       restart its age.
+     - test=commit, with new data in the cycle the line ages. The byte-once
+       check of the L2 model in every run.
