@@ -145,8 +145,10 @@ them is a protocol error, and the behaviour that follows is not specified.
    instead, in API order. Each batch takes the tags and lines that are free when
    it is reserved, up to what the rest of the wave can still need, and at least
    one tag and the lines of one primitive. The front end exports only primitives
-   whose tags are reserved. A batch ends when its tags are used, or when its
-   remaining lines are fewer than one primitive can take, and it is completed by
+   whose tags are reserved. A batch ends when its tags are used, when its
+   remaining lines are fewer than one primitive can take, or when the wave has
+   exported its last primitive, which makes it the wave's last batch, and it is
+   completed by
    a record of its own, in which its unused tags carry no data. The next batch
    is reserved after that record is sent. A batch is the wave's last when its
    tags and lines cover every primitive that the wave can still export, and no
@@ -245,7 +247,7 @@ of these cases:
 - In a cycle in which the writer takes no new data, one open line is sent.
   Open lines are therefore sent one per cycle while no new data arrive.
 - The open line that takes the first new data after a cycle without new data is
-  sent in the next cycle, ahead of any other line.
+  sent in the next cycle, ahead of any other line that has not aged.
 - The line has aged, as described below.
 
 Every request needs a credit, and a line waits while none is available. The
@@ -258,9 +260,10 @@ available since the line last took new data. New data start it again at 0. A
 line whose age has reached the open-line bound of 64 has aged. An aged line is
 loaded into the request register in the next cycle in which a credit is
 available, ahead of the line that the merge would send and of every line that
-has not aged, with the lowest stream first among aged lines. It is not sent in a
-cycle in which new data of its own stream reach the merge, because they restart
-its age. Counting only the cycles in which a credit is available, an open line
+has not aged, with the lowest stream first among aged lines. It is not sent by
+this rule in a cycle in which new data are merged into it, because they restart
+its age. A merge that waits leaves the age unchanged, and an aged line that is
+in the way of new data of its stream is sent by the second case above. Counting only the cycles in which a credit is available, an open line
 is therefore loaded no later than the 68th such cycle after the one in which it
 last took new data, and l2_req_valid presents it in the following cycle. This
 holds also while other streams release in every cycle.
@@ -268,9 +271,11 @@ holds also while other streams release in every cycle.
 6.4 Throughput
 --------------
 
-With both rails on, credits returned within the pool, and the front end
-offering one beat in every cycle, the unit writes 32 bytes per core cycle on
-average. This holds for four streams with one release per cycle, and for write
+With both rails on, every credit returned within 32 core cycles of its
+request, and the front end offering one beat in every cycle, the unit writes 32
+bytes per core cycle on average. The bound follows from the pool, since 16
+requests of 64 bytes cover 32 cycles at 32 bytes per cycle. A longer round trip
+lowers the rate in proportion. This holds for four streams with one release per cycle, and for write
 offsets that are not 32-byte aligned.
 
 7. AXI4-Lite port
@@ -413,7 +418,8 @@ register before the update of the clk cycle in which it samples.
 Each written primitive has an end offset, which is the value {ww, wo} that its
 allocation gave WRITE_OFFSET (section 9.2). Its last request is the request that
 holds its last byte. When the credit of a primitive's last request returns,
-COMMITTED of its stream takes the primitive's end offset, no later than the third
+COMMITTED of its stream takes the primitive's end offset, or the latest end
+offset where that request is the last request of several primitives, no later than the third
 clk rising edge after the edge at which the l2_credit pulse is high. Because
 credits return in request order (section 6.2), every byte that this and every
 earlier written primitive of the stream placed in memory is then visible. A
