@@ -425,21 +425,17 @@ credits return in request order (section 6.2), every byte that this and every
 earlier written primitive of the stream placed in memory is then visible. A
 primitive that overflows does not change COMMITTED.
 
-Each stream has an epoch bit, which every WRITE_OFFSET write of the stream
-toggles in the cycle in which it lands, and each allocation records the epoch of
-its cycle. A WRITE_OFFSET write also loads COMMITTED with the value that
-WRITE_OFFSET takes in that cycle. The credit return of a primitive whose epoch
-differs from its stream's epoch leaves COMMITTED unchanged, so primitives placed
-before the write, including one allocated in the cycle in which it lands, no
-longer move the register. The epoch is one bit, so a second WRITE_OFFSET write of
-a stream while primitives placed before the first are still waiting for their
-credits lets those primitives move COMMITTED again. Software writes WRITE_OFFSET
-of a stream at most once while primitives of the stream are in flight, for
-example once after the unit has drained (section 10).
+A WRITE_OFFSET write loads COMMITTED with the value that WRITE_OFFSET takes in
+the cycle in which it lands, and cancels the update of every primitive of the
+stream that was allocated up to and including that cycle. The credit returns of
+those primitives leave COMMITTED unchanged, also when they come after further
+WRITE_OFFSET writes, and a write that lands between a credit pulse and the
+update that it would cause wins. Software may therefore write WRITE_OFFSET at
+any time, and COMMITTED then counts only data placed after the write.
 
-COMMITTED reads 0 after rst_n, together with WRITE_OFFSET, and the epoch bits
-are 0. rst_axi_n alone leaves COMMITTED and the epochs unchanged, and
-primitives allocated before it still move COMMITTED when their credits return.
+COMMITTED reads 0 after rst_n, together with WRITE_OFFSET. rst_axi_n alone
+leaves COMMITTED unchanged, and primitives allocated before it still move
+COMMITTED when their credits return.
 Through a power cycle COMMITTED keeps its value. The drain before power-down
 waits for every credit, so COMMITTED equals WRITE_OFFSET while VDD_SO is off.
 
@@ -608,8 +604,8 @@ the pwr_req synchronizer, which has no reset either, then hold pwr_req's level
 when the reset ends, and the controller stays in the off state until the
 synchronized pwr_req is low.
 
-When it takes effect, rst_n resets WRITE_OFFSET, COMMITTED, WRITTEN, NEEDED
-and the epoch bit of every stream to 0 and puts the power controller into the off state of section 10,
+When it takes effect, rst_n resets WRITE_OFFSET, COMMITTED, WRITTEN and NEEDED
+of every stream to 0 and puts the power controller into the off state of section 10,
 with the clamps enabled, the SO clock stopped and pwr_ack high. Every primitive
 in flight, every open line and every queued request is dropped, and the SO
 registers are reset in the restore that follows. rst_n is also the reset of the
@@ -644,7 +640,7 @@ rst_axi_n is also the reset of the AXI4-Lite master.
 The SO domain keeps running. Primitives allocated before the reset are written
 where they were placed. Every later primitive overflows until software
 configures the stream again, because SIZE is 0. WRITE_OFFSET, COMMITTED, the
-epoch bits, the counters and the power controller keep their state, and
+counters and the power controller keep their state, and
 primitives allocated before the reset move COMMITTED when their credits return. The first transfer offered when the
 ready outputs rise after the reset is accepted.
 
@@ -728,9 +724,9 @@ AXI write of a counter half and an increment of    The written half takes the AX
 that counter in one clk cycle                      takes the incremented value (8.4)
 AXI read of a counter, WRITE_OFFSET or COMMITTED   The read returns the value before that cycle's
 and its update in one clk cycle                    update
-AXI write of WRITE_OFFSET and the credit return    The write loads COMMITTED and the return is lost,
-of a primitive of the same stream in one clk       since the primitive belongs to the earlier epoch
-cycle                                              (8.5)
+AXI write of WRITE_OFFSET and the credit return    The write loads COMMITTED, and the update of the
+of a primitive of the same stream, or the update   primitive is cancelled (8.5)
+that the return causes, in one clk cycle
 Read of a LO half, increments, then the HI half    HI returns the shadow captured by the LO read (8.3)
 AXI read and write accepted in one cycle           The write is served first and the read returns the
                                                    written value (7.3)
