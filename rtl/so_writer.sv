@@ -54,11 +54,11 @@ module so_writer
   logic [LINE_W-1:0]   walk_line;
   logic                walk_drop;
   logic [STREAM_W-1:0] walk_stream;
-  logic [47:6]         walk_address;
+  logic [41:0]         walk_address;
   logic [BYTES_W-1:0]  walk_remaining;
   logic [3:0]          walk_dword;
-  logic [47:6]         walk_base_line;
-  logic [47:6]         walk_last_line;
+  logic [41:0]         walk_base_line;
+  logic [41:0]         walk_last_line;
 
   // Merge: the line whose staging data arrive in this cycle
   logic                merge_valid;
@@ -66,20 +66,20 @@ module so_writer
   logic                merge_drop;
   logic [STREAM_W-1:0] merge_stream;
   logic [STREAMS-1:0]  merge_select;
-  logic [47:6]         merge_address;
-  logic [47:6]         merge_next_address;
+  logic [41:0]         merge_address;
+  logic [41:0]         merge_next_address;
   logic [3:0]          merge_dword;
   logic [4:0]          merge_end;
 
   // Open lines, one for each stream, with dword enables
-  logic [STREAMS-1:0]         open_valid;
-  logic [47:6]                open_address [STREAMS];
-  logic [15:0]                open_enable  [STREAMS];
-  logic [511:0]               open_data    [STREAMS];
+  logic [STREAMS-1:0]  open_valid;
+  logic [41:0]         open_address [STREAMS];
+  logic [15:0]         open_enable  [STREAMS];
+  logic [511:0]        open_data    [STREAMS];
 
   // Request register and credits
   logic                request_valid;
-  logic [47:6]         request_address;
+  logic [41:0]         request_address;
   logic [15:0]         request_enable;
   logic [511:0]        request_data;
   logic [CREDIT_W-1:0] credits;
