@@ -71,11 +71,12 @@ module so_writer
   logic [3:0]          merge_dword;
   logic [4:0]          merge_end;
 
-  // Open lines, one for each stream, with dword enables
+  // Open lines, one for each stream, with dword enables and the age
   logic [STREAMS-1:0]  open_valid;
   logic [41:0]         open_address [STREAMS];
   logic [15:0]         open_enable  [STREAMS];
   logic [511:0]        open_data    [STREAMS];
+  logic [6:0]          open_age     [STREAMS];
 
   // Request register and credits
   logic                request_valid;
@@ -88,6 +89,7 @@ module so_writer
 
   logic                replay;
   logic [STREAMS-1:0]  urgent;
+  logic                aged_send;
   logic                urgent_send;
   logic                urgent_conflict;
   logic                request_free;
@@ -294,17 +296,33 @@ module so_writer
   // primitive released behind the head cannot hold the head's line back.
   logic                quiet_before;
   logic                flush;
+  logic [STREAMS-1:0]  merge_here;
+  logic [STREAMS-1:0]  aged_ready;
   logic [STREAMS-1:0]  urgent_ready;
+  logic [STREAM_W-1:0] aged_stream;
   logic [STREAM_W-1:0] urgent_stream;
   logic [STREAM_W-1:0] flush_stream;
   logic [STREAM_W-1:0] pick_stream;
 
+  // A line whose age has reached 64 credit cycles goes out ahead of both,
+  // lowest stream first, so that busy streams cannot hold it back. It is
+  // skipped while data of its own stream reach the merge, because the merge
+  // keeps the bytes that such a send would take and sends them again.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_ready
+    assign merge_here[s] = merge_active & merge_select[s];
+    assign aged_ready[s] = open_valid[s] & open_age[s][6] & ~merge_here[s];
+  end
+
   assign urgent_ready = urgent & open_valid;
 
   always_comb begin
+    aged_stream   = '0;
     urgent_stream = '0;
     flush_stream  = '0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (aged_ready[s]) begin
+        aged_stream = STREAM_W'(s);
+      end
       if (urgent_ready[s]) begin
         urgent_stream = STREAM_W'(s);
       end
@@ -314,11 +332,23 @@ module so_writer
     end
   end
 
-  assign urgent_send     = credit_ok & (|urgent_ready);
+  assign aged_send       = credit_ok & (|aged_ready);
+  assign urgent_send     = credit_ok & ~aged_send & (|urgent_ready);
   assign urgent_conflict = urgent_send & (urgent_stream == merge_stream);
-  assign request_free    = credit_ok & ~urgent_send;
-  assign flush           = ~merge_active & ~urgent_send & credit_ok & (|open_valid);
-  assign pick_stream     = urgent_send ? urgent_stream : (evict ? merge_stream : flush_stream);
+  assign request_free    = credit_ok & ~aged_send & ~urgent_send;
+  assign flush           = ~merge_active & request_free & (|open_valid);
+
+  always_comb begin
+    if (aged_send) begin
+      pick_stream = aged_stream;
+    end else if (urgent_send) begin
+      pick_stream = urgent_stream;
+    end else if (evict) begin
+      pick_stream = merge_stream;
+    end else begin
+      pick_stream = flush_stream;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,7 +363,7 @@ module so_writer
     logic clear_here;
 
     assign write_here = merge_done & merge_select[s];
-    assign clear_here = (urgent_send | evict | flush) & (pick_stream == STREAM_W'(s));
+    assign clear_here = (aged_send | urgent_send | evict | flush) & (pick_stream == STREAM_W'(s));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -355,6 +385,17 @@ module so_writer
         open_data[s]    <= open_next_data;
       end
     end
+
+    // Credit cycles since the line last took new data, held at 64
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        open_age[s] <= '0;
+      end else if (write_here) begin
+        open_age[s] <= '0;
+      end else if (credit_ok & ~open_age[s][6]) begin
+        open_age[s] <= open_age[s] + 1'b1;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -364,7 +405,7 @@ module so_writer
   // Reset clears the whole request so that no port is unknown after a restore
   logic load_request;
 
-  assign load_request = urgent_send | send_merge | evict | flush;
+  assign load_request = aged_send | urgent_send | send_merge | evict | flush;
 
   always_ff @(posedge clk) begin
     if (rst) begin
