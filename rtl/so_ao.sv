@@ -57,6 +57,7 @@ module so_ao
   output logic [STREAMS-1:0][30:6]  cfg_size,
   output logic [STREAMS-1:0][31:2]  cfg_write_offset,
   output logic [STREAMS-1:0][31:2]  cfg_read_offset,
+  output logic [STREAMS-1:0]        cfg_epoch,
 
   // From the switched domain, before the clamps
   input  logic                      so_emit_ready,
@@ -72,6 +73,10 @@ module so_ao
   input  logic [STREAM_W-1:0]       so_upd_stream,
   input  logic [31:2]               so_upd_write_offset,
   input  logic [VERTEX_W-1:0]       so_upd_vertices,
+  input  logic                      so_commit_valid,
+  input  logic [STREAM_W-1:0]       so_commit_stream,
+  input  logic [31:2]               so_commit_offset,
+  input  logic                      so_commit_epoch,
   input  logic                      so_idle,
   input  logic                      so_mbist_done,
   input  logic                      so_mbist_fail,
@@ -168,10 +173,17 @@ module so_ao
   logic [STREAM_W-1:0]      upd_stream;
   logic [31:2]              upd_write_offset;
   logic [VERTEX_W-1:0]      upd_vertices;
+  logic                     commit_valid;
+  logic [STREAM_W-1:0]      commit_stream;
+  logic [31:2]              commit_offset;
+  logic                     commit_epoch;
 
   so_stream_regs u_stream_regs (
     .clk_axi         (clk_axi),
     .rst_axi         (rst_axi),
+    .clk             (clk),
+    .rst             (rst),
+    .axi_phase       (axi_phase),
     .reg_write       (reg_write),
     .reg_write_addr  (reg_write_addr),
     .reg_write_data  (reg_write_data),
@@ -182,6 +194,11 @@ module so_ao
     .cfg_base        (cfg_base),
     .cfg_size        (cfg_size),
     .cfg_read_offset (cfg_read_offset),
+    .commit_valid    (commit_valid),
+    .commit_stream   (commit_stream),
+    .commit_offset   (commit_offset),
+    .commit_epoch    (commit_epoch),
+    .epoch           (cfg_epoch),
     .write_offset    (cfg_write_offset),
     .written         (written),
     .needed          (needed),
@@ -261,6 +278,10 @@ module so_ao
     .so_upd_stream       (so_upd_stream),
     .so_upd_write_offset (so_upd_write_offset),
     .so_upd_vertices     (so_upd_vertices),
+    .so_commit_valid     (so_commit_valid),
+    .so_commit_stream    (so_commit_stream),
+    .so_commit_offset    (so_commit_offset),
+    .so_commit_epoch     (so_commit_epoch),
     .so_idle             (so_idle),
     .so_mbist_done       (so_mbist_done),
     .so_mbist_fail       (so_mbist_fail),
@@ -278,6 +299,10 @@ module so_ao
     .upd_stream          (upd_stream),
     .upd_write_offset    (upd_write_offset),
     .upd_vertices        (upd_vertices),
+    .commit_valid        (commit_valid),
+    .commit_stream       (commit_stream),
+    .commit_offset       (commit_offset),
+    .commit_epoch        (commit_epoch),
     .idle                (idle),
     .mbist_done          (mbist_done),
     .mbist_fail          (mbist_fail),

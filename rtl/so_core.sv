@@ -15,6 +15,7 @@ module so_core
   input  logic [STREAMS-1:0][30:6]  cfg_size,
   input  logic [STREAMS-1:0][31:2]  cfg_write_offset,
   input  logic [STREAMS-1:0][31:2]  cfg_read_offset,
+  input  logic [STREAMS-1:0]        cfg_epoch,
 
   // Emit port
   input  logic                      emit_valid,
@@ -48,6 +49,12 @@ module so_core
   output logic [STREAM_W-1:0]       upd_stream,
   output logic [31:2]               upd_write_offset,
   output logic [VERTEX_W-1:0]       upd_vertices,
+
+  // Committed offsets to the always-on block
+  output logic                      commit_valid,
+  output logic [STREAM_W-1:0]       commit_stream,
+  output logic [31:2]               commit_offset,
+  output logic                      commit_epoch,
 
   // Status and test
   output logic                      so_idle,
@@ -332,6 +339,12 @@ module so_core
     .l2_req_data      (l2_req_data),
     .l2_req_be        (l2_req_be),
     .l2_credit        (l2_credit),
+    .cfg_write_offset (cfg_write_offset),
+    .cfg_epoch        (cfg_epoch),
+    .commit_valid     (commit_valid),
+    .commit_stream    (commit_stream),
+    .commit_offset    (commit_offset),
+    .commit_epoch     (commit_epoch),
     .writer_idle      (writer_idle)
   );
 

@@ -21,6 +21,7 @@ package so_reg_pkg;
   localparam logic [5:2]  REG_WRITTEN_HI   = 4'd6;
   localparam logic [5:2]  REG_NEEDED_LO    = 4'd7;
   localparam logic [5:2]  REG_NEEDED_HI    = 4'd8;
+  localparam logic [5:2]  REG_COMMITTED    = 4'd9;
 
   localparam logic [1:0]  RESP_OKAY        = 2'b00;
   localparam logic [1:0]  RESP_SLVERR      = 2'b10;
@@ -38,7 +39,7 @@ package so_reg_pkg;
   endfunction
 
   function automatic logic is_mapped(logic [11:2] address);
-    return is_status(address) || (address[11:8] == STREAM_PAGE && address[5:2] <= REG_NEEDED_HI);
+    return is_status(address) || (address[11:8] == STREAM_PAGE && address[5:2] <= REG_COMMITTED);
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // so_stream_regs.sv
-// Stream configuration registers and register read-back
+// Stream registers, committed offsets and register read-back
 // -----------------------------------------------------------------------------
 
 module so_stream_regs
@@ -9,8 +9,11 @@ module so_stream_regs
 (
   input  logic                     clk_axi,
   input  logic                     rst_axi,
+  input  logic                     clk,
+  input  logic                     rst,
 
   // Register access
+  input  logic                     axi_phase,
   input  logic                     reg_write,
   input  logic [11:2]              reg_write_addr,
   input  logic [31:0]              reg_write_data,
@@ -24,6 +27,13 @@ module so_stream_regs
   output logic [STREAMS-1:0][30:6] cfg_size,
   output logic [STREAMS-1:0][31:2] cfg_read_offset,
 
+  // Committed offsets, after their clamps
+  input  logic                     commit_valid,
+  input  logic [STREAM_W-1:0]      commit_stream,
+  input  logic [31:2]              commit_offset,
+  input  logic                     commit_epoch,
+  output logic [STREAMS-1:0]       epoch,
+
   // clk registers and status
   input  logic [STREAMS-1:0][31:2] write_offset,
   input  logic [STREAMS-1:0][63:0] written,
@@ -34,8 +44,28 @@ module so_stream_regs
 
   logic [31:0]              write_mask;
   logic [STREAMS-1:0][31:0] stream_read_data;
+  logic [STREAMS-1:0][29:0] committed;
 
   assign write_mask = byte_mask(reg_write_strb);
+
+  // ---------------------------------------------------------------------------
+  // Write strobe on clk
+  // ---------------------------------------------------------------------------
+
+  // The same first-half test as the write offsets, so that COMMITTED and the
+  // epoch change in the clk cycle in which WRITE_OFFSET takes the write
+  logic phase_seen;
+  logic first_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_seen <= 1'b0;
+    end else begin
+      phase_seen <= axi_phase;
+    end
+  end
+
+  assign first_half = axi_phase ^ phase_seen;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
 
@@ -71,6 +101,32 @@ module so_stream_regs
         if (read_offset_write) begin
           cfg_read_offset[s] <= (cfg_read_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
         end
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    // Committed offset and epoch
+    // -------------------------------------------------------------------------
+
+    // A WRITE_OFFSET write starts a new epoch and loads the offset it writes,
+    // so that primitives placed before it no longer move COMMITTED
+    logic offset_write;
+    logic commit_load;
+
+    assign offset_write = reg_write & first_half & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
+    assign commit_load  = commit_valid & (commit_stream == STREAM_W'(s)) & (commit_epoch == epoch[s]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        committed[s] <= '0;
+        epoch[s]     <= 1'b0;
+      end else begin
+        if (offset_write) begin
+          committed[s] <= (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
+        end else if (commit_load) begin
+          committed[s] <= commit_offset;
+        end
+        epoch[s] <= epoch[s] ^ offset_write;
       end
     end
 
@@ -114,6 +170,7 @@ module so_stream_regs
           REG_WRITTEN_HI:   stream_read_data[s] = written_shadow;
           REG_NEEDED_LO:    stream_read_data[s] = needed[s][31:0];
           REG_NEEDED_HI:    stream_read_data[s] = needed_shadow;
+          REG_COMMITTED:    stream_read_data[s] = {committed[s], 2'b0};
           default:          stream_read_data[s] = '0;
         endcase
       end

@@ -7,42 +7,52 @@ module so_writer
   import so_pkg::STREAMS, so_pkg::LINE_W, so_pkg::BYTES_W, so_pkg::STREAM_W, so_pkg::L2_CREDITS,
          so_pkg::CREDIT_W;
 (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic                     clk,
+  input  logic                     rst,
 
   // Placement from the allocator
-  input  logic                place_valid,
-  output logic                place_ready,
-  input  logic                place_drop,
-  input  logic [STREAM_W-1:0] place_stream,
-  input  logic [LINE_W-1:0]   place_first_line,
-  input  logic [BYTES_W-1:0]  place_bytes,
-  input  logic [47:6]         place_line,
-  input  logic [47:6]         place_next_line,
-  input  logic [3:0]          place_dword,
-  input  logic [47:6]         place_base_line,
-  input  logic [47:6]         place_last_line,
-  input  logic                alloc_idle,
+  input  logic                     place_valid,
+  output logic                     place_ready,
+  input  logic                     place_drop,
+  input  logic [STREAM_W-1:0]      place_stream,
+  input  logic [LINE_W-1:0]        place_first_line,
+  input  logic [BYTES_W-1:0]       place_bytes,
+  input  logic [47:6]              place_line,
+  input  logic [47:6]              place_next_line,
+  input  logic [3:0]               place_dword,
+  input  logic [47:6]              place_base_line,
+  input  logic [47:6]              place_last_line,
+  input  logic                     alloc_idle,
 
   // Staging read port
-  output logic                stg_re,
-  output logic [LINE_W-1:0]   stg_raddr,
-  input  logic [511:0]        stg_rdata,
+  output logic                     stg_re,
+  output logic [LINE_W-1:0]        stg_raddr,
+  input  logic [511:0]             stg_rdata,
 
   // Line pool
-  output logic                free_we,
-  output logic [LINE_W-1:0]   free_line,
-  output logic [LINE_W-1:0]   link_read_line,
-  input  logic [LINE_W-1:0]   link_read_next,
+  output logic                     free_we,
+  output logic [LINE_W-1:0]        free_line,
+  output logic [LINE_W-1:0]        link_read_line,
+  input  logic [LINE_W-1:0]        link_read_next,
 
   // L2 link
-  output logic                l2_req_valid,
-  output logic [47:6]         l2_req_addr,
-  output logic [511:0]        l2_req_data,
-  output logic [63:0]         l2_req_be,
-  input  logic                l2_credit,
+  output logic                     l2_req_valid,
+  output logic [47:6]              l2_req_addr,
+  output logic [511:0]             l2_req_data,
+  output logic [63:0]              l2_req_be,
+  input  logic                     l2_credit,
 
-  output logic                writer_idle
+  // Write offsets and epochs in the always-on block
+  input  logic [STREAMS-1:0][31:2] cfg_write_offset,
+  input  logic [STREAMS-1:0]       cfg_epoch,
+
+  // Committed offsets to the always-on block
+  output logic                     commit_valid,
+  output logic [STREAM_W-1:0]      commit_stream,
+  output logic [31:2]              commit_offset,
+  output logic                     commit_epoch,
+
+  output logic                     writer_idle
 );
 
   // ---------------------------------------------------------------------------
@@ -70,19 +80,28 @@ module so_writer
   logic [41:0]         merge_next_address;
   logic [3:0]          merge_dword;
   logic [4:0]          merge_end;
+  logic                merge_last;
 
-  // Open lines, one for each stream, with dword enables and the age
+  // Open lines, one for each stream, with dword enables, the commit of the
+  // newest primitive that ended in the line, and the age
   logic [STREAMS-1:0]  open_valid;
-  logic [41:0]         open_address [STREAMS];
-  logic [15:0]         open_enable  [STREAMS];
-  logic [511:0]        open_data    [STREAMS];
-  logic [6:0]          open_age     [STREAMS];
+  logic [41:0]         open_address    [STREAMS];
+  logic [15:0]         open_enable     [STREAMS];
+  logic [511:0]        open_data       [STREAMS];
+  logic [STREAMS-1:0]  open_commit;
+  logic [29:0]         open_end_offset [STREAMS];
+  logic [STREAMS-1:0]  open_epoch;
+  logic [6:0]          open_age        [STREAMS];
 
   // Request register and credits
   logic                request_valid;
   logic [41:0]         request_address;
   logic [15:0]         request_enable;
   logic [511:0]        request_data;
+  logic                request_commit;
+  logic [STREAM_W-1:0] request_stream;
+  logic [29:0]         request_end_offset;
+  logic                request_epoch;
   logic [CREDIT_W-1:0] credits;
   logic                credit_return;
   logic                credit_ok;
@@ -185,6 +204,7 @@ module so_writer
       merge_next_address <= next_following;
       merge_dword        <= next_dword;
       merge_end          <= {1'b0, next_dword} + next_dwords_in_line;
+      merge_last         <= ~next_more;
     end
   end
 
@@ -212,18 +232,27 @@ module so_writer
   logic [511:0]             open_current_data;
   logic [15:0]              open_current_enable;
   logic                     open_current_valid;
+  logic                     open_current_commit;
+  logic [29:0]              open_current_end_offset;
+  logic                     open_current_epoch;
   logic [STREAMS-1:0]       address_match;
 
   // The wide selection runs from a one-hot copy of the stream, and each open
   // address is compared on its own, to keep both off the replay decision.
   always_comb begin
-    open_current_data   = '0;
-    open_current_enable = '0;
-    open_current_valid  = 1'b0;
+    open_current_data       = '0;
+    open_current_enable     = '0;
+    open_current_valid      = 1'b0;
+    open_current_commit     = 1'b0;
+    open_current_end_offset = '0;
+    open_current_epoch      = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
-      open_current_data   = open_current_data | ({512{merge_select[s]}} & open_data[s]);
-      open_current_enable = open_current_enable | ({16{merge_select[s]}} & open_enable[s]);
-      open_current_valid  = open_current_valid | (merge_select[s] & open_valid[s]);
+      open_current_data       = open_current_data | ({512{merge_select[s]}} & open_data[s]);
+      open_current_enable     = open_current_enable | ({16{merge_select[s]}} & open_enable[s]);
+      open_current_valid      = open_current_valid | (merge_select[s] & open_valid[s]);
+      open_current_commit     = open_current_commit | (merge_select[s] & open_valid[s] & open_commit[s]);
+      open_current_end_offset = open_current_end_offset | ({30{merge_select[s]}} & open_end_offset[s]);
+      open_current_epoch      = open_current_epoch | (merge_select[s] & open_epoch[s]);
     end
   end
 
@@ -238,6 +267,31 @@ module so_writer
   assign open_in_way  = open_valid[merge_stream] & (~address_match[merge_stream] | overlap);
   assign finished     = merge_end[4];
   assign carry        = merge_end[4] & (|merge_end[3:0]);
+
+  // The last byte of a primitive stays in this line, or is carried into the
+  // next one with the bytes beyond the line
+  logic last_in_line;
+  logic last_in_next;
+
+  assign last_in_line = merge_last & ~carry;
+  assign last_in_next = merge_last & carry;
+
+  // A primitive's end offset is WRITE_OFFSET as it stands while its last line
+  // merges, since the next primitive is allocated no earlier than the edge at
+  // which that merge is done. Reading it here keeps the offset loop free of
+  // extra loads. A WRITE_OFFSET write in between leaves the written value and
+  // the new epoch, whose commit only loads COMMITTED with the value it holds.
+  logic [29:0] merge_end_offset;
+  logic        merge_epoch;
+
+  always_comb begin
+    merge_end_offset = '0;
+    merge_epoch      = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      merge_end_offset = merge_end_offset | ({30{merge_select[s]}} & cfg_write_offset[s]);
+      merge_epoch      = merge_epoch | (merge_select[s] & cfg_epoch[s]);
+    end
+  end
 
   // A line that has to send needs the request register and a credit. Without
   // them, or while the open line in the way goes out first, or while its own
@@ -383,6 +437,9 @@ module so_writer
         open_address[s] <= finished ? merge_next_address : merge_address;
         open_enable[s]  <= finished ? carry_mask : merged_enable;
         open_data[s]    <= open_next_data;
+        open_commit[s]     <= finished ? last_in_next : (merge_last | open_current_commit);
+        open_end_offset[s] <= merge_last ? merge_end_offset : open_end_offset[s];
+        open_epoch[s]      <= merge_last ? merge_epoch : open_epoch[s];
       end
     end
 
@@ -427,6 +484,22 @@ module so_writer
     end
   end
 
+  // The request carries the commit of the newest primitive whose last byte it
+  // holds
+  always_ff @(posedge clk) begin
+    if (send_merge) begin
+      request_commit     <= last_in_line | open_current_commit;
+      request_stream     <= merge_stream;
+      request_end_offset <= last_in_line ? merge_end_offset : open_current_end_offset;
+      request_epoch      <= last_in_line ? merge_epoch : open_current_epoch;
+    end else if (load_request) begin
+      request_commit     <= open_commit[pick_stream];
+      request_stream     <= pick_stream;
+      request_end_offset <= open_end_offset[pick_stream];
+      request_epoch      <= open_epoch[pick_stream];
+    end
+  end
+
   assign l2_req_valid = request_valid;
   assign l2_req_addr  = request_address;
   assign l2_req_data  = request_data;
@@ -452,6 +525,66 @@ module so_writer
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Commit queue
+  // ---------------------------------------------------------------------------
+
+  // One entry for each request in flight, in request order. Credits return in
+  // that order, so each one pops the oldest entry. The pool size is a power of
+  // two, so the pointers wrap by themselves.
+  localparam int QUEUE_W = $clog2(L2_CREDITS);
+
+  logic [QUEUE_W-1:0]    queue_write;
+  logic [QUEUE_W-1:0]    queue_read;
+  logic [L2_CREDITS-1:0] queue_commit;
+  logic [STREAM_W-1:0]   queue_stream     [L2_CREDITS];
+  logic [29:0]           queue_end_offset [L2_CREDITS];
+  logic [L2_CREDITS-1:0] queue_epoch;
+  logic [29:0]           commit_end_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (request_valid) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (credit_return) begin
+        queue_read <= queue_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      queue_commit[queue_write]     <= request_commit;
+      queue_stream[queue_write]     <= request_stream;
+      queue_end_offset[queue_write] <= request_end_offset;
+      queue_epoch[queue_write]      <= request_epoch;
+    end
+  end
+
+  // Registered ahead of the clamps, so the always-on side compares the epoch
+  // in the cycle in which it loads the offset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= credit_return & queue_commit[queue_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_return) begin
+      commit_stream     <= queue_stream[queue_read];
+      commit_end_offset <= queue_end_offset[queue_read];
+      commit_epoch      <= queue_epoch[queue_read];
+    end
+  end
+
+  assign commit_offset = commit_end_offset;
 
   // ---------------------------------------------------------------------------
   // Line returns and status
