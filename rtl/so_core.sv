@@ -30,8 +30,8 @@ module so_core
   input  logic                      cmp_valid,
   output logic                      cmp_ready,
   input  logic [TAG_W-1:0]          cmp_tag,
-  input  logic [TAG_W:0]            cmp_count,
-  input  logic [TAG_W:0]            cmp_data_count,
+  input  logic [COUNT_W-1:0]        cmp_count,
+  input  logic [COUNT_W-1:0]        cmp_data_count,
   output logic                      cmp_tag_free,
   output logic                      cmp_line_free,
 

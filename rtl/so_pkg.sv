@@ -6,8 +6,9 @@
 package so_pkg;
 
   // Reorder buffer
-  localparam int ROB_DEPTH  = 64;
+  localparam int ROB_DEPTH  = 80;
   localparam int TAG_W      = $clog2(ROB_DEPTH);
+  localparam int COUNT_W    = $clog2(ROB_DEPTH + 1);
 
   // Staging lines
   localparam int LINES      = 128;

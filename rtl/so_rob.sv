@@ -4,8 +4,8 @@
 // -----------------------------------------------------------------------------
 
 module so_rob
-  import so_pkg::ROB_DEPTH, so_pkg::TAG_W, so_pkg::LINE_W, so_pkg::BYTES_W, so_pkg::STREAM_W,
-         so_pkg::VERTEX_W;
+  import so_pkg::ROB_DEPTH, so_pkg::TAG_W, so_pkg::COUNT_W, so_pkg::LINE_W, so_pkg::BYTES_W,
+         so_pkg::STREAM_W, so_pkg::VERTEX_W;
 (
   input  logic                clk,
   input  logic                rst,
@@ -16,8 +16,8 @@ module so_rob
   input  logic                cmp_valid,
   output logic                cmp_ready,
   input  logic [TAG_W-1:0]    cmp_tag,
-  input  logic [TAG_W:0]      cmp_count,
-  input  logic [TAG_W:0]      cmp_data_count,
+  input  logic [COUNT_W-1:0]  cmp_count,
+  input  logic [COUNT_W-1:0]  cmp_data_count,
   output logic                cmp_tag_free,
 
   // Metadata from the packer
@@ -48,14 +48,32 @@ module so_rob
 );
 
   // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+
+  // Tags alternate between two banks of 64 rows, so consecutive tags, the last
+  // and tag 0 included, must fall in opposite banks.
+  localparam int ROW_W   = TAG_W - 1;
+  localparam int END_W   = TAG_W + 1;
+  localparam int ENTRY_W = BYTES_W + VERTEX_W + LINE_W + STREAM_W;
+
+  if (ROB_DEPTH % 2 != 0 || ROB_DEPTH < 32 || ROB_DEPTH > 80) begin : g_depth_check
+    $error("so_rob: ROB_DEPTH must be even and from 32 to 80");
+  end
+
+  // ---------------------------------------------------------------------------
   // Completion record register
   // ---------------------------------------------------------------------------
 
-  logic               record_accept;
-  logic               record_valid;
-  logic [TAG_W-1:0]   record_tag;
-  logic [TAG_W:0]     record_count;
-  logic [TAG_W:0]     record_data_count;
+  // The record is kept as its first tag and the ends of its two ranges. An end
+  // is one past the last tag of its range and is not reduced modulo ROB_DEPTH,
+  // so it runs past the last tag when the range wraps. Adding at the port keeps
+  // the carry chains out of the flag decode of the next cycle.
+  logic             record_accept;
+  logic             record_valid;
+  logic [TAG_W-1:0] record_tag;
+  logic [END_W-1:0] range_end;
+  logic [END_W-1:0] data_end;
 
   assign record_accept = cmp_valid & cmp_ready;
 
@@ -71,9 +89,9 @@ module so_rob
 
   always_ff @(posedge clk) begin
     if (record_accept) begin
-      record_tag        <= cmp_tag;
-      record_count      <= cmp_count;
-      record_data_count <= cmp_data_count;
+      record_tag <= cmp_tag;
+      range_end  <= END_W'(cmp_tag) + END_W'(cmp_count);
+      data_end   <= END_W'(cmp_tag) + END_W'(cmp_data_count);
     end
   end
 
@@ -81,76 +99,87 @@ module so_rob
   // Tag range of the record
   // ---------------------------------------------------------------------------
 
-  // The range may wrap past the last tag
+  // A tag at or above the first tag is in a range when it lies below the end,
+  // and a tag below the first tag, reached after the wrap, when it lies below
+  // the end less ROB_DEPTH. Each tag compares registers with constants alone.
   logic [ROB_DEPTH-1:0] set_complete;
   logic [ROB_DEPTH-1:0] set_has_data;
 
-  for (genvar t = 0; t < ROB_DEPTH; t++) begin : g_range
-    logic [TAG_W-1:0] distance;
+  for (genvar t = 0; t < ROB_DEPTH - 1; t++) begin : g_range
+    localparam logic [TAG_W-1:0] TAG         = TAG_W'(t);
+    localparam logic [END_W-1:0] TAG_PLAIN   = END_W'(t);
+    localparam logic [END_W-1:0] TAG_WRAPPED = END_W'(t + ROB_DEPTH);
 
-    if (ROB_DEPTH == (1 << TAG_W)) begin : g_power_of_two
-      assign distance = TAG_W'(t) - record_tag;
-    end else begin : g_wrap
-      assign distance = TAG_W'(t) - record_tag + ((TAG_W'(t) < record_tag) ? TAG_W'(ROB_DEPTH) : '0);
-    end
+    logic at_or_above_first;
 
-    assign set_complete[t] = record_valid & ({1'b0, distance} < record_count);
-    assign set_has_data[t] = {1'b0, distance} < record_data_count;
+    assign at_or_above_first = record_tag <= TAG;
+    assign set_complete[t]   = record_valid & ((at_or_above_first & (range_end > TAG_PLAIN)) | (range_end > TAG_WRAPPED));
+    assign set_has_data[t]   = (at_or_above_first & (data_end > TAG_PLAIN)) | (data_end > TAG_WRAPPED);
   end
+
+  // The last tag is never below the first tag
+  assign set_complete[ROB_DEPTH-1] = record_valid & (range_end > END_W'(ROB_DEPTH - 1));
+  assign set_has_data[ROB_DEPTH-1] = data_end > END_W'(ROB_DEPTH - 1);
 
   // ---------------------------------------------------------------------------
   // Metadata macros
   // ---------------------------------------------------------------------------
 
+  // Bank 0 holds the even tags and bank 1 the odd ones, one entry per row at
+  // row tag / 2, in the low bits of the word.
   logic [TAG_W-1:0] head;
-  logic [TAG_W-1:0] head_next;
-  logic [63:0]      write_word_low;
-  logic [63:0]      write_word_high;
-  logic             write_enable;
+  logic [TAG_W-1:0] head_following;
+  logic [63:0]      entry_word;
+  logic [ROW_W-1:0] even_row;
+  logic [ROW_W-1:0] odd_row;
+  logic [1:0]       write_enable;
   logic [5:0]       write_address;
-  logic [63:0]      write_data_low;
-  logic [63:0]      write_data_high;
+  logic [63:0]      write_data;
   logic             read_enable;
-  logic [5:0]       read_address;
-  logic [63:0]      read_data_low;
-  logic [63:0]      read_data_high;
+  logic [5:0]       read_address_even;
+  logic [5:0]       read_address_odd;
+  logic [63:0]      read_data_even;
+  logic [63:0]      read_data_odd;
 
-  // Macro 0 holds {first line, stream}, macro 1 {bytes, vertices}
-  assign write_word_low  = 64'({meta_first_line, meta_stream});
-  assign write_word_high = 64'({meta_bytes, meta_vertices});
+  assign entry_word = 64'({meta_bytes, meta_vertices, meta_first_line, meta_stream});
 
-  // The head is read again every cycle, so a read returns the head of the next
-  // cycle whether or not the present head is released.
-  assign write_enable    = mbist_active ? mb_meta_we : meta_we;
-  assign write_address   = mbist_active ? mb_meta_waddr : 6'(meta_tag);
-  assign write_data_low  = mbist_active ? mb_meta_wdata : write_word_low;
-  assign write_data_high = mbist_active ? mb_meta_wdata : write_word_high;
-  assign read_enable     = mbist_active ? mb_meta_re : 1'b1;
-  assign read_address    = mbist_active ? mb_meta_raddr : 6'(head_next);
+  // Both banks are read in every cycle, one at the head and the other at its
+  // successor, so the head of the next cycle has its word whether or not the
+  // present head is released. The addresses come from the head registers
+  // alone, which keeps the release decision off the macro pins.
+  assign odd_row  = head[TAG_W-1:1];
+  assign even_row = head[0] ? head_following[TAG_W-1:1] : head[TAG_W-1:1];
 
-  so_sram_2p_64x64 u_meta_low (
+  assign write_enable      = mbist_active ? {2{mb_meta_we}} : {meta_we & meta_tag[0], meta_we & ~meta_tag[0]};
+  assign write_address     = mbist_active ? mb_meta_waddr : 6'(meta_tag[TAG_W-1:1]);
+  assign write_data        = mbist_active ? mb_meta_wdata : entry_word;
+  assign read_enable       = mbist_active ? mb_meta_re : 1'b1;
+  assign read_address_even = mbist_active ? mb_meta_raddr : 6'(even_row);
+  assign read_address_odd  = mbist_active ? mb_meta_raddr : 6'(odd_row);
+
+  so_sram_2p_64x64 u_meta_even (
     .clk           (clk),
-    .write_enable  (write_enable),
+    .write_enable  (write_enable[0]),
     .write_address (write_address),
-    .write_data    (write_data_low),
+    .write_data    (write_data),
     .write_mask    ({64{1'b1}}),
     .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data_low)
+    .read_address  (read_address_even),
+    .read_data     (read_data_even)
   );
 
-  so_sram_2p_64x64 u_meta_high (
+  so_sram_2p_64x64 u_meta_odd (
     .clk           (clk),
-    .write_enable  (write_enable),
+    .write_enable  (write_enable[1]),
     .write_address (write_address),
-    .write_data    (write_data_high),
+    .write_data    (write_data),
     .write_mask    ({64{1'b1}}),
     .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data_high)
+    .read_address  (read_address_odd),
+    .read_data     (read_data_odd)
   );
 
-  assign meta_rdata = {read_data_high, read_data_low};
+  assign meta_rdata = {read_data_odd, read_data_even};
 
   // ---------------------------------------------------------------------------
   // Write bypass
@@ -160,10 +189,7 @@ module so_rob
   // head meet at one edge. That write is kept for one cycle and used instead.
   logic                last_we;
   logic [TAG_W-1:0]    last_tag;
-  logic [LINE_W-1:0]   last_first_line;
-  logic [BYTES_W-1:0]  last_bytes;
-  logic [VERTEX_W-1:0] last_vertices;
-  logic [STREAM_W-1:0] last_stream;
+  logic [ENTRY_W-1:0]  last_entry;
   logic                prefetch_valid;
 
   always_ff @(posedge clk) begin
@@ -178,11 +204,8 @@ module so_rob
 
   always_ff @(posedge clk) begin
     if (meta_we) begin
-      last_tag        <= meta_tag;
-      last_first_line <= meta_first_line;
-      last_bytes      <= meta_bytes;
-      last_vertices   <= meta_vertices;
-      last_stream     <= meta_stream;
+      last_tag   <= meta_tag;
+      last_entry <= entry_word[ENTRY_W-1:0];
     end
   end
 
@@ -191,12 +214,11 @@ module so_rob
   // ---------------------------------------------------------------------------
 
   // The head is kept in binary, as its successor and one-hot, so that the flag
-  // selection and the read address need no decoder or incrementer.
+  // selection and the read addresses need no decoder or incrementer.
   logic [ROB_DEPTH-1:0] complete;
   logic [ROB_DEPTH-1:0] has_data;
   logic [ROB_DEPTH-1:0] meta_valid;
   logic [ROB_DEPTH-1:0] head_select;
-  logic [TAG_W-1:0]     head_following;
   logic                 head_empty;
   logic                 head_waiting;
   logic                 head_stored;
@@ -205,6 +227,7 @@ module so_rob
   logic                 release_empty;
   logic                 release_data;
   logic                 release_head;
+  logic [ENTRY_W-1:0]   head_entry;
 
   assign head_empty   = |(complete & ~has_data & head_select);
   assign head_waiting = |(complete & has_data & head_select);
@@ -217,8 +240,6 @@ module so_rob
   assign release_empty = head_empty;
   assign release_data  = ~rel_stall & ((head_stored & prefetch_valid) | (head_waiting & (live_hit | last_hit)));
   assign release_head  = release_empty | release_data;
-
-  assign head_next     = release_head ? head_following : head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,23 +260,17 @@ module so_rob
   // Release fields
   always_comb begin
     if (live_hit) begin
-      rel_first_line = meta_first_line;
-      rel_bytes      = meta_bytes;
-      rel_vertices   = meta_vertices;
-      rel_stream     = meta_stream;
+      head_entry = entry_word[ENTRY_W-1:0];
     end else if (last_hit) begin
-      rel_first_line = last_first_line;
-      rel_bytes      = last_bytes;
-      rel_vertices   = last_vertices;
-      rel_stream     = last_stream;
+      head_entry = last_entry;
+    end else if (head[0]) begin
+      head_entry = read_data_odd[ENTRY_W-1:0];
     end else begin
-      rel_first_line = read_data_low[STREAM_W +: LINE_W];
-      rel_bytes      = read_data_high[VERTEX_W +: BYTES_W];
-      rel_vertices   = read_data_high[VERTEX_W-1:0];
-      rel_stream     = read_data_low[STREAM_W-1:0];
+      head_entry = read_data_even[ENTRY_W-1:0];
     end
   end
 
+  assign {rel_bytes, rel_vertices, rel_first_line, rel_stream} = head_entry;
   assign rel_valid = release_data;
 
   // ---------------------------------------------------------------------------
