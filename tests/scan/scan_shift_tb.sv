@@ -24,14 +24,14 @@ module scan_shift_tb;
   logic         emit_ready;
   logic [255:0] emit_data;
   logic [3:0]   emit_dwords;
-  logic [5:0]   emit_tag;
+  logic [6:0]   emit_tag;
   logic [1:0]   emit_stream;
   logic         emit_last;
   logic [7:0]   emit_vertices;
 
   logic         cmp_valid;
   logic         cmp_ready;
-  logic [5:0]   cmp_tag;
+  logic [6:0]   cmp_tag;
   logic [6:0]   cmp_count;
   logic [6:0]   cmp_data_count;
   logic         cmp_tag_free;
