@@ -75,14 +75,25 @@ the packer can finish one line and start the next in the same cycle.
 1.3 Reorder buffer
 ------------------
 
-Completion flags are kept in flops, one for each tag. The metadata of each tag
-fills 128 bits of the two 64x64 macros: macro 0 holds the first line and the
-stream, macro 1 the byte length and the vertex count. A completion record sets
-the flags of a range of tags, which may wrap past the last tag. The head tag is
-released when its flag is set and, if it carries data, its metadata has been
-written. The metadata of the head tag is prefetched, and a metadata write in the
-cycle of the prefetch is bypassed to it, because the macro returns old data for
-a read and a write of one address in the same cycle.
+Completion flags are kept in flops, one for each tag. The metadata of a tag
+(first line, byte length, vertex count and stream) takes 28 bits and is kept
+whole in one of the two 64x64 macros. The macro is chosen by the low bit of the
+tag and the row is the tag divided by two, so 80 tags use 40 rows of each macro.
+Consecutive tags lie in different macros, also across the wrap from tag 79 to
+tag 0, which is why the reorder depth must be even. Both macros are read in
+every cycle, one at the head tag and the other at the tag after it, with
+addresses taken from the head register alone. The head of the next cycle
+therefore finds its metadata whether or not the present head is released.
+
+A completion record is registered with its first tag and the ends of its two
+ranges (all tags, and the tags with data), each end taken as the first tag plus
+the count without reduction modulo 80. In the next cycle each tag is compared
+with these registers and sets its flag, also in a range that wraps past tag 79.
+The head tag is released when its flag is set and, if it carries data, its
+metadata has been written. A metadata write of the head tag in the cycle of the
+head decision, or in the cycle before it, is bypassed to the release, because
+the macro returns old data for a read and a write of one address at the same
+edge.
 
 1.4 Allocation and writing
 --------------------------
