@@ -87,12 +87,12 @@ module so_rob
     end
   end
 
+  // These load every cycle and count only with record_valid, which keeps the
+  // adders of the input path free of an enable
   always_ff @(posedge clk) begin
-    if (record_accept) begin
-      record_tag <= cmp_tag;
-      range_end  <= END_W'(cmp_tag) + END_W'(cmp_count);
-      data_end   <= END_W'(cmp_tag) + END_W'(cmp_data_count);
-    end
+    record_tag <= cmp_tag;
+    range_end  <= END_W'(cmp_tag) + END_W'(cmp_count);
+    data_end   <= END_W'(cmp_tag) + END_W'(cmp_data_count);
   end
 
   // ---------------------------------------------------------------------------
