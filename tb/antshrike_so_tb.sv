@@ -8,7 +8,6 @@ module antshrike_so_tb;
   timeunit      1ns;
   timeprecision 1ps;
 
-  import so_pkg::*;
   import so_tb_pkg::*;
 
   // ===========================================================================
@@ -32,8 +31,8 @@ module antshrike_so_tb;
   logic                 cmp_valid;
   logic                 cmp_ready;
   logic [TAG_W-1:0]     cmp_tag;
-  logic [TAG_W:0]       cmp_count;
-  logic [TAG_W:0]       cmp_data_count;
+  logic [COUNT_W-1:0]   cmp_count;
+  logic [COUNT_W-1:0]   cmp_data_count;
   logic                 cmp_tag_free;
   logic                 cmp_line_free;
 
@@ -686,8 +685,8 @@ module antshrike_so_tb;
     wave           = fe_record_wave;
     cmp_valid      = 1'b1;
     cmp_tag        = TAG_W'(wave.first_tag);
-    cmp_count      = (TAG_W + 1)'(wave.count);
-    cmp_data_count = (TAG_W + 1)'(wave.data_count);
+    cmp_count      = COUNT_W'(wave.count);
+    cmp_data_count = COUNT_W'(wave.data_count);
     if (cmp_ready !== 1'b1)
       return;
 
@@ -1734,7 +1733,7 @@ module antshrike_so_tb;
     for (int s = 0; s < STREAMS; s++)
       configure_stream(s, stream_base(s), 64'h0000_4000, 1'b0, 64 * s + 8, 1'b0, 64 * s + 8);
 
-    // 100 primitives, so the head stops at tag 36
+    // 100 primitives, so the head stops at tag 20
     for (int w = 0; w < 10; w++) begin
       wave = make_wave(10, 4, 1);
       for (int i = 0; i < 10; i++)
@@ -1743,7 +1742,7 @@ module antshrike_so_tb;
     end
     wait_idle(60000);
     if (fe_next_tag != 100 % ROB_DEPTH)
-      fail("power run did not stop with the head at tag 36");
+      fail("power run did not stop with the head at tag 20");
 
     // Power cycle; offsets and counters are kept
     $display("power: request at cycle %0d with the head at tag %0d", cycle, fe_next_tag);

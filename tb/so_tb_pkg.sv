@@ -6,6 +6,19 @@
 package so_tb_pkg;
 
   // ---------------------------------------------------------------------------
+  // Sizes of the interface
+  // ---------------------------------------------------------------------------
+
+  // Taken from the interface, not from the RTL's package, so that the bench
+  // holds the unit to the specified depth
+  localparam int ROB_DEPTH  = 80;
+  localparam int TAG_W      = 7;
+  localparam int COUNT_W    = 7;
+  localparam int LINES      = 128;
+  localparam int STREAMS    = 4;
+  localparam int L2_CREDITS = 16;
+
+  // ---------------------------------------------------------------------------
   // Primitive
   // ---------------------------------------------------------------------------
 
