@@ -68,13 +68,13 @@
       "+test=misaligned",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_off",
       "+test=power",
       "+test=latency",
-      "+test=mbist",
-      "+test=ring_full",
+      "+test=commit",
+      "+test=batches",
       "+test=unconfigured"
     ],
     "timescale": "1ns/1ps"

@@ -191,6 +191,14 @@ module antshrike_so_tb;
   localparam int AXI_LANDS    = 3;
   localparam int READ_SAMPLES = 3;
 
+  // COMMITTED moves by the third clk edge after the edge that samples the
+  // credit, and a read samples at or after the clk_axi edge that follows its
+  // handshake, so a read handshaked COMMIT_LAG testbench cycles after the
+  // credit must see the new value. An open line is loaded by the 68th cycle
+  // with a credit after it last took new data.
+  localparam int COMMIT_LAG   = 3;
+  localparam int AGE_BOUND    = 68;
+
   // Timed register model: allocations, register writes and read samples
   // enter the model in the clk cycle in which they act
   bit          model_timed;
@@ -208,18 +216,63 @@ module antshrike_so_tb;
   logic [31:0] sample_shadow;
   bit          axi_write_open;
 
-  // L2 link
+  // L2 link: credits return in request order, each making its request's
+  // write visible
+  so_request link_pending[$];
   int     link_outstanding;
-  longint link_credit_due[$];
   int     link_latency_min;
   int     link_latency_max;
   int     link_stall_permille;
   longint link_stall_until;
+  bit     link_hold;
+  int     link_credit_spacing;
+  longint link_last_credit;
   longint link_requests;
   longint link_bytes;
   bit     measure_on;
   longint measure_bytes;
   longint measure_beats;
+
+  // Committed offsets: per stream, the value last loaded (entry 0) and the
+  // end offsets of the written primitives placed since, in allocation order
+  logic [31:0] commit_value[STREAMS][$];
+  so_prim      commit_prim [STREAMS][$];
+  longint      commit_reads;
+  longint      axi_read_taken;
+
+  // Background reads of COMMITTED, which stop for resets and timed cases
+  bit          poll_enable;
+  bit          poll_busy;
+  int          poll_stream;
+  int          poll_gap;
+  longint      poll_next;
+  int          axi_users;
+
+  // Accesses handed to the AXI4-Lite processes
+  int          write_asked;
+  int          write_served;
+  int          write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  int          write_response;
+  int          read_asked;
+  int          read_served;
+  int          read_address;
+  int          read_response;
+  logic [31:0] read_data;
+
+  // Open-line age bound: a watched primitive and the one released after it
+  so_prim      age_prim;
+  so_prim      age_next;
+  int          age_extra;
+  int          age_other_stream;
+  int          age_other_requests;
+  int          age_worst;
+  bit          credit_log[longint];
+
+  // rst_axi_n in traffic: primitives released near it may fit or overflow
+  bit          axi_reset_window;
+  longint      api_last_uid;
 
   // Resets, handshake and BIST
   bit     started;
@@ -282,6 +335,8 @@ module antshrike_so_tb;
       tag_modeled[t] = 1'b0;
       tag_prim[t]    = null;
     end
+    for (int s = 0; s < STREAMS; s++)
+      commit_load(s, 32'h0);
   endfunction
 
   function automatic void model_axi_reset();
@@ -308,14 +363,23 @@ module antshrike_so_tb;
       free_bytes = size - (model_write[s] - model_read[s]);
     else
       free_bytes = model_read[s] - model_write[s];
-    model_needed[s] += prim.vertices;
+    if (prim.uid <= api_last_uid)
+      fail($sformatf("primitive %0d released after primitive %0d, out of API order", prim.uid, api_last_uid));
+    api_last_uid       = prim.uid;
+    prim.release_cycle = cycle;
+    model_needed[s]   += prim.vertices;
     prim.fits = 1'b0;
     if (!usable || free_bytes < prim.bytes) begin
       model_overflows++;
       return;
     end
 
-    prim.fits = 1'b1;
+    prim.fits         = 1'b1;
+    prim.optional     = axi_reset_window;
+    prim.ring_base    = model_base[s];
+    prim.ring_size    = size;
+    prim.start_wrap   = model_write_wrap[s];
+    prim.start_offset = model_write[s];
     model_fits++;
     model_written[s] += prim.vertices;
     for (int b = 0; b < prim.bytes; b++) begin
@@ -335,6 +399,64 @@ module antshrike_so_tb;
       model_write_wrap[s] = !model_write_wrap[s];
     end else begin
       model_write[s] = next_offset;
+    end
+    prim.end_word = offset_word(model_write_wrap[s], model_write[s]);
+    commit_value[s].push_back(prim.end_word);
+    commit_prim[s].push_back(prim);
+  endfunction
+
+  // ===========================================================================
+  // Specification model: committed offsets
+  // ===========================================================================
+
+  // rst_n and every WRITE_OFFSET write load the register and start a new epoch
+  function automatic void commit_load(int s, logic [31:0] value);
+    commit_value[s].delete();
+    commit_prim[s].delete();
+    commit_value[s].push_back(value);
+    commit_prim[s].push_back(null);
+  endfunction
+
+  // A read of COMMITTED must return the end offset of a primitive whose writes
+  // were all visible in the L2 model when the response came, and no earlier
+  // one than the last whose credit was back COMMIT_LAG cycles before the
+  // handshake. Credits return in request order, so visibility follows
+  // allocation order. A value once read bounds every later read from below.
+  function automatic void commit_check(int s, logic [31:0] value, longint handshake);
+    int     low;
+    int     high;
+    int     match;
+    so_prim prim;
+    string  note;
+    low  = 0;
+    high = 0;
+    for (int k = 1; k < commit_value[s].size(); k++) begin
+      prim = commit_prim[s][k];
+      if (prim.visible_cycle < 0 || prim.visible_cycle >= cycle)
+        break;
+      high = k;
+      if (prim.visible_cycle + COMMIT_LAG <= handshake)
+        low = k;
+    end
+    match = -1;
+    for (int k = low; k <= high && match < 0; k++)
+      if (commit_value[s][k] == value)
+        match = k;
+    commit_reads++;
+    if (match < 0) begin
+      for (int k = 0; k < commit_value[s].size() && k <= high + 4; k++) begin
+        note = "";
+        if (k == low)
+          note = {note, ", lowest allowed"};
+        if (k == high)
+          note = {note, ", last with its writes visible"};
+        $display("COMMITTED[%0d] entry %0d: 0x%08h%s", s, k, commit_value[s][k], note);
+      end
+      fail($sformatf("COMMITTED[%0d] read 0x%08h, outside the allowed entries %0d to %0d", s, value, low, high));
+    end
+    repeat (match) begin
+      void'(commit_value[s].pop_front());
+      void'(commit_prim[s].pop_front());
     end
   endfunction
 
@@ -369,7 +491,8 @@ module antshrike_so_tb;
   endfunction
 
   // Register value of a stream register; a HI address gives the counter's own
-  // high half, not the shadow that a read returns
+  // high half, not the shadow that a read returns, and COMMITTED is given as
+  // WRITE_OFFSET, which it equals once every credit is back
   function automatic logic [31:0] model_register(int address);
     int s;
     s = (address >> 6) & 3;
@@ -383,6 +506,7 @@ module antshrike_so_tb;
       'h18:    return model_written[s][63:32];
       'h1C:    return model_needed[s][31:0];
       'h20:    return model_needed[s][63:32];
+      'h24:    return offset_word(model_write_wrap[s], model_write[s]);
       default: return '0;
     endcase
   endfunction
@@ -397,6 +521,7 @@ module antshrike_so_tb;
       'h0C: begin
         model_write_wrap[s] = value[31];
         model_write[s]      = longint'({value[30:2], 2'b0});
+        commit_load(s, offset_word(model_write_wrap[s], model_write[s]));
       end
       'h10: begin
         model_read_wrap[s] = value[31];
@@ -515,6 +640,9 @@ module antshrike_so_tb;
     prim.bytes    = bytes;
     prim.vertices = vertices;
     prim.lines    = (bytes + 63) / 64;
+    prim.release_cycle       = -1;
+    prim.first_request_cycle = -1;
+    prim.visible_cycle       = -1;
     dwords        = bytes / 4;
     while (dwords > 0) begin
       chunk = random_beats ? random_range(1, 8) : 8;
@@ -533,6 +661,7 @@ module antshrike_so_tb;
     wave.data_count     = 0;
     wave.lines_per_prim = lines_per_prim;
     wave.record_gap     = record_gap;
+    wave.lines_reserved = count * lines_per_prim;
     wave.watch_latency  = latency_watch;
     wave.record_anchor  = null;
     wave.record_anchor_offset = 0;
@@ -547,18 +676,55 @@ module antshrike_so_tb;
     wave.data_count = wave.prims.size();
   endfunction
 
-  // Launch: tags and lines for the whole reservation
+  // Launch: tags and lines for the whole reservation, or for the next batch
+  // of a wave that exceeds the tags or lines of the pool
   function automatic void fe_launch();
     so_wave wave;
-    int     need_lines;
-    int     tag;
+    so_wave batch;
+    int     tags;
+    int     lines;
+    int     room;
     if (fe_waiting.size() == 0 || !fe_may_send())
       return;
-    wave       = fe_waiting[0];
-    need_lines = wave.count * wave.lines_per_prim;
-    if (fe_tags_free < wave.count || fe_lines_free < need_lines)
+    wave = fe_waiting[0];
+    if (wave.count <= ROB_DEPTH && wave.lines_reserved <= LINES) begin
+      if (fe_tags_free < wave.count || fe_lines_free < wave.lines_reserved)
+        return;
+      void'(fe_waiting.pop_front());
+      fe_reserve(wave);
       return;
-    void'(fe_waiting.pop_front());
+    end
+
+    // A batch takes what is free, up to what the rest of the wave can need,
+    // and the next one waits for this one's record. Later waves wait behind.
+    if (wave.open_batch != null && !wave.open_batch.sent)
+      return;
+    tags  = wave.count - wave.covered;
+    lines = tags * wave.lines_per_prim;
+    if (tags > fe_tags_free)
+      tags = fe_tags_free;
+    if (lines > fe_lines_free)
+      lines = fe_lines_free;
+    if (tags < 1 || lines < wave.lines_per_prim)
+      return;
+    room  = lines / wave.lines_per_prim;
+    if (room > tags)
+      room = tags;
+    batch = make_wave(tags, wave.lines_per_prim, wave.record_gap);
+    batch.lines_reserved = lines;
+    batch.watch_latency  = 1'b0;
+    for (int i = wave.covered; i < wave.covered + room && i < wave.prims.size(); i++)
+      wave_add(batch, wave.prims[i]);
+    wave.covered   += room;
+    wave.batches++;
+    wave.open_batch = batch;
+    if (wave.covered >= wave.prims.size())
+      void'(fe_waiting.pop_front());
+    fe_reserve(batch);
+  endfunction
+
+  function automatic void fe_reserve(so_wave wave);
+    int tag;
     wave.first_tag       = fe_next_tag;
     wave.bursts_left     = wave.data_count;
     wave.last_beat_cycle = cycle;
@@ -577,7 +743,7 @@ module antshrike_so_tb;
     end
     fe_next_tag   = (wave.first_tag + wave.count) % ROB_DEPTH;
     fe_tags_free  -= wave.count;
-    fe_lines_free -= need_lines;
+    fe_lines_free -= wave.lines_reserved;
     fe_records.push_back(wave);
   endfunction
 
@@ -697,6 +863,7 @@ module antshrike_so_tb;
       fail("latency record does not reach an empty reorder head");
     fe_records.delete(fe_record_index);
     fe_record_wave = null;
+    wave.sent      = 1'b1;
     fe_records_accepted++;
     fe_last_record_cycle = cycle;
     lines_used = 0;
@@ -706,7 +873,7 @@ module antshrike_so_tb;
       lines_used += wave.prims[i].lines;
     model_advance();
     fe_lines_completed += lines_used;
-    fe_lines_free      += wave.count * wave.lines_per_prim - lines_used;
+    fe_lines_free      += wave.lines_reserved - lines_used;
     if (wave.watch_latency) begin
       if (wave.data_count == 0 || !wave.prims[0].fits)
         fail("latency record without a head primitive that fits");
@@ -754,8 +921,9 @@ module antshrike_so_tb;
 
   function automatic void link_reset();
     link_outstanding = 0;
-    link_credit_due.delete();
+    link_pending.delete();
     link_stall_until = 0;
+    link_last_credit = 0;
     l2_credit        = 1'b0;
   endfunction
 
@@ -765,13 +933,18 @@ module antshrike_so_tb;
     int          count;
     int          origin;
     logic [7:0]  value;
+    so_prim      prim;
+    so_request   request;
+    int          bytes_of[int];
     count        = $countones(l2_req_be);
     line_address = {l2_req_addr, 6'b0};
     link_requests++;
     link_outstanding++;
     if (link_outstanding > L2_CREDITS)
       fail($sformatf("L2 request without a credit (%0d outstanding)", link_outstanding));
-    link_credit_due.push_back(cycle + random_range(link_latency_min, link_latency_max));
+    request     = new;
+    request.due = cycle + random_range(link_latency_min, link_latency_max);
+    link_pending.push_back(request);
     if (count == 0)
       fail($sformatf("L2 request to line 0x%012h with no byte enabled", line_address));
     if (latency_pending &&
@@ -779,7 +952,8 @@ module antshrike_so_tb;
       fail($sformatf("first L2 request after the record does not carry the head primitive's first byte 0x%012h",
                      latency_address));
 
-    // Each enabled byte takes the oldest value still owed to its address
+    // Each enabled byte takes the oldest value still owed to its address, so
+    // a byte enabled twice finds nothing owed or another primitive's value
     for (int b = 0; b < 64; b++) begin
       if (!l2_req_be[b])
         continue;
@@ -794,6 +968,14 @@ module antshrike_so_tb;
         expect_origin.delete(address);
       end
       bytes_pending--;
+      prim = all_prims[origin / 2048];
+      prim.bytes_sent++;
+      if (prim.first_request_cycle < 0)
+        prim.first_request_cycle = cycle;
+      if (bytes_of.exists(prim.uid))
+        bytes_of[prim.uid]++;
+      else
+        bytes_of[prim.uid] = 1;
       if (l2_req_data[8 * b +: 8] !== value) begin
         $display("L2 write to line 0x%012h, enables %016h, byte %0d: expected byte %0d of primitive %0d (tag %0d, stream %0d, %0d bytes); dword seen there is %s",
                  line_address, l2_req_be, b, origin % 2048, origin / 2048, all_prims[origin / 2048].tag,
@@ -802,6 +984,12 @@ module antshrike_so_tb;
         fail($sformatf("L2 write to 0x%012h: data %02h, expected %02h", address, l2_req_data[8 * b +: 8], value));
       end
     end
+    foreach (bytes_of[uid]) begin
+      request.uids.push_back(uid);
+      request.counts.push_back(bytes_of[uid]);
+    end
+    if (age_prim != null && age_next.first_request_cycle >= 0 && prim.stream == age_other_stream)
+      age_other_requests++;
     link_bytes += count;
     if (measure_on)
       measure_bytes += count;
@@ -817,19 +1005,72 @@ module antshrike_so_tb;
     return "no primitive's data";
   endfunction
 
+  // The oldest request's write becomes visible with its credit
   function automatic void link_credits();
+    so_request request;
+    so_prim    prim;
     l2_credit = 1'b0;
     if (!rst_n)
       return;
     if (link_stall_until <= cycle && random_chance(link_stall_permille))
       link_stall_until = cycle + random_range(40, 300);
-    if (link_stall_until > cycle || link_credit_due.size() == 0)
+    if (link_hold || link_stall_until > cycle || link_pending.size() == 0)
       return;
-    if (link_credit_due[0] <= cycle) begin
-      void'(link_credit_due.pop_front());
-      link_outstanding--;
-      l2_credit = 1'b1;
+    if (link_pending[0].due > cycle || cycle < link_last_credit + link_credit_spacing)
+      return;
+    request = link_pending.pop_front();
+    link_outstanding--;
+    link_last_credit = cycle;
+    l2_credit        = 1'b1;
+    foreach (request.uids[i]) begin
+      prim = all_prims[request.uids[i]];
+      prim.bytes_visible += request.counts[i];
+      if (prim.bytes_visible == prim.bytes)
+        prim.visible_cycle = cycle;
     end
+  endfunction
+
+  // ===========================================================================
+  // Open-line age bound
+  // ===========================================================================
+
+  // The watched primitive merged before the one released after it, which
+  // fills its line and is sent from the merge no earlier than the next
+  // cycle. Two cycles before that request is therefore no earlier than the
+  // watched line's last new data, and the bound counts from there.
+  function automatic void age_track();
+    longint start;
+    longint load;
+    longint limit;
+    int     credited;
+    credit_log[cycle] = link_outstanding < L2_CREDITS;
+    if (age_prim.first_request_cycle < 0)
+      return;
+    if (age_next.first_request_cycle < 0 || age_next.first_request_cycle > age_prim.first_request_cycle)
+      fail($sformatf("stream %0d line was sent before the primitive after it, so it never aged", age_prim.stream));
+    start    = age_next.first_request_cycle - 2;
+    load     = age_prim.first_request_cycle - 1;
+    limit    = -1;
+    credited = 0;
+    for (longint c = start + 1; c <= load; c++) begin
+      if (!credit_log.exists(c))
+        fail("testbench lost the credit log of the age bound");
+      if (credit_log[c]) begin
+        credited++;
+        if (credited == AGE_BOUND)
+          limit = c;
+      end
+    end
+    $display("age bound: stream %0d line loaded %0d cycles after its last new data at the latest, %0d of them with a credit (bound %0d, allowance %0d cycles), while stream %0d sent %0d requests",
+             age_prim.stream, load - start, credited, AGE_BOUND, age_extra, age_other_stream, age_other_requests);
+    if (limit >= 0 && load > limit + age_extra)
+      fail($sformatf("stream %0d line loaded %0d cycles after the %0dth cycle with a credit since its last new data",
+                     age_prim.stream, load - limit, AGE_BOUND));
+    if (credited > age_worst)
+      age_worst = credited;
+    age_prim = null;
+    age_next = null;
+    credit_log.delete();
   endfunction
 
   // ===========================================================================
@@ -973,6 +1214,8 @@ module antshrike_so_tb;
     check_latency();
     if (rst_n && l2_req_valid === 1'b1)
       link_request();
+    if (age_prim != null)
+      age_track();
     if (rst_n)
       fe_returns();
     link_credits();
@@ -1004,6 +1247,22 @@ module antshrike_so_tb;
   endtask
 
   // ===========================================================================
+  // Registers
+  // ===========================================================================
+
+  localparam int REG_STATUS       = 12'h000;
+  localparam int REG_BASE_LO      = 12'h100;
+  localparam int REG_BASE_HI      = 12'h104;
+  localparam int REG_SIZE         = 12'h108;
+  localparam int REG_WRITE_OFFSET = 12'h10C;
+  localparam int REG_READ_OFFSET  = 12'h110;
+  localparam int REG_WRITTEN_LO   = 12'h114;
+  localparam int REG_WRITTEN_HI   = 12'h118;
+  localparam int REG_NEEDED_LO    = 12'h11C;
+  localparam int REG_NEEDED_HI    = 12'h120;
+  localparam int REG_COMMITTED    = 12'h124;
+
+  // ===========================================================================
   // AXI4-Lite driver
   // ===========================================================================
 
@@ -1024,7 +1283,62 @@ module antshrike_so_tb;
     return cycle > reset_any_last + 30;
   endfunction
 
+  // Accesses are served by one process for writes and one for reads, so
+  // that their code is built once and not at every call. The sequence's
+  // accesses wait for a background read of COMMITTED to finish, and no
+  // background read starts while the sequence has an access open.
   task automatic axi_write(int address, logic [31:0] data, logic [3:0] strobe, int response);
+    axi_users++;
+    while (poll_busy)
+      step();
+    write_address  = address;
+    write_data     = data;
+    write_strobe   = strobe;
+    write_response = response;
+    write_asked++;
+    wait (write_served == write_asked);
+    axi_users--;
+  endtask
+
+  task automatic axi_read(int address, output logic [31:0] data, input int response);
+    axi_users++;
+    while (poll_busy)
+      step();
+    read_address  = address;
+    read_response = response;
+    read_asked++;
+    wait (read_served == read_asked);
+    data = read_data;
+    axi_users--;
+  endtask
+
+  initial begin
+    forever begin
+      wait (write_served != write_asked);
+      axi_write_body(write_address, write_data, write_strobe, write_response);
+      write_served = write_asked;
+    end
+  end
+
+  // Background reads of COMMITTED take turns over the streams
+  initial begin
+    logic [31:0] value;
+    forever begin
+      wait (read_served != read_asked || (poll_enable && axi_users == 0 && cycle >= poll_next));
+      if (read_served != read_asked) begin
+        axi_read_body(read_address, read_data, read_response);
+        read_served = read_asked;
+      end else begin
+        poll_busy = 1'b1;
+        axi_read_body(stream_reg(poll_stream, REG_COMMITTED), value, OKAY);
+        poll_busy   = 1'b0;
+        poll_stream = (poll_stream + 1) % STREAMS;
+        poll_next   = cycle + poll_gap;
+      end
+    end
+  end
+
+  task automatic axi_write_body(int address, logic [31:0] data, logic [3:0] strobe, int response);
     bit address_done;
     bit data_done;
     int slots;
@@ -1075,7 +1389,7 @@ module antshrike_so_tb;
     axi_write_open = 1'b0;
   endtask
 
-  task automatic axi_read(int address, output logic [31:0] data, input int response);
+  task automatic axi_read_body(int address, output logic [31:0] data, input int response);
     int slots;
     axi_slot();
     if (axi_settled() && axi_arready !== 1'b1)
@@ -1090,6 +1404,7 @@ module antshrike_so_tb;
         fail($sformatf("AXI read of 0x%03h not accepted", address));
     end
     model_read_taken(address);
+    axi_read_taken = cycle;
 
     // Data within three clk_axi cycles of the handshake
     axi_slot();
@@ -1107,24 +1422,29 @@ module antshrike_so_tb;
     data = axi_rdata;
     if (axi_rresp !== 2'(response))
       fail($sformatf("AXI read of 0x%03h: rresp %0d, expected %0d", address, axi_rresp, response));
+    if (response == OKAY && address >= 'h100 && address < 'h200 && (address & 'h3F) == 'h24)
+      commit_check((address >> 6) & 3, data, axi_read_taken);
     axi_slot();
     axi_rready = 1'b0;
   endtask
 
   // ===========================================================================
-  // Registers
+  // Background reads of COMMITTED
   // ===========================================================================
 
-  localparam int REG_STATUS       = 12'h000;
-  localparam int REG_BASE_LO      = 12'h100;
-  localparam int REG_BASE_HI      = 12'h104;
-  localparam int REG_SIZE         = 12'h108;
-  localparam int REG_WRITE_OFFSET = 12'h10C;
-  localparam int REG_READ_OFFSET  = 12'h110;
-  localparam int REG_WRITTEN_LO   = 12'h114;
-  localparam int REG_WRITTEN_HI   = 12'h118;
-  localparam int REG_NEEDED_LO    = 12'h11C;
-  localparam int REG_NEEDED_HI    = 12'h120;
+  task automatic poll_start();
+    poll_enable = 1'b1;
+  endtask
+
+  task automatic poll_stop();
+    poll_enable = 1'b0;
+    while (poll_busy)
+      step();
+  endtask
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
 
   function automatic int stream_reg(int stream, int register);
     return register + 32'h40 * stream;
@@ -1139,15 +1459,6 @@ module antshrike_so_tb;
     axi_read(address, data, OKAY);
     if (data !== expected)
       fail($sformatf("register %s (0x%03h) read 0x%08h, expected 0x%08h", name, address, data, expected));
-  endtask
-
-  task automatic counter_expect(int stream, int register, longint expected, string name);
-    logic [31:0] low;
-    logic [31:0] high;
-    axi_read(stream_reg(stream, register), low, OKAY);
-    axi_read(stream_reg(stream, register + 4), high, OKAY);
-    if ({high, low} !== 64'(expected))
-      fail($sformatf("stream %0d %s read %0d, expected %0d", stream, name, {high, low}, expected));
   endtask
 
   function automatic logic [31:0] offset_word(bit wrap, longint offset);
@@ -1167,6 +1478,7 @@ module antshrike_so_tb;
     model_read[stream]       = read_offset & 64'h7FFF_FFFC;
     model_write_wrap[stream] = write_wrap;
     model_write[stream]      = write_offset & 64'h7FFF_FFFC;
+    commit_load(stream, offset_word(write_wrap, model_write[stream]));
   endtask
 
   task automatic set_read_offset(int stream, bit wrap, longint offset);
@@ -1181,17 +1493,7 @@ module antshrike_so_tb;
   endtask
 
   task automatic check_stream_registers();
-    for (int s = 0; s < STREAMS; s++) begin
-      reg_expect(stream_reg(s, REG_WRITE_OFFSET), offset_word(model_write_wrap[s], model_write[s]),
-                 $sformatf("WRITE_OFFSET[%0d]", s));
-      reg_expect(stream_reg(s, REG_READ_OFFSET), offset_word(model_read_wrap[s], model_read[s]),
-                 $sformatf("READ_OFFSET[%0d]", s));
-      reg_expect(stream_reg(s, REG_SIZE), {1'b0, model_size[s][30:6], 6'b0}, $sformatf("SIZE[%0d]", s));
-      reg_expect(stream_reg(s, REG_BASE_LO), {model_base[s][31:6], 6'b0}, $sformatf("BASE_LO[%0d]", s));
-      reg_expect(stream_reg(s, REG_BASE_HI), {16'b0, model_base[s][47:32]}, $sformatf("BASE_HI[%0d]", s));
-      counter_expect(s, REG_WRITTEN_LO, model_written[s], "WRITTEN");
-      counter_expect(s, REG_NEEDED_LO, model_needed[s], "NEEDED");
-    end
+    check_streams(0, STREAMS - 1);
   endtask
 
   // Writes a stream register while no allocation is in flight
@@ -1200,13 +1502,39 @@ module antshrike_so_tb;
     model_register_set(address, strobe_merge(model_register(address), data, 4'hF));
   endtask
 
-  // Every register of one stream, counters read low half first
   task automatic check_stream(int stream);
-    for (int index = 'h00; index <= 'h10; index += 4)
-      reg_expect(stream_reg(stream, REG_BASE_LO + index), model_register(stream_reg(stream, REG_BASE_LO + index)),
-                 $sformatf("stream %0d register 0x%02h", stream, index));
-    counter_expect(stream, REG_WRITTEN_LO, model_written[stream], "WRITTEN");
-    counter_expect(stream, REG_NEEDED_LO, model_needed[stream], "NEEDED");
+    check_streams(stream, stream);
+  endtask
+
+  function automatic string register_name(int index);
+    case (index)
+      'h00:    return "BASE_LO";
+      'h04:    return "BASE_HI";
+      'h08:    return "SIZE";
+      'h0C:    return "WRITE_OFFSET";
+      'h10:    return "READ_OFFSET";
+      'h14:    return "WRITTEN_LO";
+      'h18:    return "WRITTEN_HI";
+      'h1C:    return "NEEDED_LO";
+      'h20:    return "NEEDED_HI";
+      default: return "COMMITTED";
+    endcase
+  endfunction
+
+  // Every register of the streams, each counter's low half first, so that
+  // its high half returns the shadow that the low read took
+  task automatic check_streams(int first, int last);
+    int          address;
+    logic [31:0] data;
+    for (int s = first; s <= last; s++) begin
+      for (int index = 'h00; index <= 'h24; index += 4) begin
+        address = stream_reg(s, REG_BASE_LO + index);
+        axi_read(address, data, OKAY);
+        if (data !== model_register(address))
+          fail($sformatf("%s[%0d] (0x%03h) read 0x%08h, expected 0x%08h", register_name(index), s, address, data,
+                         model_register(address)));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1225,7 +1553,10 @@ module antshrike_so_tb;
     end
   endtask
 
+  // A read of a clk register around rst_n may return either value, so the
+  // background reads stop first
   task automatic assert_core_reset();
+    poll_stop();
     rst_n = 1'b0;
     fe_reset();
     link_reset();
@@ -1328,13 +1659,23 @@ module antshrike_so_tb;
     endcase
   endfunction
 
+  // Most waves fit the pool; some exceed its 80 tags or 128 lines and are
+  // reserved in batches
   function automatic so_wave random_wave();
     so_wave wave;
     int     count;
     int     lines;
     int     data;
-    count = random_chance(150) ? random_range(17, 40) : random_range(1, 16);
-    lines = random_range(1, 128 / count < 16 ? 128 / count : 16);
+    if (random_chance(40)) begin
+      count = random_range(81, 200);
+      lines = random_range(1, 2);
+    end else if (random_chance(40)) begin
+      count = random_range(9, 40);
+      lines = random_range(128 / count + 1, 16);
+    end else begin
+      count = random_chance(150) ? random_range(17, ROB_DEPTH) : random_range(1, 16);
+      lines = random_range(1, 128 / count < 16 ? 128 / count : 16);
+    end
     if (random_chance(100))
       data = 0;
     else if (random_chance(300))
@@ -1427,11 +1768,14 @@ module antshrike_so_tb;
         configure_stream(s, stream_base(s) + 64 * random_range(0, 1000), size, wrap, offset, wrap, offset);
     end
     for (int phase = 0; phase < 10; phase++) begin
+      // Some phases return one credit in four cycles, or hold credits long
+      link_credit_spacing = random_chance(300) ? 4 : 0;
+      link_latency_max    = random_chance(200) ? 400 : 40;
       queue_random_waves(18);
       wait_idle(60000);
       check_stream_registers();
-      $display("phase %0d: %0d fit, %0d overflowed, %0d L2 bytes in %0d requests",
-               phase, model_fits, model_overflows, link_bytes, link_requests);
+      $display("phase %0d: %0d fit, %0d overflowed, %0d L2 bytes in %0d requests, credit spacing %0d, latency up to %0d",
+               phase, model_fits, model_overflows, link_bytes, link_requests, link_credit_spacing, link_latency_max);
 
       // The consumer catches up on most streams; the unconfigured one is set up late
       for (int s = 0; s < STREAMS; s++)
@@ -1457,6 +1801,9 @@ module antshrike_so_tb;
       step();
     $display("rst_n in traffic: %0d tags, %0d lines, %0d credits outstanding",
              ROB_DEPTH - fe_tags_free, LINES - fe_lines_free, link_outstanding);
+    for (int s = 0; s < STREAMS; s++)
+      if (model_write[s] == 0)
+        fail($sformatf("stream %0d wrote nothing before rst_n, so its reset is not seen", s));
 
     // Unit, front end and L2 link share rst_n
     assert_core_reset();
@@ -1477,6 +1824,9 @@ module antshrike_so_tb;
       step();
     fe_access_override = 1'b0;
     set_random_traffic(1'b1);
+    for (int s = 0; s < STREAMS; s++)
+      reg_expect(stream_reg(s, REG_COMMITTED), 32'h0, $sformatf("COMMITTED[%0d] after rst_n", s));
+    poll_start();
 
     // Offsets and counters restart from zero, the configuration stays
     fe_hold_records = 1'b0;
@@ -1608,6 +1958,7 @@ module antshrike_so_tb;
   endtask
 
   task automatic test_meet();
+    poll_stop();
     set_random_traffic(1'b0);
     model_timed = 1'b1;
     meet_count  = '{0, 0, 0};
@@ -1684,6 +2035,7 @@ module antshrike_so_tb;
   task automatic test_reset_axi();
     logic [31:0] data;
     test_meet();
+    poll_start();
     set_random_traffic(1'b1);
     for (int s = 0; s < STREAMS; s++)
       configure_stream(s, stream_base(s), 64'h0000_8000, 1'b0, 64 * s + 4, 1'b0, 64 * s + 4);
@@ -1694,6 +2046,7 @@ module antshrike_so_tb;
     fe_hold_records = 1'b1;
     queue_random_waves(10);
     cycles(150);
+    poll_stop();
 
     // A read in flight when the reset arrives
     axi_slot();
@@ -1713,6 +2066,7 @@ module antshrike_so_tb;
       fail($sformatf("WRITE_OFFSET[0] after rst_axi_n read 0x%08h, expected 0x%08h",
                      data, offset_word(model_write_wrap[0], model_write[0])));
     fe_hold_records = 1'b0;
+    poll_start();
     wait_idle(60000);
     check_stream_registers();
     if (model_fits == 0 || model_overflows == 0)
@@ -1725,6 +2079,9 @@ module antshrike_so_tb;
     queue_random_waves(10);
     wait_idle(60000);
     check_stream_registers();
+
+    reset_axi_edges();
+    reset_axi_held_credits();
   endtask
 
   task automatic test_power();
@@ -1757,29 +2114,11 @@ module antshrike_so_tb;
     wait_idle(60000);
     check_stream_registers();
 
-    // rst_n while powered down keeps the unit down until the request falls
-    $display("power: request at cycle %0d, then rst_n while powered down", cycle);
-    power_down(2000);
-    cycles(20);
-    assert_core_reset();
-    cycles(10);
-    rst_n = 1'b1;
-    repeat (100) begin
-      step();
-      if (pwr_ack !== 1'b1)
-        fail("unit left the powered-down state after rst_n while pwr_req is high");
-    end
-    reg_expect(REG_STATUS, 32'h2, "STATUS after rst_n while powered down");
-    check_stream_registers();
-    power_up();
-    for (int s = 0; s < STREAMS; s++)
-      set_read_offset(s, 1'b0, 0);
-    queue_random_waves(8);
-    wait_idle(60000);
-    check_stream_registers();
-
     // Request in the cycle after the last return, with the writer still busy
+    // and credits held long
     set_random_traffic(1'b0);
+    link_latency_min = 250;
+    link_latency_max = 250;
     queue_single(2, 1024, 9, 16, 1);
     queue_single(3, 36, 9, 1, 1);
     while (!fe_idle())
@@ -1874,6 +2213,19 @@ module antshrike_so_tb;
       fe_waiting.push_back(next);
       latency_case($sformatf("second record on the same stream %0d cycle(s) after the head's", spacing));
     end
+
+    // Eight primitives over the four streams in one record, at aligned offsets
+    for (int bytes = 32; bytes >= 16; bytes -= 16) begin
+      for (int s = 0; s < STREAMS; s++)
+        configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 64'h800, 1'b0, 64'h800);
+      latency_watch = 1'b1;
+      head = make_wave(8, 1, 1);
+      latency_watch = 1'b0;
+      for (int i = 0; i < 8; i++)
+        wave_add(head, make_prim(i % STREAMS, bytes, 20 + i, 1'b0));
+      fe_waiting.push_back(head);
+      latency_case($sformatf("eight %0d-byte primitives over four streams in one record", bytes));
+    end
   endtask
 
   // With +mbist_faulty the simulation carries a macro model with a stuck bit
@@ -1922,6 +2274,10 @@ module antshrike_so_tb;
   endtask
 
   task automatic test_ring_full();
+    int fits;
+    int overflows;
+    fits      = model_fits;
+    overflows = model_overflows;
     set_random_traffic(1'b0);
 
     // Exactly full: the wrap bit alone tells full from empty
@@ -1934,7 +2290,7 @@ module antshrike_so_tb;
     queue_single(0, 4, 1, 1, 1);
     wait_idle(4000);
     check_stream_registers();
-    if (model_overflows != 1)
+    if (model_overflows != overflows + 1)
       fail("primitive into a full ring was not an overflow in the model");
 
     // The consumer frees half; a half-ring primitive fits, then the ring is full again
@@ -1956,8 +2312,8 @@ module antshrike_so_tb;
     queue_single(1, 100, 13, 2, 1);
     wait_idle(4000);
     check_stream_registers();
-    if (model_fits != 4 || model_overflows != 3)
-      fail($sformatf("ring_full model counts: %0d fits, %0d overflows", model_fits, model_overflows));
+    if (model_fits != fits + 4 || model_overflows != overflows + 3)
+      fail($sformatf("ring_full model counts: %0d fits, %0d overflows", model_fits - fits, model_overflows - overflows));
   endtask
 
   // Distinct values in every register of every stream, then a write to every
@@ -1974,16 +2330,24 @@ module antshrike_so_tb;
     for (int page = 0; page < 16; page++) begin
       for (int word = 0; word < 64; word++) begin
         address = 'h100 * page + 4 * word;
-        if (address == REG_STATUS || (page == 1 && (word & 'hF) <= 8))
+        if (address == REG_STATUS || (page == 1 && (word & 'hF) <= 9))
           continue;
-        if (page != 1 && (word & 'hF) > 8)
+        if (page != 1 && (word & 'hF) > 9)
           continue;
         axi_write(address, ~model_register('h100 + (address & 'hFF)), 4'hF, SLVERR);
         writes++;
       end
     end
     check_stream_registers();
-    $display("register walk: 36 registers written and read, %0d unmapped writes changed none", writes);
+
+    // COMMITTED is read only: the write is answered and changes nothing
+    for (int s = 0; s < STREAMS; s++) begin
+      axi_write(stream_reg(s, REG_COMMITTED), ~model_register(stream_reg(s, REG_COMMITTED)), 4'hF, OKAY);
+      axi_write(stream_reg(s, REG_COMMITTED), 32'h0, 4'b0101, OKAY);
+    end
+    check_stream_registers();
+    $display("register walk: 36 registers written and read, %0d unmapped writes and 8 writes of COMMITTED changed none",
+             writes);
     for (int s = 0; s < STREAMS; s++)
       for (int index = 'h00; index <= 'h20; index += 4)
         reg_write_model(stream_reg(s, REG_BASE_LO + index), 32'h0);
@@ -2012,7 +2376,10 @@ module antshrike_so_tb;
     reg_expect(REG_STATUS, 32'h1, "STATUS after a write");
     axi_write(12'h004, 32'hFFFF_FFFF, 4'hF, SLVERR);
     axi_write(12'h0FC, 32'hFFFF_FFFF, 4'hF, SLVERR);
-    axi_read(12'h124, data, SLVERR);
+    axi_read(12'h128, data, SLVERR);
+    if (data !== 32'h0)
+      fail("unmapped read returned data");
+    axi_read(12'h0A4, data, SLVERR);
     if (data !== 32'h0)
       fail("unmapped read returned data");
     axi_read(12'h200, data, SLVERR);
@@ -2039,6 +2406,553 @@ module antshrike_so_tb;
     queue_random_waves(8);
     wait_idle(60000);
     check_stream_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed traffic
+  // ---------------------------------------------------------------------------
+
+  // Waves of 16 primitives of one beat each, all in one stream
+  task automatic queue_stream_waves(int stream, int waves);
+    so_wave wave;
+    for (int w = 0; w < waves; w++) begin
+      wave = make_wave(16, 1, 1);
+      for (int i = 0; i < 16; i++)
+        wave_add(wave, make_prim(stream, 32, 3, 1'b0));
+      fe_waiting.push_back(wave);
+    end
+  endtask
+
+  // Primitives in API order, packed into waves of 16
+  task automatic queue_in_waves(so_prim prims[$]);
+    so_wave wave;
+    wave = null;
+    foreach (prims[i]) begin
+      if (wave == null || wave.prims.size() == 16) begin
+        wave = make_wave(16, 1, 1);
+        fe_waiting.push_back(wave);
+      end
+      wave_add(wave, prims[i]);
+    end
+    wave.count = wave.prims.size();
+    wave.lines_reserved = wave.count;
+  endtask
+
+  // Waits until the front end holds every tag and line, every credit is back
+  // and nothing has moved for 40 cycles, with bytes of primitives that may
+  // have overflowed still owed
+  task automatic wait_quiet(int limit);
+    int     waited;
+    longint requests;
+    waited = 0;
+    do begin
+      requests = link_requests;
+      while (!(fe_idle() && link_outstanding == 0)) begin
+        step();
+        waited++;
+        if (waited > limit)
+          fail($sformatf("not quiet after %0d cycles", limit));
+      end
+      cycles(40);
+    end while (link_requests != requests || !fe_idle());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Open-line age bound
+  // ---------------------------------------------------------------------------
+
+  task automatic age_watch(so_prim watched, so_prim next, int other_stream, int extra);
+    credit_log.delete();
+    age_prim           = watched;
+    age_next           = next;
+    age_other_stream   = other_stream;
+    age_other_requests = 0;
+    age_extra          = extra;
+  endtask
+
+  task automatic age_wait(int limit);
+    int waited;
+    waited = 0;
+    while (age_prim != null) begin
+      step();
+      waited++;
+      if (waited > limit)
+        fail($sformatf("watched stream %0d line not sent within %0d cycles", age_prim.stream, limit));
+    end
+  endtask
+
+  // Stream 0 releases one 32-byte primitive into an empty line between
+  // primitives of stream 1, which releases in every cycle for 1,000 cycles
+  task automatic age_busy_stream();
+    so_prim prims[$];
+    so_prim watched;
+    so_prim next;
+    int     waited;
+    for (int s = 0; s < 2; s++)
+      configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+    set_random_traffic(1'b0);
+
+    // 33 primitives of stream 1 before the watched one, so the one after it
+    // completes a stream 1 line
+    for (int i = 0; i < 33; i++)
+      prims.push_back(make_prim(1, 32, 3, 1'b0));
+    watched = make_prim(0, 32, 5, 1'b0);
+    next    = make_prim(1, 32, 3, 1'b0);
+    prims.push_back(watched);
+    prims.push_back(next);
+    for (int i = 0; i < 1000; i++)
+      prims.push_back(make_prim(1, 32, 3, 1'b0));
+    queue_in_waves(prims);
+    age_watch(watched, next, 1, 0);
+    age_wait(4000);
+    if (age_other_requests < 25)
+      fail($sformatf("stream 1 sent only %0d requests while stream 0's line aged", age_other_requests));
+
+    // COMMITTED[0] takes the primitive's end once its credit is back
+    waited = 0;
+    while (watched.visible_cycle < 0) begin
+      step();
+      waited++;
+      if (waited > 400)
+        fail("no credit for stream 0's request");
+    end
+    cycles(COMMIT_LAG);
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h20, "COMMITTED[0] after its request's credit");
+    wait_idle(20000);
+    check_stream_registers();
+  endtask
+
+  // One credit in four cycles and three busy streams writing whole lines:
+  // stream 3's half line still goes within the bound plus one credit's wait
+  task automatic age_slow_credits();
+    so_prim prims[$];
+    so_prim watched;
+    so_prim next;
+    for (int s = 0; s < STREAMS; s++)
+      configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+    set_random_traffic(1'b0);
+    link_credit_spacing = 4;
+    for (int i = 0; i < 48; i++)
+      prims.push_back(make_prim(i % 3, 64, 4, 1'b0));
+    watched = make_prim(3, 32, 6, 1'b0);
+    next    = make_prim(0, 64, 4, 1'b0);
+    prims.push_back(watched);
+    prims.push_back(next);
+    for (int i = 1; i < 400; i++)
+      prims.push_back(make_prim(i % 3, 64, 4, 1'b0));
+    queue_in_waves(prims);
+    age_watch(watched, next, 0, 4);
+    age_wait(8000);
+    if (age_other_requests < 10)
+      fail($sformatf("stream 0 sent only %0d requests while stream 3's line aged", age_other_requests));
+    wait_idle(20000);
+    link_credit_spacing = 0;
+    check_stream_registers();
+  endtask
+
+  // Stream 2's next 16 bytes reach the merge 56 to 72 releases after its
+  // last, one of which is the cycle in which its open line ages; the monitor
+  // fails a byte that is enabled twice
+  task automatic age_merge_at_bound();
+    so_prim prims[$];
+    int     requests;
+    int     partial;
+    for (int s = 1; s < 3; s++)
+      configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+    set_random_traffic(1'b0);
+    for (int i = 0; i < 32; i++)
+      prims.push_back(make_prim(1, 32, 3, 1'b0));
+    for (int gap = 56; gap <= 72; gap++) begin
+      prims.push_back(make_prim(2, 16, 2, 1'b0));
+      for (int i = 1; i < gap; i++)
+        prims.push_back(make_prim(1, 32, 3, 1'b0));
+    end
+    prims.push_back(make_prim(2, 16, 2, 1'b0));
+    for (int i = 0; i < 32; i++)
+      prims.push_back(make_prim(1, 32, 3, 1'b0));
+    requests = link_requests;
+    queue_in_waves(prims);
+    wait_idle(20000);
+    check_stream_registers();
+    $display("merge at the age bound: 18 stream 2 primitives 56 to 72 releases apart, %0d requests in all",
+             link_requests - requests);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Committed offsets
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_outstanding(int count, int limit);
+    int waited;
+    waited = 0;
+    while (link_outstanding != count) begin
+      step();
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d credits outstanding after %0d cycles, expected %0d", link_outstanding, limit, count));
+    end
+  endtask
+
+  // The L2 side holds every credit of 1 KB for 400 cycles
+  task automatic commit_held_credits();
+    so_prim prim;
+    int     waited;
+    configure_stream(0, stream_base(0), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+    set_random_traffic(1'b0);
+    link_hold = 1'b1;
+    queue_single(0, 1024, 7, 16, 1);
+    prim = all_prims[all_prims.size() - 1];
+    wait_outstanding(16, 400);
+    cycles(400);
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h0, "COMMITTED[0] with every credit held");
+    link_hold = 1'b0;
+    waited = 0;
+    while (prim.visible_cycle < 0) begin
+      step();
+      waited++;
+      if (waited > 400)
+        fail("credits of stream 0 not back after the hold");
+    end
+    cycles(COMMIT_LAG);
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h400, "COMMITTED[0] once the credits are back");
+    $display("commit: COMMITTED[0] held at 0 for %0d cycles with 16 credits out, 0x400 %0d cycles after the last credit",
+             400 + waited, COMMIT_LAG);
+    wait_idle(4000);
+  endtask
+
+  // A WRITE_OFFSET write while a primitive of the old placement waits for its
+  // credit, or for a credit to be sent at all: COMMITTED takes the written
+  // value and the old primitive no longer moves it
+  task automatic commit_rebind_in_flight(bit unsent);
+    logic [31:0] data;
+    int          waited;
+    configure_stream(0, stream_base(0), 64'd4096, 1'b0, 64'hF00, 1'b0, 64'hF00);
+    configure_stream(1, stream_base(1), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+    set_random_traffic(1'b0);
+    link_hold = 1'b1;
+    if (unsent) begin
+      queue_single(1, 1024, 7, 16, 1);
+      wait_outstanding(16, 400);
+    end
+    queue_single(0, 64, 9, 1, 1);
+    if (unsent) begin
+      waited = 0;
+      do begin
+        axi_read(stream_reg(0, REG_WRITE_OFFSET), data, OKAY);
+        waited++;
+        if (waited > 40)
+          fail("primitive of stream 0 not allocated while the credits are held");
+      end while (data !== 32'h0000_0F40);
+      if (link_outstanding != 16)
+        fail("stream 0 request sent without a credit");
+    end else begin
+      wait_outstanding(1, 400);
+    end
+    reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h0);
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h0, "COMMITTED[0] after the WRITE_OFFSET write");
+    link_hold = 1'b0;
+    wait_idle(4000);
+    check_stream(0);
+    if (unsent)
+      $display("commit: WRITE_OFFSET written with the primitive at 0xF00 not yet sent, COMMITTED[0] stayed 0");
+    else
+      $display("commit: WRITE_OFFSET written with the primitive at 0xF00 waiting for its credit, COMMITTED[0] stayed 0");
+  endtask
+
+  // A draw ends at 0x800, and the stream is bound to a new buffer while
+  // powered down
+  task automatic commit_rebind_power();
+    so_prim prims[$];
+    configure_stream(0, stream_base(0), 64'd4096, 1'b0, 0, 1'b0, 0);
+    set_random_traffic(1'b0);
+    for (int i = 0; i < 32; i++)
+      prims.push_back(make_prim(0, 64, 4, 1'b0));
+    queue_in_waves(prims);
+    wait_idle(4000);
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h800, "COMMITTED[0] at the end of the draw");
+    power_down(2000);
+    configure_stream(0, stream_base(0) + 64'h0010_0000, 64'd4096, 1'b0, 0, 1'b0, 0);
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h0, "COMMITTED[0] after rebinding while powered down");
+    cycles(50);
+    power_up();
+    prims.delete();
+    for (int i = 0; i < 16; i++)
+      prims.push_back(make_prim(0, 64, 4, 1'b0));
+    queue_in_waves(prims);
+    wait_idle(4000);
+    check_stream(0);
+  endtask
+
+  task automatic test_commit();
+    commit_held_credits();
+    commit_rebind_in_flight(1'b0);
+    commit_rebind_in_flight(1'b1);
+    commit_rebind_power();
+    age_busy_stream();
+    age_slow_credits();
+    age_merge_at_bound();
+    $display("FIGURE age_bound_credit_cycles %0d", age_worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Batches
+  // ---------------------------------------------------------------------------
+
+  task automatic test_batches();
+    so_wave many;
+    so_wave heavy;
+    so_wave partial;
+    so_wave empty;
+    so_wave follower;
+    for (int s = 0; s < STREAMS; s++)
+      configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+
+    // 100 primitives of 32 bytes and nine of 1 KB, follower waves right behind
+    set_random_traffic(1'b0);
+    many = make_wave(100, 1, 1);
+    for (int i = 0; i < 100; i++)
+      wave_add(many, make_prim(i % STREAMS, 32, 3, 1'b0));
+    fe_waiting.push_back(many);
+    heavy = make_wave(9, 16, 1);
+    for (int i = 0; i < 9; i++)
+      wave_add(heavy, make_prim(i % STREAMS, 1024, 9, 1'b0));
+    fe_waiting.push_back(heavy);
+    for (int w = 0; w < 12; w++) begin
+      follower = make_wave(4, 2, 1);
+      for (int i = 0; i < 4; i++)
+        wave_add(follower, make_prim((w + i) % STREAMS, random_bytes(2), random_range(1, 255), 1'b0));
+      fe_waiting.push_back(follower);
+    end
+    wait_idle(60000);
+    check_stream_registers();
+    $display("batches: 100 32-byte primitives in %0d batches, nine 1 KB primitives in %0d, then tags %0d of %0d and lines %0d of %0d",
+             many.batches, heavy.batches, fe_tags_free, ROB_DEPTH, fe_lines_free, LINES);
+    if (many.batches < 2 || heavy.batches < 2)
+      fail("a wave beyond the pool was reserved in one batch");
+
+    // Unused tags in the last batch, slow and held credits, records in any order
+    set_random_traffic(1'b1);
+    link_credit_spacing = 4;
+    queue_random_waves(4);
+    partial = make_wave(150, 1, 1);
+    for (int i = 0; i < 120; i++)
+      wave_add(partial, make_prim(random_range(0, STREAMS - 1), random_bytes(1), random_range(1, 255), 1'b1));
+    empty = make_wave(200, 2, 1);
+    fe_waiting.push_back(partial);
+    fe_waiting.push_back(empty);
+    heavy = make_wave(20, 8, 1);
+    for (int i = 0; i < 13; i++)
+      wave_add(heavy, make_prim(random_range(0, STREAMS - 1), random_bytes(8), random_range(1, 255), 1'b1));
+    fe_waiting.push_back(heavy);
+    queue_random_waves(10);
+    wait_idle(60000);
+    link_credit_spacing = 0;
+    check_stream_registers();
+    $display("batches: 120 of 150 primitives in %0d batches, a wave of 200 tags without data in %0d, 13 of 20 primitives of 8 lines in %0d",
+             partial.batches, empty.batches, heavy.batches);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_n while powered down
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_off();
+    int pulses[3];
+    set_random_traffic(1'b1);
+    for (int s = 0; s < STREAMS; s++)
+      configure_stream(s, stream_base(s), 64'h0000_4000, 1'b0, 64 * s, 1'b0, 64 * s);
+    queue_random_waves(8);
+    wait_idle(60000);
+    check_stream_registers();
+
+    // The unit stays off with its clamps until pwr_req falls
+    power_down(2000);
+    pulses = '{3, 6, 20};
+    foreach (pulses[p]) begin
+      cycles(20);
+      assert_core_reset();
+      cycles(pulses[p]);
+      rst_n = 1'b1;
+      repeat (100) begin
+        step();
+        if (pwr_ack !== 1'b1)
+          fail("unit left the powered-down state after rst_n while pwr_req is high");
+      end
+      poll_start();
+      reg_expect(REG_STATUS, 32'h2, "STATUS after rst_n while powered down");
+      check_stream_registers();
+      $display("reset_off: rst_n low for %0d cycles while powered down, unit stayed off", pulses[p]);
+    end
+    power_up();
+    for (int s = 0; s < STREAMS; s++)
+      set_read_offset(s, 1'b0, 0);
+    queue_random_waves(8);
+    wait_idle(60000);
+    check_stream_registers();
+
+    // rst_n in the drain, with data in the writer and credits held
+    set_random_traffic(1'b0);
+    link_latency_min = 150;
+    link_latency_max = 150;
+    queue_single(2, 1024, 9, 16, 1);
+    queue_single(3, 36, 9, 1, 1);
+    while (!fe_idle())
+      step();
+    power_request();
+    cycles(8);
+    if (pwr_ack !== 1'b0)
+      fail("drain finished with credits still held");
+    $display("reset_off: rst_n in the drain with %0d credits out", link_outstanding);
+    assert_core_reset();
+    cycles(5);
+    rst_n = 1'b1;
+    repeat (100) begin
+      step();
+      if (pwr_ack !== 1'b1)
+        fail("unit left the powered-down state after rst_n in the drain");
+    end
+    poll_start();
+    check_stream_registers();
+    power_up();
+    set_random_traffic(1'b1);
+    queue_random_waves(8);
+    wait_idle(60000);
+    check_stream_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_axi_n at one clk_axi edge
+  // ---------------------------------------------------------------------------
+
+  // Primitives released from 40 cycles before the fall to 40 after it may
+  // be allocated on either side of the edge at which the reset acts
+  task automatic axi_reset_open();
+    for (int i = all_prims.size() - 1; i >= 0; i--) begin
+      if (all_prims[i].release_cycle == -1)
+        continue;
+      if (all_prims[i].release_cycle < cycle - 40)
+        break;
+      if (all_prims[i].fits)
+        all_prims[i].optional = 1'b1;
+    end
+    axi_reset_window = 1'b1;
+  endtask
+
+  // Those written completely must come first in release order, the others
+  // are taken as overflows
+  function automatic void axi_reset_settle(int s, output int written, output int dropped);
+    so_prim prim;
+    longint address;
+    bit     cut;
+    written = 0;
+    dropped = 0;
+    cut     = 1'b0;
+    foreach (all_prims[i]) begin
+      prim = all_prims[i];
+      if (!prim.optional || !prim.fits || prim.stream != s)
+        continue;
+      prim.optional = 1'b0;
+      if (prim.bytes_sent == prim.bytes && !cut) begin
+        written++;
+        continue;
+      end
+      if (prim.bytes_sent == prim.bytes)
+        fail($sformatf("primitive %0d written after one that overflowed across rst_axi_n", prim.uid));
+      if (prim.bytes_sent != 0)
+        fail($sformatf("primitive %0d partly written across rst_axi_n", prim.uid));
+      if (!cut) begin
+        model_write[s]      = prim.start_offset;
+        model_write_wrap[s] = prim.start_wrap;
+        cut = 1'b1;
+      end
+      for (int b = 0; b < prim.bytes; b++) begin
+        address = (prim.ring_base + (prim.start_offset + b) % prim.ring_size) & 64'hFFFF_FFFF_FFFF;
+        if (expect_origin[address][$] != prim.uid * 2048 + b)
+          fail("testbench lost the bytes of a primitive near rst_axi_n");
+        void'(expect_value[address].pop_back());
+        void'(expect_origin[address].pop_back());
+        if (expect_value[address].size() == 0) begin
+          expect_value.delete(address);
+          expect_origin.delete(address);
+        end
+      end
+      for (int k = commit_prim[s].size() - 1; k > 0; k--)
+        if (commit_prim[s][k] == prim) begin
+          commit_prim[s].delete(k);
+          commit_value[s].delete(k);
+        end
+      bytes_pending    -= prim.bytes;
+      model_written[s] -= prim.vertices;
+      model_fits--;
+      model_overflows++;
+      prim.fits = 1'b0;
+      dropped++;
+    end
+  endfunction
+
+  // rst_axi_n falls 1, 50, 200 and 500 ps and half a clk_axi cycle before a
+  // clk_axi edge while stream 0 releases in every cycle
+  task automatic reset_axi_edges();
+    real    before_ns[5];
+    longint base;
+    longint fall;
+    int     overflows;
+    int     written;
+    int     dropped;
+    before_ns = '{0.001, 0.050, 0.200, 0.500, period_ns};
+    poll_stop();
+    set_random_traffic(1'b0);
+    foreach (before_ns[i]) begin
+      base = 64'h0000_0ABC_0000_0000 + 64'h0004_0040 * (i + 1);
+      configure_stream(0, base, 64'h0001_0000, model_write_wrap[0], model_write[0], model_write_wrap[0],
+                       model_write[0]);
+      queue_stream_waves(0, 20);
+      cycles(150);
+      overflows = model_overflows;
+      axi_slot();
+      #(1.5 * period_ns - before_ns[i]);
+      rst_axi_n = 1'b0;
+      fall      = cycle;
+      axi_reset_open();
+      cycles(12);
+      axi_slot();
+      rst_axi_n = 1'b1;
+      while (cycle < fall + 40)
+        step();
+      axi_reset_window = 1'b0;
+      model_axi_reset();
+      wait_quiet(20000);
+      axi_reset_settle(0, written, dropped);
+      wait_idle(4000);
+      check_stream_registers();
+      $display("reset_axi: rst_axi_n %0d ps before a clk_axi edge, %0d primitives near it written, %0d overflowed, %0d overflowed after",
+               int'(before_ns[i] * 1000.0), written, dropped, model_overflows - overflows - dropped);
+      if (written == 0 || model_overflows - overflows - dropped == 0)
+        fail("rst_axi_n did not fall in the middle of the traffic");
+    end
+  endtask
+
+  // rst_axi_n with every credit of the stream held: the primitives placed
+  // before it still move COMMITTED when their credits return
+  task automatic reset_axi_held_credits();
+    so_prim prims[$];
+    configure_stream(0, 64'h0000_0ABC_0100_0000, 64'h0001_0000, 1'b0, 0, 1'b0, 0);
+    link_hold = 1'b1;
+    for (int i = 0; i < 8; i++)
+      prims.push_back(make_prim(0, 64, 4, 1'b0));
+    queue_in_waves(prims);
+    wait_outstanding(8, 400);
+    axi_slot();
+    rst_axi_n = 1'b0;
+    model_axi_reset();
+    cycles(12);
+    axi_slot();
+    rst_axi_n = 1'b1;
+    reg_expect(stream_reg(0, REG_COMMITTED), 32'h0, "COMMITTED[0] after rst_axi_n with its credits held");
+    link_hold = 1'b0;
+    wait_idle(4000);
+    check_stream_registers();
+    poll_start();
   endtask
 
   // ===========================================================================
@@ -2098,6 +3012,29 @@ module antshrike_so_tb;
     link_bytes           = 0;
     model_fits           = 0;
     model_overflows      = 0;
+    api_last_uid         = -1;
+    axi_reset_window     = 1'b0;
+    commit_reads         = 0;
+    axi_read_taken       = 0;
+    axi_users            = 0;
+    write_asked          = 0;
+    write_served         = 0;
+    read_asked           = 0;
+    read_served          = 0;
+    poll_enable          = 1'b0;
+    poll_busy            = 1'b0;
+    poll_stream          = 0;
+    poll_gap             = 8;
+    poll_next            = 0;
+    age_prim             = null;
+    age_next             = null;
+    age_extra            = 0;
+    age_other_stream     = 0;
+    age_other_requests   = 0;
+    age_worst            = 0;
+    link_hold            = 1'b0;
+    link_credit_spacing  = 0;
+    link_last_credit     = 0;
     fe_uid               = 0;
     fe_enable            = 1'b1;
     fe_hold_records      = 1'b0;
@@ -2122,23 +3059,35 @@ module antshrike_so_tb;
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
     reset_all();
+    poll_start();
     case (test_name)
       "workload":     test_throughput(0, 16, 32, 48, "l2_bytes_per_cycle");
       "misaligned":   test_throughput(4, 20, 40, 60, "l2_bytes_per_cycle_misaligned");
       "random":       test_random();
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();
-      "power":        test_power();
+      "reset_off":    test_reset_off();
+      "power": begin
+        test_power();
+        test_mbist();
+      end
       "latency":      test_latency();
+      "commit":       test_commit();
+      "batches":      test_batches();
       "mbist":        test_mbist();
       "ring_full":    test_ring_full();
-      "unconfigured": test_unconfigured();
+      "unconfigured": begin
+        test_unconfigured();
+        test_ring_full();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(60000);
+    check_stream_registers();
 
-    $display("summary: %0d primitives (%0d fit, %0d overflowed), %0d records, %0d L2 requests, %0d bytes",
-             fe_prims_accepted, model_fits, model_overflows, fe_records_accepted, link_requests, link_bytes);
+    $display("summary: %0d primitives (%0d fit, %0d overflowed), %0d records, %0d L2 requests, %0d bytes, %0d COMMITTED reads checked",
+             fe_prims_accepted, model_fits, model_overflows, fe_records_accepted, link_requests, link_bytes,
+             commit_reads);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

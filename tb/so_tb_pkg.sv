@@ -23,15 +23,32 @@ package so_tb_pkg;
   // ---------------------------------------------------------------------------
 
   class so_prim;
-    int uid;
-    int tag;
-    int stream;
-    int bytes;
-    int vertices;
-    int lines;
-    int beat_dwords[$];
-    bit fits;
-    longint first_address;
+    int          uid;
+    int          tag;
+    int          stream;
+    int          bytes;
+    int          vertices;
+    int          lines;
+    int          beat_dwords[$];
+    bit          fits;
+    longint      first_address;
+
+    // Placement and end offset of a written primitive
+    longint      ring_base;
+    longint      ring_size;
+    bit          start_wrap;
+    longint      start_offset;
+    logic [31:0] end_word;
+    longint      release_cycle;
+
+    // Seen on the L2 link: bytes sent, bytes made visible by their credits
+    int          bytes_sent;
+    int          bytes_visible;
+    longint      first_request_cycle;
+    longint      visible_cycle;
+
+    // Allocated close to an rst_axi_n, so it may fit or overflow
+    bit          optional;
   endclass
 
   // ---------------------------------------------------------------------------
@@ -48,12 +65,30 @@ package so_tb_pkg;
     longint last_beat_cycle;
     so_prim prims[$];
 
+    // Reservation: a wave too large for the pool is reserved in batches, each
+    // a record of its own
+    int     lines_reserved;
+    int     covered;
+    int     batches;
+    bit     sent;
+    so_wave open_batch;
+
     // Directed timing: the record waits for the anchor wave's last beat plus
     // an offset, and for a spacing after the previous record
     bit     watch_latency;
     so_wave record_anchor;
     int     record_anchor_offset;
     int     record_spacing;
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // L2 request awaiting its credit
+  // ---------------------------------------------------------------------------
+
+  class so_request;
+    longint due;
+    int     uids[$];
+    int     counts[$];
   endclass
 
   // ---------------------------------------------------------------------------
