@@ -240,26 +240,27 @@ module antshrike_so_tb;
   longint      commit_reads;
   longint      axi_read_taken;
 
-  // Background reads of COMMITTED, which stop for resets and timed cases
-  bit          poll_enable;
-  bit          poll_busy;
-  int          poll_stream;
-  int          poll_gap;
-  longint      poll_next;
-  int          axi_users;
-
-  // Accesses handed to the AXI4-Lite processes
-  int          write_asked;
-  int          write_served;
+  // Accesses handed to the AXI4-Lite processes, and background reads of
+  // COMMITTED, which stop for resets and timed cases. The flags that those
+  // processes wait on are set at declaration, since the processes start
+  // together with the sequence that would otherwise set them.
+  int          write_asked  = 0;
+  int          write_served = 0;
   int          write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   int          write_response;
-  int          read_asked;
-  int          read_served;
+  int          read_asked   = 0;
+  int          read_served  = 0;
   int          read_address;
   int          read_response;
   logic [31:0] read_data;
+  bit          poll_enable  = 1'b0;
+  bit          poll_busy    = 1'b0;
+  int          axi_users    = 0;
+  int          poll_stream;
+  int          poll_gap;
+  longint      poll_next;
 
   // Open-line age bound: a watched primitive and the one released after it
   so_prim      age_prim;
@@ -640,7 +641,10 @@ module antshrike_so_tb;
     prim.bytes    = bytes;
     prim.vertices = vertices;
     prim.lines    = (bytes + 63) / 64;
+    prim.optional            = 1'b0;
     prim.release_cycle       = -1;
+    prim.bytes_sent          = 0;
+    prim.bytes_visible       = 0;
     prim.first_request_cycle = -1;
     prim.visible_cycle       = -1;
     dwords        = bytes / 4;
@@ -662,6 +666,10 @@ module antshrike_so_tb;
     wave.lines_per_prim = lines_per_prim;
     wave.record_gap     = record_gap;
     wave.lines_reserved = count * lines_per_prim;
+    wave.covered        = 0;
+    wave.batches        = 0;
+    wave.sent           = 1'b0;
+    wave.open_batch     = null;
     wave.watch_latency  = latency_watch;
     wave.record_anchor  = null;
     wave.record_anchor_offset = 0;
@@ -3016,13 +3024,6 @@ module antshrike_so_tb;
     axi_reset_window     = 1'b0;
     commit_reads         = 0;
     axi_read_taken       = 0;
-    axi_users            = 0;
-    write_asked          = 0;
-    write_served         = 0;
-    read_asked           = 0;
-    read_served          = 0;
-    poll_enable          = 1'b0;
-    poll_busy            = 1'b0;
     poll_stream          = 0;
     poll_gap             = 8;
     poll_next            = 0;
