@@ -666,7 +666,7 @@ module antshrike_so_tb;
     wave.lines_per_prim = lines_per_prim;
     wave.record_gap     = record_gap;
     wave.lines_reserved = count * lines_per_prim;
-    wave.covered        = 0;
+    wave.exported       = 0;
     wave.batches        = 0;
     wave.sent           = 1'b0;
     wave.open_batch     = null;
@@ -691,7 +691,7 @@ module antshrike_so_tb;
     so_wave batch;
     int     tags;
     int     lines;
-    int     room;
+    int     used;
     if (fe_waiting.size() == 0 || !fe_may_send())
       return;
     wave = fe_waiting[0];
@@ -704,10 +704,12 @@ module antshrike_so_tb;
     end
 
     // A batch takes what is free, up to what the rest of the wave can need,
-    // and the next one waits for this one's record. Later waves wait behind.
+    // and exports until its tags are used or its lines run below one
+    // primitive. The next one waits for this one's record, and later waves
+    // wait until the wave has exported its last primitive.
     if (wave.open_batch != null && !wave.open_batch.sent)
       return;
-    tags  = wave.count - wave.covered;
+    tags  = wave.count - wave.exported;
     lines = tags * wave.lines_per_prim;
     if (tags > fe_tags_free)
       tags = fe_tags_free;
@@ -715,18 +717,18 @@ module antshrike_so_tb;
       lines = fe_lines_free;
     if (tags < 1 || lines < wave.lines_per_prim)
       return;
-    room  = lines / wave.lines_per_prim;
-    if (room > tags)
-      room = tags;
     batch = make_wave(tags, wave.lines_per_prim, wave.record_gap);
     batch.lines_reserved = lines;
     batch.watch_latency  = 1'b0;
-    for (int i = wave.covered; i < wave.covered + room && i < wave.prims.size(); i++)
-      wave_add(batch, wave.prims[i]);
-    wave.covered   += room;
+    used = 0;
+    while (wave.exported < wave.prims.size() && batch.prims.size() < tags && lines - used >= wave.lines_per_prim) begin
+      used += wave.prims[wave.exported].lines;
+      wave_add(batch, wave.prims[wave.exported]);
+      wave.exported++;
+    end
     wave.batches++;
     wave.open_batch = batch;
-    if (wave.covered >= wave.prims.size())
+    if (wave.exported == wave.prims.size())
       void'(fe_waiting.pop_front());
     fe_reserve(batch);
   endfunction
@@ -1045,13 +1047,15 @@ module antshrike_so_tb;
   // The watched primitive merged before the one released after it, which
   // fills its line and is sent from the merge no earlier than the next
   // cycle. Two cycles before that request is therefore no earlier than the
-  // watched line's last new data, and the bound counts from there.
+  // watched line's last new data, and the bound counts from there. A
+  // returned credit is counted from the second clk edge after its pulse,
+  // which allows for a register at the port.
   function automatic void age_track();
     longint start;
     longint load;
     longint limit;
     int     credited;
-    credit_log[cycle] = link_outstanding < L2_CREDITS;
+    credit_log[cycle] = link_outstanding + (l2_credit ? 1 : 0) < L2_CREDITS;
     if (age_prim.first_request_cycle < 0)
       return;
     if (age_next.first_request_cycle < 0 || age_next.first_request_cycle > age_prim.first_request_cycle)

@@ -68,7 +68,7 @@ package so_tb_pkg;
     // Reservation: a wave too large for the pool is reserved in batches, each
     // a record of its own
     int     lines_reserved;
-    int     covered;
+    int     exported;
     int     batches;
     bit     sent;
     so_wave open_batch;
