@@ -1122,7 +1122,7 @@ module antshrike_so_tb;
   // rst_n closes the AXI port by the fourth clk edge and takes effect at the
   // others by the fifth, rst_axi_n by the third clk_axi edge
   function automatic void check_resets();
-    if (!rst_n) begin
+    if (!rst_n && !test_mode) begin
       reset_low_cycles++;
       reset_low_last = cycle;
     end else begin
@@ -1132,7 +1132,7 @@ module antshrike_so_tb;
       reset_acted = 1'b1;
     if (reset_axi_low_cycles >= 6)
       reset_axi_acted = 1'b1;
-    if (!rst_axi_n)
+    if (!rst_axi_n && !test_mode)
       reset_axi_low_cycles++;
     else
       reset_axi_low_cycles = 0;
@@ -1843,6 +1843,28 @@ module antshrike_so_tb;
     // Offsets and counters restart from zero, the configuration stays
     fe_hold_records = 1'b0;
     queue_random_waves(20);
+    wait_idle(60000);
+    check_stream_registers();
+
+    // test_mode holds both reset synchronizers released, so neither reset acts
+    poll_stop();
+    test_mode = 1'b1;
+    cycles(4);
+    rst_n     = 1'b0;
+    rst_axi_n = 1'b0;
+    repeat (12) begin
+      step();
+      if ({pwr_ack, emit_ready, cmp_ready, axi_arready} !== 4'b0111)
+        fail($sformatf("reset acted with test_mode high: pwr_ack %b emit_ready %b cmp_ready %b axi_arready %b",
+                       pwr_ack, emit_ready, cmp_ready, axi_arready));
+    end
+    check_stream_registers();
+    rst_n     = 1'b1;
+    rst_axi_n = 1'b1;
+    cycles(4);
+    test_mode = 1'b0;
+    poll_start();
+    queue_random_waves(4);
     wait_idle(60000);
     check_stream_registers();
   endtask
