@@ -82,7 +82,7 @@ module antshrike_so
   logic [STREAMS-1:0][30:6]     cfg_size;
   logic [STREAMS-1:0][31:2]     cfg_write_offset;
   logic [STREAMS-1:0][31:2]     cfg_read_offset;
-  logic [STREAMS-1:0]           cfg_epoch;
+  logic [STREAMS-1:0]           cfg_offset_write;
 
   logic                         so_emit_ready;
   logic                         so_cmp_ready;
@@ -100,7 +100,6 @@ module antshrike_so
   logic                         so_commit_valid;
   logic [STREAM_W-1:0]          so_commit_stream;
   logic [31:2]                  so_commit_offset;
-  logic                         so_commit_epoch;
   logic                         so_idle;
   logic                         so_mbist_done;
   logic                         so_mbist_fail;
@@ -118,7 +117,7 @@ module antshrike_so
     .cfg_size         (cfg_size),
     .cfg_write_offset (cfg_write_offset),
     .cfg_read_offset  (cfg_read_offset),
-    .cfg_epoch        (cfg_epoch),
+    .cfg_offset_write (cfg_offset_write),
     .emit_valid       (emit_valid),
     .emit_ready       (so_emit_ready),
     .emit_data        (emit_data),
@@ -147,7 +146,6 @@ module antshrike_so
     .commit_valid     (so_commit_valid),
     .commit_stream    (so_commit_stream),
     .commit_offset    (so_commit_offset),
-    .commit_epoch     (so_commit_epoch),
     .so_idle          (so_idle),
     .mbist_en         (mbist_en),
     .mbist_done       (so_mbist_done),
@@ -203,7 +201,7 @@ module antshrike_so
     .cfg_size            (cfg_size),
     .cfg_write_offset    (cfg_write_offset),
     .cfg_read_offset     (cfg_read_offset),
-    .cfg_epoch           (cfg_epoch),
+    .cfg_offset_write    (cfg_offset_write),
     .so_emit_ready       (so_emit_ready),
     .so_cmp_ready        (so_cmp_ready),
     .so_cmp_tag_free     (so_cmp_tag_free),
@@ -220,7 +218,6 @@ module antshrike_so
     .so_commit_valid     (so_commit_valid),
     .so_commit_stream    (so_commit_stream),
     .so_commit_offset    (so_commit_offset),
-    .so_commit_epoch     (so_commit_epoch),
     .so_idle             (so_idle),
     .so_mbist_done       (so_mbist_done),
     .so_mbist_fail       (so_mbist_fail),

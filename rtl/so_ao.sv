@@ -57,7 +57,7 @@ module so_ao
   output logic [STREAMS-1:0][30:6]  cfg_size,
   output logic [STREAMS-1:0][31:2]  cfg_write_offset,
   output logic [STREAMS-1:0][31:2]  cfg_read_offset,
-  output logic [STREAMS-1:0]        cfg_epoch,
+  output logic [STREAMS-1:0]        cfg_offset_write,
 
   // From the switched domain, before the clamps
   input  logic                      so_emit_ready,
@@ -76,7 +76,6 @@ module so_ao
   input  logic                      so_commit_valid,
   input  logic [STREAM_W-1:0]       so_commit_stream,
   input  logic [31:2]               so_commit_offset,
-  input  logic                      so_commit_epoch,
   input  logic                      so_idle,
   input  logic                      so_mbist_done,
   input  logic                      so_mbist_fail,
@@ -176,7 +175,6 @@ module so_ao
   logic                     commit_valid;
   logic [STREAM_W-1:0]      commit_stream;
   logic [31:2]              commit_offset;
-  logic                     commit_epoch;
 
   so_stream_regs u_stream_regs (
     .clk_axi         (clk_axi),
@@ -197,8 +195,7 @@ module so_ao
     .commit_valid    (commit_valid),
     .commit_stream   (commit_stream),
     .commit_offset   (commit_offset),
-    .commit_epoch    (commit_epoch),
-    .epoch           (cfg_epoch),
+    .offset_write    (cfg_offset_write),
     .write_offset    (cfg_write_offset),
     .written         (written),
     .needed          (needed),
@@ -281,7 +278,6 @@ module so_ao
     .so_commit_valid     (so_commit_valid),
     .so_commit_stream    (so_commit_stream),
     .so_commit_offset    (so_commit_offset),
-    .so_commit_epoch     (so_commit_epoch),
     .so_idle             (so_idle),
     .so_mbist_done       (so_mbist_done),
     .so_mbist_fail       (so_mbist_fail),
@@ -302,7 +298,6 @@ module so_ao
     .commit_valid        (commit_valid),
     .commit_stream       (commit_stream),
     .commit_offset       (commit_offset),
-    .commit_epoch        (commit_epoch),
     .idle                (idle),
     .mbist_done          (mbist_done),
     .mbist_fail          (mbist_fail),

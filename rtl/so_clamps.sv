@@ -27,7 +27,6 @@ module so_clamps
   input  logic                      so_commit_valid,
   input  logic [STREAM_W-1:0]       so_commit_stream,
   input  logic [31:2]               so_commit_offset,
-  input  logic                      so_commit_epoch,
   input  logic                      so_idle,
   input  logic                      so_mbist_done,
   input  logic                      so_mbist_fail,
@@ -50,7 +49,6 @@ module so_clamps
   output logic                      commit_valid,
   output logic [STREAM_W-1:0]       commit_stream,
   output logic [31:2]               commit_offset,
-  output logic                      commit_epoch,
   output logic                      idle,
   output logic                      mbist_done,
   output logic                      mbist_fail,
@@ -60,7 +58,7 @@ module so_clamps
   localparam int WEST_W   = 4;
   localparam int L2_W     = 1 + 42 + 512 + 64;
   localparam int UPD_W    = 2 + STREAM_W + 30 + VERTEX_W;
-  localparam int COMMIT_W = 2 + STREAM_W + 30;
+  localparam int COMMIT_W = 1 + STREAM_W + 30;
   localparam int STATUS_W = 2 + SO_SCAN_CHAINS;
 
   // ---------------------------------------------------------------------------
@@ -93,13 +91,13 @@ module so_clamps
   assign west_in   = {so_emit_ready, so_cmp_ready, so_cmp_tag_free, so_cmp_line_free};
   assign l2_in     = {so_l2_req_valid, so_l2_req_addr, so_l2_req_data, so_l2_req_be};
   assign upd_in    = {so_upd_valid, so_upd_fits, so_upd_stream, so_upd_write_offset, so_upd_vertices};
-  assign commit_in = {so_commit_valid, so_commit_stream, so_commit_offset, so_commit_epoch};
+  assign commit_in = {so_commit_valid, so_commit_stream, so_commit_offset};
   assign status_in = {so_mbist_done, so_mbist_fail, so_scan_out};
 
   assign {emit_ready, cmp_ready, cmp_tag_free, cmp_line_free}                = west_out;
   assign {l2_req_valid, l2_req_addr, l2_req_data, l2_req_be}                 = l2_out;
   assign {upd_valid, upd_fits, upd_stream, upd_write_offset, upd_vertices}   = upd_out;
-  assign {commit_valid, commit_stream, commit_offset, commit_epoch}          = commit_out;
+  assign {commit_valid, commit_stream, commit_offset}                        = commit_out;
   assign {mbist_done, mbist_fail, scan_out}                                  = status_out;
 
   // West edge returns

@@ -15,7 +15,7 @@ module so_core
   input  logic [STREAMS-1:0][30:6]  cfg_size,
   input  logic [STREAMS-1:0][31:2]  cfg_write_offset,
   input  logic [STREAMS-1:0][31:2]  cfg_read_offset,
-  input  logic [STREAMS-1:0]        cfg_epoch,
+  input  logic [STREAMS-1:0]        cfg_offset_write,
 
   // Emit port
   input  logic                      emit_valid,
@@ -54,7 +54,6 @@ module so_core
   output logic                      commit_valid,
   output logic [STREAM_W-1:0]       commit_stream,
   output logic [31:2]               commit_offset,
-  output logic                      commit_epoch,
 
   // Status and test
   output logic                      so_idle,
@@ -340,11 +339,10 @@ module so_core
     .l2_req_be        (l2_req_be),
     .l2_credit        (l2_credit),
     .cfg_write_offset (cfg_write_offset),
-    .cfg_epoch        (cfg_epoch),
+    .offset_write     (cfg_offset_write),
     .commit_valid     (commit_valid),
     .commit_stream    (commit_stream),
     .commit_offset    (commit_offset),
-    .commit_epoch     (commit_epoch),
     .writer_idle      (writer_idle)
   );
 

@@ -31,8 +31,7 @@ module so_stream_regs
   input  logic                     commit_valid,
   input  logic [STREAM_W-1:0]      commit_stream,
   input  logic [31:2]              commit_offset,
-  input  logic                     commit_epoch,
-  output logic [STREAMS-1:0]       epoch,
+  output logic [STREAMS-1:0]       offset_write,
 
   // clk registers and status
   input  logic [STREAMS-1:0][31:2] write_offset,
@@ -52,8 +51,8 @@ module so_stream_regs
   // Write strobe on clk
   // ---------------------------------------------------------------------------
 
-  // The same first-half test as the write offsets, so that COMMITTED and the
-  // epoch change in the clk cycle in which WRITE_OFFSET takes the write
+  // The same first-half test as the write offsets, so that COMMITTED changes in
+  // the clk cycle in which WRITE_OFFSET takes the write
   logic phase_seen;
   logic first_half;
 
@@ -105,28 +104,25 @@ module so_stream_regs
     end
 
     // -------------------------------------------------------------------------
-    // Committed offset and epoch
+    // Committed offset
     // -------------------------------------------------------------------------
 
-    // A WRITE_OFFSET write starts a new epoch and loads the offset it writes,
-    // so that primitives placed before it no longer move COMMITTED
-    logic offset_write;
+    // A WRITE_OFFSET write loads the offset it writes and wins over a commit of
+    // the same cycle. The writer cancels the commits still on their way.
     logic commit_load;
 
-    assign offset_write = reg_write & first_half & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
-    assign commit_load  = commit_valid & (commit_stream == STREAM_W'(s)) & (commit_epoch == epoch[s]);
+    assign offset_write[s] = reg_write & first_half & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
+    assign commit_load     = commit_valid & (commit_stream == STREAM_W'(s));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         committed[s] <= '0;
-        epoch[s]     <= 1'b0;
       end else begin
-        if (offset_write) begin
+        if (offset_write[s]) begin
           committed[s] <= (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
         end else if (commit_load) begin
           committed[s] <= commit_offset;
         end
-        epoch[s] <= epoch[s] ^ offset_write;
       end
     end
 

@@ -42,15 +42,14 @@ module so_writer
   output logic [63:0]              l2_req_be,
   input  logic                     l2_credit,
 
-  // Write offsets and epochs in the always-on block
+  // Write offsets in the always-on block, and their software writes
   input  logic [STREAMS-1:0][31:2] cfg_write_offset,
-  input  logic [STREAMS-1:0]       cfg_epoch,
+  input  logic [STREAMS-1:0]       offset_write,
 
   // Committed offsets to the always-on block
   output logic                     commit_valid,
   output logic [STREAM_W-1:0]      commit_stream,
   output logic [31:2]              commit_offset,
-  output logic                     commit_epoch,
 
   output logic                     writer_idle
 );
@@ -90,7 +89,6 @@ module so_writer
   logic [511:0]        open_data       [STREAMS];
   logic [STREAMS-1:0]  open_commit;
   logic [29:0]         open_end_offset [STREAMS];
-  logic [STREAMS-1:0]  open_epoch;
   logic [6:0]          open_age        [STREAMS];
 
   // Request register and credits
@@ -101,7 +99,6 @@ module so_writer
   logic                request_commit;
   logic [STREAM_W-1:0] request_stream;
   logic [29:0]         request_end_offset;
-  logic                request_epoch;
   logic [CREDIT_W-1:0] credits;
   logic                credit_return;
   logic                credit_ok;
@@ -234,7 +231,6 @@ module so_writer
   logic                     open_current_valid;
   logic                     open_current_commit;
   logic [29:0]              open_current_end_offset;
-  logic                     open_current_epoch;
   logic [STREAMS-1:0]       address_match;
 
   // The wide selection runs from a one-hot copy of the stream, and each open
@@ -245,14 +241,12 @@ module so_writer
     open_current_valid      = 1'b0;
     open_current_commit     = 1'b0;
     open_current_end_offset = '0;
-    open_current_epoch      = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       open_current_data       = open_current_data | ({512{merge_select[s]}} & open_data[s]);
       open_current_enable     = open_current_enable | ({16{merge_select[s]}} & open_enable[s]);
       open_current_valid      = open_current_valid | (merge_select[s] & open_valid[s]);
       open_current_commit     = open_current_commit | (merge_select[s] & open_valid[s] & open_commit[s]);
       open_current_end_offset = open_current_end_offset | ({30{merge_select[s]}} & open_end_offset[s]);
-      open_current_epoch      = open_current_epoch | (merge_select[s] & open_epoch[s]);
     end
   end
 
@@ -279,17 +273,14 @@ module so_writer
   // A primitive's end offset is WRITE_OFFSET as it stands while its last line
   // merges, since the next primitive is allocated no earlier than the edge at
   // which that merge is done. Reading it here keeps the offset loop free of
-  // extra loads. A WRITE_OFFSET write in between leaves the written value and
-  // the new epoch, whose commit only loads COMMITTED with the value it holds.
+  // extra loads. After a WRITE_OFFSET write in between, the commit carries the
+  // written value, which COMMITTED already holds, so it changes nothing.
   logic [29:0] merge_end_offset;
-  logic        merge_epoch;
 
   always_comb begin
     merge_end_offset = '0;
-    merge_epoch      = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       merge_end_offset = merge_end_offset | ({30{merge_select[s]}} & cfg_write_offset[s]);
-      merge_epoch      = merge_epoch | (merge_select[s] & cfg_epoch[s]);
     end
   end
 
@@ -437,9 +428,16 @@ module so_writer
         open_address[s] <= finished ? merge_next_address : merge_address;
         open_enable[s]  <= finished ? carry_mask : merged_enable;
         open_data[s]    <= open_next_data;
-        open_commit[s]     <= finished ? last_in_next : (merge_last | open_current_commit);
         open_end_offset[s] <= merge_last ? merge_end_offset : open_end_offset[s];
-        open_epoch[s]      <= merge_last ? merge_epoch : open_epoch[s];
+      end
+    end
+
+    // A WRITE_OFFSET write cancels the commit that the line carries
+    always_ff @(posedge clk) begin
+      if (offset_write[s]) begin
+        open_commit[s] <= 1'b0;
+      end else if (write_here) begin
+        open_commit[s] <= finished ? last_in_next : (merge_last | open_current_commit);
       end
     end
 
@@ -488,15 +486,13 @@ module so_writer
   // holds
   always_ff @(posedge clk) begin
     if (send_merge) begin
-      request_commit     <= last_in_line | open_current_commit;
+      request_commit     <= (last_in_line | open_current_commit) & ~offset_write[merge_stream];
       request_stream     <= merge_stream;
       request_end_offset <= last_in_line ? merge_end_offset : open_current_end_offset;
-      request_epoch      <= last_in_line ? merge_epoch : open_current_epoch;
     end else if (load_request) begin
-      request_commit     <= open_commit[pick_stream];
+      request_commit     <= open_commit[pick_stream] & ~offset_write[pick_stream];
       request_stream     <= pick_stream;
       request_end_offset <= open_end_offset[pick_stream];
-      request_epoch      <= open_epoch[pick_stream];
     end
   end
 
@@ -540,7 +536,6 @@ module so_writer
   logic [L2_CREDITS-1:0] queue_commit;
   logic [STREAM_W-1:0]   queue_stream     [L2_CREDITS];
   logic [29:0]           queue_end_offset [L2_CREDITS];
-  logic [L2_CREDITS-1:0] queue_epoch;
   logic [29:0]           commit_end_offset;
 
   always_ff @(posedge clk) begin
@@ -559,20 +554,30 @@ module so_writer
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      queue_commit[queue_write]     <= request_commit;
       queue_stream[queue_write]     <= request_stream;
       queue_end_offset[queue_write] <= request_end_offset;
-      queue_epoch[queue_write]      <= request_epoch;
     end
   end
 
-  // Registered ahead of the clamps, so the always-on side compares the epoch
-  // in the cycle in which it loads the offset
+  // A WRITE_OFFSET write cancels every commit of its stream still in the queue,
+  // and the one entering it
+  for (genvar entry = 0; entry < L2_CREDITS; entry++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (request_valid && queue_write == QUEUE_W'(entry)) begin
+        queue_commit[entry] <= request_commit & ~offset_write[request_stream];
+      end else if (offset_write[queue_stream[entry]]) begin
+        queue_commit[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // Registered ahead of the clamps. A WRITE_OFFSET write in the cycle in which
+  // the always-on side loads COMMITTED wins there.
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid <= 1'b0;
     end else begin
-      commit_valid <= credit_return & queue_commit[queue_read];
+      commit_valid <= credit_return & queue_commit[queue_read] & ~offset_write[queue_stream[queue_read]];
     end
   end
 
@@ -580,7 +585,6 @@ module so_writer
     if (credit_return) begin
       commit_stream     <= queue_stream[queue_read];
       commit_end_offset <= queue_end_offset[queue_read];
-      commit_epoch      <= queue_epoch[queue_read];
     end
   end
 
