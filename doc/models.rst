@@ -312,7 +312,7 @@ most four batches, and only one such wave is open at a time. The primitives
 of one wave are not told apart from those of another beyond the order check
 of the batches.
 
-Neither model holds the committed offsets, their epoch bits or the WRITE_OFFSET
+Neither model holds the committed offsets, the cancelling of their updates or the WRITE_OFFSET
 write that loads them. The rules of the Antshrike-SO Interface Specification,
 section 8.5, are checked in the reference model's tests only, including the
 order of credit returns on which they rest. Those tests run in CI with

@@ -110,7 +110,7 @@ class Stream:
     written_shadow: int = 0
     needed_shadow: int = 0
     committed: tuple = (0, 0)
-    epoch: int = 0
+    offset_writes: int = 0
 
 
 @dataclass
@@ -132,7 +132,7 @@ class Release:
     addresses: list = field(default_factory=list)
     values: bytes = b""
     end_offset: tuple = None
-    epoch: int = 0
+    offset_writes: int = 0
 
 
 @dataclass
@@ -181,7 +181,7 @@ class SoModel:
             stream.written = 0
             stream.needed = 0
             stream.committed = (0, 0)
-            stream.epoch = 0
+            stream.offset_writes = 0
         self._restart_tags()
 
         # Requests in flight are dropped with the L2 link, so their primitives
@@ -288,7 +288,7 @@ class SoModel:
             value = merge_bytes(encode_offset(stream.write_offset), data, strobe)
             stream.write_offset = decode_offset(value)
             stream.committed = stream.write_offset
-            stream.epoch ^= 1
+            stream.offset_writes += 1
         elif register == READ_OFFSET:
             value = merge_bytes(encode_offset(stream.read_offset), data, strobe)
             stream.read_offset = decode_offset(value)
@@ -363,7 +363,7 @@ class SoModel:
 
         fits, new_offset = allocate(stream.size, stream.write_offset, stream.read_offset, nbytes)
         release = Release(len(self.releases), primitive.tag, primitive.stream, fits,
-                          primitive.vertices, nbytes, epoch=stream.epoch)
+                          primitive.vertices, nbytes, offset_writes=stream.offset_writes)
 
         stream.needed = (stream.needed + primitive.vertices) & COUNTER_MASK
         if fits:
@@ -427,9 +427,9 @@ class SoModel:
         for address, value in zip(release.addresses, release.values):
             self.visible[address] = value
 
-        # A primitive placed before the last WRITE_OFFSET write leaves COMMITTED alone
+        # A WRITE_OFFSET write since the allocation cancels the update
         stream = self.streams[release.stream]
-        if release.epoch == stream.epoch:
+        if release.offset_writes == stream.offset_writes:
             stream.committed = release.end_offset
 
     # -------------------------------------------------------------------------

@@ -354,7 +354,7 @@ def test_primitive_placed_before_a_write_offset_write_leaves_committed():
     assert committed(model, 0) == (0, 0x40)
 
 
-def test_write_offset_write_in_the_allocation_cycle_takes_the_old_epoch():
+def test_write_offset_write_in_the_allocation_cycle_cancels_the_update():
     model = SoModel()
     front_end = FrontEnd(model)
     configure(model, 0, BASE, 4096, write_offset=0xF00, read_offset=0xF00)
@@ -363,24 +363,23 @@ def test_write_offset_write_in_the_allocation_cycle_takes_the_old_epoch():
     front_end.wave([(0, 64, 1)])
     assert committed(model, 0) == (0, 0x100)
 
-    # The credit return meets the new epoch and is lost
+    # The allocation of the write's own cycle counts as before it
     model.return_credits(0)
     assert committed(model, 0) == (0, 0x100)
     assert model.axi_read(register(0, so_model.WRITE_OFFSET))[0] == 0x100
 
 
-def test_second_write_offset_write_lets_old_primitives_move_committed():
+def test_second_write_offset_write_keeps_old_primitives_cancelled():
     model = SoModel()
     front_end = FrontEnd(model)
     configure(model, 0, BASE, 4096)
 
-    # The epoch is one bit, so two writes bring the old epoch back
     front_end.wave([(0, 64, 1)])
     model.axi_write(register(0, so_model.WRITE_OFFSET), 0x200)
     model.axi_write(register(0, so_model.WRITE_OFFSET), 0x300)
     model.return_credits(0)
 
-    assert committed(model, 0) == (0, 0x40)
+    assert committed(model, 0) == (0, 0x300)
 
 
 def test_committed_is_read_only():
@@ -430,6 +429,6 @@ def test_committed_is_kept_through_a_power_cycle_and_cleared_by_rst_n():
     front_end.wave([(0, 64, 1)])
     model.reset_core()
     assert committed(model, 0) == (0, 0)
-    assert model.streams[0].epoch == 0
+    assert model.streams[0].offset_writes == 0
     with pytest.raises(ProtocolError):
         model.return_credits(0)
