@@ -32,72 +32,73 @@ module so_line_pool
   // Free list
   // ---------------------------------------------------------------------------
 
-  // The head register is a copy of the oldest entry, so a pop hands out a line
-  // straight from a flop. fetch_pointer names the entry behind the head, which
-  // becomes the next head.
-  logic [LINE_W-1:0] free_list [LINES];
+  // One flag for each line that is free and not the head. The head register
+  // holds the line that the next pop hands out, straight from a flop, and is
+  // refilled with the lowest free line.
+  logic [LINES-1:0]  free_flags;
   logic [LINE_W-1:0] head;
-  logic [LINE_W-1:0] fetch_pointer;
-  logic [LINE_W-1:0] write_pointer;
-  logic              write_wrapped;
   logic [LINE_W:0]   count;
   logic [LINE_W:0]   count_up;
   logic [LINE_W:0]   count_down;
   logic              count_zero;
-  logic              count_several;
-  logic              fetch_unwritten;
-  logic [LINE_W-1:0] fetched;
+  logic              flags_empty;
+  logic [LINE_W-1:0] lowest;
+  logic              take_lowest;
+  logic              take_pushed;
+  logic              keep_pushed;
 
-  assign count_zero    = count == '0;
-  assign count_several = |count[LINE_W:1];
-  assign count_up      = count + 1'b1;
-  assign count_down    = count - 1'b1;
+  assign count_zero  = count == '0;
+  assign flags_empty = ~|free_flags;
+  assign count_up    = count + 1'b1;
+  assign count_down  = count - 1'b1;
 
-  // After reset entry i holds line i. The entries are written in order, so an
-  // entry at or past the write pointer before its first wrap still holds its
-  // own index, and the list needs no reset.
-  assign fetch_unwritten = ~write_wrapped & (fetch_pointer >= write_pointer);
-  assign fetched         = fetch_unwritten ? fetch_pointer : free_list[fetch_pointer];
-
-  always_ff @(posedge clk) begin
-    if (free_we) begin
-      free_list[write_pointer] <= free_line;
+  always_comb begin
+    lowest = '0;
+    for (int line = LINES - 1; line >= 0; line--) begin
+      if (free_flags[line]) begin
+        lowest = LINE_W'(line);
+      end
     end
   end
 
-  // Pointers and count
+  // A pop takes the lowest flagged line, or the pushed line when no line is
+  // flagged. A push without a pop fills an empty head.
+  assign take_lowest = pool_pop & ~flags_empty;
+  assign take_pushed = free_we & ((pool_pop & flags_empty) | (~pool_pop & count_zero));
+  assign keep_pushed = free_we & ~take_pushed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_pointer <= LINE_W'(1);
-      write_pointer <= '0;
-      write_wrapped <= 1'b0;
-      count         <= (LINE_W+1)'(LINES);
+      free_flags <= {{(LINES-1){1'b1}}, 1'b0};
     end else begin
-      if (pool_pop) begin
-        fetch_pointer <= fetch_pointer + 1'b1;
-      end
-      if (free_we) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (free_we & (&write_pointer)) begin
-        write_wrapped <= 1'b1;
-      end
-      if (free_we & ~pool_pop) begin
-        count <= count_up;
-      end else if (pool_pop & ~free_we) begin
-        count <= count_down;
+      for (int line = 0; line < LINES; line++) begin
+        if (keep_pushed && free_line == LINE_W'(line)) begin
+          free_flags[line] <= 1'b1;
+        end else if (take_lowest && lowest == LINE_W'(line)) begin
+          free_flags[line] <= 1'b0;
+        end
       end
     end
   end
 
-  // Head prefetch, bypassing the pushed line when the list holds no other entry
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-    end else if (pool_pop) begin
-      head <= count_several ? fetched : free_line;
-    end else if (count_zero & free_we) begin
+    end else if (take_lowest) begin
+      head <= lowest;
+    end else if (take_pushed) begin
       head <= free_line;
+    end
+  end
+
+  // Count of free lines, the head included
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= (LINE_W+1)'(LINES);
+    end else if (free_we & ~pool_pop) begin
+      count <= count_up;
+    end else if (pool_pop & ~free_we) begin
+      count <= count_down;
     end
   end
 
