@@ -25,7 +25,7 @@ STREAM_GDS       = $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds \
 # Runs one back-end script with extra settings; the log's tail shows on failure
 define backend_stage
 	@echo "layout: $(2)"
-	$(LAYOUT_ENV) $(3) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	$(LAYOUT_ENV) LAYOUT_LOG=$(LAYOUT_DIR)/$(2).log $(3) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
 	    || { grep -v STA-1212 $(LAYOUT_DIR)/$(2).log | tail -30; exit 1; }
 	@grep "^Stage figures" $(LAYOUT_DIR)/$(2).log || true
 endef
@@ -90,7 +90,7 @@ $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/7_finish.odb FORCE
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	python3 flow/eco.py plan --signoff "$(ECO_SIGNOFF)" --layout $(FINAL_DEF) --out $(LAYOUT_DIR)/eco_plan.tcl
-	$(call backend_stage,eco,8_eco,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl LAYOUT_ECO_LOG=$(LAYOUT_DIR)/8_eco.log)
+	$(call backend_stage,eco,8_eco,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl)
 
 $(LAYOUT_DIR)/9_eco_finish.odb $(ECO_DEF) &: $(LAYOUT_DIR)/8_eco.odb
 	$(call backend_stage,finish,9_eco_finish,LAYOUT_FINISH_FROM=8_eco LAYOUT_FINISH_STAGE=9_eco_finish LAYOUT_FINAL=$(ECO_DIR))

@@ -36,31 +36,10 @@ set finish(fill_cells)     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP
 # The slow corner gives setup and the fast one hold. The register files have a
 # typical view only, so both corners read it; the SDC derates it by 10%.
 proc read_corner_views {} {
-  global kit lef_dir lib_dir
-
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach vt $kit(vts) {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $kit(macro_masters) {
-    read_lef $lef_dir/$macro.lef
-  }
-
+  read_kit_lefs
   define_corners slow fast
   foreach corner {slow fast} process {SS FF} {
-    foreach vt {RVT LVT SLVT} {
-      foreach file [list \
-          asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
-          asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-          asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
-          asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
-          asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib] {
-        read_liberty -corner $corner $lib_dir/$file
-      }
-    }
-    foreach macro $kit(macro_masters) {
-      read_liberty -corner $corner $lib_dir/$macro.lib
-    }
+    read_kit_libraries $process $corner
   }
 }
 
@@ -93,6 +72,62 @@ proc settle_new_cells {step} {
         ($mixed with switched loads too)"
   detailed_placement
   connect_supplies
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# The router can stop with DRT-1231 on a pin that has lost its access point, on
+# a net that nothing touched. It names the pin in the stage's log, not in the
+# error, so the log is read; that net's wires are destroyed too and the route
+# runs again, at most three times.
+proc route_details {drc_report} {
+  global route
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route \
+        -bottom_routing_layer $route(bottom_layer) \
+        -top_routing_layer    $route(top_layer) \
+        -droute_end_iter      $route(end_iterations) \
+        -output_drc           $drc_report \
+        -verbose 1
+    } message]
+    if {!$failed} {
+      return
+    }
+    set log [open $::env(LAYOUT_LOG)]
+    set nets [pins_without_access "$message\n[read $log]"]
+    close $log
+    if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $attempt == 3} {
+      error $message
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Detailed route stopped on pins without access; [llength $nets] nets lose their wires, attempt [expr {$attempt + 1}]"
+  }
+}
+
+proc pins_without_access {message} {
+  set nets {}
+  set pins [concat \
+    [regexp -all -inline {Pin (\S+) does not have access point} $message] \
+    [regexp -all -inline {No access point for (\S+?)\.?(?:\s|$)} $message]]
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst  [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  lsort -unique $nets
 }
 
 # =============================================================================

@@ -110,54 +110,7 @@ puts "Nets routed again: $touched"
 
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin that has lost its access point, on
-# a net the ECO did not touch. The router names the pin in the stage's log, not
-# in the error, so the log is read; that net's wires are destroyed too and the
-# route runs again, at most three times.
-proc pins_without_access {message} {
-  set nets {}
-  set pins [concat \
-    [regexp -all -inline {Pin (\S+) does not have access point} $message] \
-    [regexp -all -inline {No access point for (\S+?)\.?(?:\s|$)} $message]]
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set inst  [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  lsort -unique $nets
-}
-
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route \
-      -bottom_routing_layer $route(bottom_layer) \
-      -top_routing_layer    $route(top_layer) \
-      -droute_end_iter      $route(end_iterations) \
-      -output_drc           $layout_dir/8_eco_drc.rpt \
-      -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  set log [open $::env(LAYOUT_ECO_LOG)]
-  set nets [pins_without_access "$message\n[read $log]"]
-  close $log
-  if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $attempt == 3} {
-    error $message
-  }
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO route stopped on pins without access; [llength $nets] nets lose their wires, attempt [expr {$attempt + 1}]"
-}
+route_details $layout_dir/8_eco_drc.rpt
 
 set antenna_count [check_antennas -report_file $layout_dir/8_eco_antenna.rpt]
 lassign [route_violations $layout_dir/8_eco_drc.rpt] violations fixed_violations

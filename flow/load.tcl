@@ -12,9 +12,9 @@ set layout_dir   $::env(LAYOUT_DIR)
 set lef_dir $kit(platform)/lef
 set lib_dir $kit(platform)/lib/NLDM
 
-proc read_views {} {
-  global kit lef_dir lib_dir
-
+# The kit's technology, cell and register-file abstracts
+proc read_kit_lefs {} {
+  global kit lef_dir
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach vt $kit(vts) {
     read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -22,22 +22,42 @@ proc read_views {} {
   foreach macro $kit(macro_masters) {
     read_lef $lef_dir/$macro.lef
   }
-  read_liberty_views
 }
 
-proc read_liberty_views {} {
+# Cell Liberty of one process (SS, TT or FF), into an analysis corner where one
+# is named. The register files have a typical view only, read at every process;
+# macro_dir replaces the kit's folder for them.
+proc read_kit_libraries {process {corner ""} {macro_dir ""}} {
   global kit lib_dir
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      foreach file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_$kit(corner)_nldm_2*.lib*] {
-        read_liberty $file
-      }
-    }
-    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_$kit(corner)_nldm_2*.lib]
+  set files {}
+  foreach vt $kit(vts) {
+    set flavor ${vt}VT
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+  }
+  if {$macro_dir eq ""} {
+    set macro_dir $lib_dir
   }
   foreach macro $kit(macro_masters) {
-    read_liberty $lib_dir/$macro.lib
+    lappend files $macro_dir/$macro.lib
   }
+  foreach file $files {
+    if {$corner eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_views {} {
+  global kit
+  read_kit_lefs
+  read_kit_libraries $kit(corner)
 }
 
 proc load_stage {name} {

@@ -92,12 +92,7 @@ if {$antenna_count > 0} {
 # Detailed route
 # =============================================================================
 
-detailed_route \
-  -bottom_routing_layer $route(bottom_layer) \
-  -top_routing_layer    $route(top_layer) \
-  -droute_end_iter      $route(end_iterations) \
-  -output_drc           $layout_dir/6_route_drc.rpt \
-  -verbose 1
+route_details $layout_dir/6_route_drc.rpt
 
 set antenna_count [check_antennas -report_file $layout_dir/6_antenna.rpt]
 lassign [route_violations $layout_dir/6_route_drc.rpt] violations fixed_violations
