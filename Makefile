@@ -162,6 +162,9 @@ $(MACRO_VIEWS) &: flow/macro_views.py $(MACRO_LIBS)
 .PHONY: macro-views
 macro-views: $(MACRO_VIEWS)
 
+# The integrator's views of the signed-off layout
+include handoff/handoff.mk
+
 .PHONY: bench early ci ci-bench ci-model ci-equiv signoff
 
 bench: $(MACRO_VIEWS)

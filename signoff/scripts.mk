@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # scripts.mk
-# The project's own sign-off checks and the hand-off views
+# The project's own sign-off checks
 # -----------------------------------------------------------------------------
 
 include tools/scan_sim.mk
@@ -109,62 +109,3 @@ check-clock-tree:
 check-flat:
 	$(call need_file,$(VIEW_NETLIST),check-flat)
 	python3 tests/timing/check_flat.py --netlist $(VIEW_NETLIST)
-
-# =============================================================================
-# Hand-off views
-# =============================================================================
-
-HANDOFF_DIR      := $(BUILD)/handoff
-HANDOFF_WORK     := $(HANDOFF_DIR)/work
-HANDOFF_CORNERS  := slow typical fast
-HANDOFF_MODES    := func so_off shift
-HANDOFF_UPF      := upf/$(TOP).upf
-LEF_BLOAT        ?= 10
-
-# Power state of each timing model and the mode whose case analysis gives it
-HANDOFF_STATES   := on:func so_off:so_off
-
-# Runs one view's session; the log's tail shows on failure
-define handoff_session
-	@echo "handoff: $(2)"
-	PROJECT=$(CURDIR) VIEW_DEF=$(abspath $(VIEW_DEF)) $(3) \
-	    $(PNR) -exit handoff/$(1).tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
-	    || { grep -v STA-1212 $(HANDOFF_WORK)/$(2).log | tail -10; exit 1; }
-endef
-
-.PHONY: handoff
-handoff:
-	$(foreach file,$(VIEW_GDS) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_PG_NETLIST) $(HANDOFF_UPF),$(call need_file,$(file),handoff)$(newline))
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_WORK)/constraints
-
-	# Copies
-	cp $(VIEW_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(HANDOFF_UPF) $(HANDOFF_DIR)/$(TOP).upf
-	cp $(VIEW_NETLIST) $(HANDOFF_DIR)/$(TOP).v
-	cp $(VIEW_PG_NETLIST) $(HANDOFF_DIR)/$(TOP).pg.v
-	$(foreach corner,$(HANDOFF_CORNERS),@test -s $(call corner_spef,$(corner)) \
-	    || { echo "handoff: no parasitics for $(corner)"; exit 1; }$(newline)\
-	    cp $(call corner_spef,$(corner)) $(HANDOFF_DIR)/$(TOP).$(corner).spef$(newline)\
-	    @echo "handoff: $(corner) parasitics from $(call corner_spef,$(corner))"$(newline))
-
-	# Abstract
-	$(call handoff_session,abstract,abstract,OUT_LEF=$(abspath $(HANDOFF_DIR))/$(TOP).lef BLOAT_FACTOR=$(LEF_BLOAT))
-	@awk -f handoff/abstract_pins.awk $(HANDOFF_DIR)/$(TOP).lef
-
-	# Constraints by mode
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,sdc,sdc_$(mode),MODE=$(mode) OUT_SDC=$(abspath $(HANDOFF_DIR))/$(TOP).$(mode).sdc)$(newline))
-
-	# Timing models, a session each, from constraints without their driving cells
-	cp constraints/*.sdc $(HANDOFF_WORK)/constraints/
-	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_WORK)/constraints/*.sdc
-	$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    $(call handoff_session,timing_model,lib_$(word 1,$(subst :, ,$(state)))_$(corner),\
-	    CORNER=$(corner) STATE=$(word 1,$(subst :, ,$(state))) VIEW_SPEF=$(abspath $(call corner_spef,$(corner))) \
-	    MODEL_SDC=$(abspath $(HANDOFF_WORK))/constraints/$(word 2,$(subst :, ,$(state))).sdc \
-	    OUT_LIB=$(abspath $(HANDOFF_DIR))/$(TOP)_$(word 1,$(subst :, ,$(state)))_$(corner).lib)$(newline)))
-	@for lib in $(HANDOFF_DIR)/*.lib; do \
-	    grep -q 'cell ("$(TOP)")' $$lib || { echo "handoff: no cell in $$lib"; exit 1; }; \
-	    echo "handoff: $$(basename $$lib) with $$(grep -c 'timing()' $$lib) timing groups"; \
-	done
-	@ls -l $(HANDOFF_DIR) | grep -v '^total\|work$$'
