@@ -49,6 +49,20 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 lib   = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 # =============================================================================
+# Hand-off views
+# =============================================================================
+
+# The integrator's abstract and timing models are committed in handoff/views;
+# make handoff builds them again from the signed-off layout.
+[[rebuilt]]
+committed = "handoff/views/antshrike_so.lef"
+built     = "build/handoff/antshrike_so.lef"
+
+[[rebuilt]]
+committed = "handoff/views/antshrike_so_*.lib"
+built     = "build/handoff/antshrike_so_*.lib"
+
+# =============================================================================
 # Modes
 # =============================================================================
 
