@@ -25,7 +25,6 @@ write_verilog -remove_cells [list $kit(tap_cell) {*}$finish(fill_cells)] $out.v
 # The floorplan blocks the keep-out on every layer so that nothing of the block
 # lands there. The abstract leaves it open instead, because the shader engine
 # places its thermal and process monitor there; this session only.
-set keep_box [list [dbu $keepout(x)] [dbu $keepout(y)] [$block getDieArea]]
 set opened 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -110,15 +109,6 @@ foreach {name type} {VDD_SO POWER VDD_AO POWER VSS GROUND} {
 # =============================================================================
 # Domains and clamps
 # =============================================================================
-
-proc supply_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
-      return [[$iterm getNet] getName]
-    }
-  }
-  return none
-}
 
 # The first driver behind a net that is not a buffer, NULL at a port
 proc root_driver {net} {

@@ -16,3 +16,13 @@ proc read_corner {corner def} {
   read_kit_libraries $corner_process($corner) "" $::env(MACRO_VIEW_DIR)
   read_def $def
 }
+
+# Supply net of a cell's power pin, as the layout connects it
+proc supply_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return none
+}

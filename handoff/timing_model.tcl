@@ -21,15 +21,6 @@ set block [ord::get_db_block]
 # Supplies
 # =============================================================================
 
-proc supply_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
-      return [[$iterm getNet] getName]
-    }
-  }
-  return none
-}
-
 # Leakage of each supply at this corner, from the cells of its domain
 set switched {}
 array set leakage {VDD_SO 0.0 VDD_AO 0.0}
@@ -40,13 +31,11 @@ foreach cell [get_cells *] {
     continue
   }
   set supply [supply_of $inst]
+  if {![info exists leakage($supply)]} {
+    error "[get_full_name $cell] is on supply $supply"
+  }
   set power [sta::instance_power $cell [sta::cmd_scene]]
-  if {[lindex $power 2] > 0 && ![info exists leakage($supply)]} {
-    error "[get_full_name $cell] leaks on supply $supply"
-  }
-  if {[info exists leakage($supply)]} {
-    set leakage($supply) [expr {$leakage($supply) + [lindex $power 2]}]
-  }
+  set leakage($supply) [expr {$leakage($supply) + [lindex $power 2]}]
   if {$supply eq "VDD_SO"} {
     lappend switched $cell
   }
