@@ -25,7 +25,7 @@ HANDOFF_SPEFS     := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(c
 
 # The commit of the last change to what the layout and the views are built
 # from; the committed views name it, so they stay equal to a rebuild of it.
-HANDOFF_INPUTS    := rtl constraints upf flow tools design.json handoff ':!$(HANDOFF_VIEWS)'
+HANDOFF_INPUTS    := rtl constraints upf flow tools design.json handoff ':!$(HANDOFF_VIEWS)' ':!*.rst'
 HANDOFF_SOURCE    := $(shell git log -1 --format=%h -- $(HANDOFF_INPUTS) 2>/dev/null)$(shell \
                      git status --porcelain -- $(HANDOFF_INPUTS) 2>/dev/null | grep -q . && echo +changes)
 
@@ -107,12 +107,13 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 # Readback
 # =============================================================================
 
-# The model's port slack may lie at most 2 ps above flat timing: its tables
-# are read at their zero-slew index and interpolated in load between index
-# points 2.88 and 11.52 fF around the 10 fF port load, over which a cell's
-# delay is linear to within 1 ps, and values are rounded to 0.01 ps. It may lie
-# at most 25 ps below, the hold margin that the block's own repair keeps, so
-# that pessimism never shows the integrator a hold miss the block does not have.
+# The model's port slack may lie at most 2 ps above flat timing. Its tables are
+# read at the zero slew of the ports, an index point, and interpolated between
+# the load points 2.88 and 11.52 fF around the 10 fF port load, where the kit's
+# output buffer (BUFx2 at SS) departs from a straight line by 0.43 ps; 2 ps
+# allows four times that. It may lie at most 25 ps below, the hold margin that
+# the block's own repair keeps, so that its pessimism cannot show the
+# integrator a hold miss that the block does not have.
 MODEL_OPTIMISTIC_PS  := 2
 MODEL_PESSIMISTIC_PS := 25
 
