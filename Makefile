@@ -200,7 +200,8 @@ ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 # The ECO reads sign-off's own parasitics of the routed layout, then sign-off
-# judges the layout that the ECO wrote.
+# judges the layout that the ECO wrote. The hand-off views come first, since
+# sign-off compares them with the committed ones.
 PRE_ECO_SIGNOFF := $(BUILD)/signoff/pre_eco
 
 signoff:
@@ -210,5 +211,6 @@ signoff:
 	rm -rf $(PRE_ECO_SIGNOFF)
 	signoff run $(SIGNOFF_CFG) -D layout=final --only parasitics --out $(PRE_ECO_SIGNOFF)
 	$(MAKE) eco ECO_SIGNOFF=$(PRE_ECO_SIGNOFF)
+	$(MAKE) handoff
 	-signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
 	$(call run_steps,own checks,$(SIGNOFF_SCRIPTS))

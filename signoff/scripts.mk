@@ -77,8 +77,9 @@ check-domains:
 SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
 TREE_CORNERS     := slow fast
 
-# Sign-off's extraction of a corner where it exists, else the flow's
-corner_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(1).spef) $(VIEW_SPEF))
+# Sign-off's extraction of a corner where it exists, else the flow's. Sign-off
+# names its files by process corner (corner_process, in handoff/handoff.mk).
+corner_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(call corner_process,$(1)).spef) $(VIEW_SPEF))
 
 .PHONY: check-clock-tree
 check-clock-tree:
