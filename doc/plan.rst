@@ -59,9 +59,13 @@ The front end gives every launched primitive a tag, which is its API order
 modulo the reorder depth. It launches a wave only while it holds enough free
 tags and staging lines for the wave's largest possible output, so the packer
 never waits for a line and the staging buffer cannot fill up behind a primitive
-that has not arrived yet.
+that has not arrived yet. A wave larger than the tags or lines is reserved in
+batches, each with its own completion record (Antshrike-SO Interface
+Specification, section 5).
 
-The packer takes a fresh line from the free list for the first beat of a
+The free list keeps one flag for each free line, and a head register holds the
+lowest free line, refilled by a priority encoder in the cycle of each pop. The
+packer takes a fresh line from the head for the first beat of a
 primitive and another one each time the fill position passes a 64-byte
 boundary. A primitive therefore takes ceil(bytes / 64) lines, at most 16. The
 lines of one primitive are chained in the link table of the line pool. On the
@@ -126,8 +130,20 @@ free list, and no L2 request is made for it.
 
 The write offset and the WRITTEN and NEEDED counters advance at allocation, in
 cycle 4 of the latency budget of section 8, before the data have reached L2.
-What software may conclude from them is given in the Antshrike-SO Interface
-Specification, section 8.2.
+The committed offset of each stream shows instead which data are in memory
+(Antshrike-SO Interface Specification, section 8.5).
+
+Each open line counts its age in cycles with a credit available, and a line
+that reaches the bound of 64 goes to the request register ahead of the merge
+and of the line of the latency rule. When a primitive's last line merges, the
+writer takes the stream's write offset as the primitive's end offset, since the
+next allocation comes no earlier than that merge, and the open line carries it.
+Every request pushes an entry into a queue of 16, one for each credit, with the
+end offset of the newest primitive whose last byte it holds. Credits return in
+request order, so each one pops the oldest entry, and the entry is registered
+before it passes a clamp into COMMITTED in the always-on block. A WRITE_OFFSET
+write clears the commit of its stream in the open line, the request register,
+the queue and that register, and wins over a commit in COMMITTED's own cycle.
 
 1.5 Always-on block
 -------------------
@@ -236,10 +252,11 @@ Signals                                                           Clamp  Bits
 l2_req_valid, l2_req_addr, l2_req_data, l2_req_be                 AND    619
 upd_valid, upd_fits, upd_stream, upd_write_offset, upd_vertices   AND    42
 emit_ready, cmp_ready, cmp_tag_free, cmp_line_free                AND    4
+commit_valid, commit_stream, commit_offset                        AND    33
 mbist_done, mbist_fail                                            AND    2
 scan_out[19:0]                                                    AND    20
 so_idle                                                           OR     1
-Total                                                                    688
+Total                                                                    721
 ================================================================  =====  ====
 
 The clamp enable is held in two registers, iso_en_east at the middle of the
@@ -634,11 +651,12 @@ Each run fails below 32. In signoff-1 both figures were 32.0.
 ==========
 
 The reorder depth ROB_DEPTH is the parameter that moves the size most. It is
-planned at 64 and accepted from 32 to 80. The two 64x64 metadata macros hold at
-most 64 entries, so the usable range with the required macros is 32 to 64. If
-the first synthesis lands far from 50,000 cells at depth 64, the planned size is
-corrected here, and neither the macros nor the logic are changed to reach it.
-The starting estimate by unit is given below.
+planned at 64 and accepted from 32 to 80. An entry's metadata takes 28 bits, so
+each 64x64 metadata macro keeps whole entries for half of the tags, and the
+whole accepted range is reachable with the ten required macros. The depth is
+set within that range to come nearest 50,000 cells, and if that is still far
+from 50,000 the planned size is corrected here, while neither the macros nor
+the logic are changed to reach it. The starting estimate by unit is given below.
 
 =====================  ======  =================
 Unit                   Flops   Cells (estimate)
@@ -672,22 +690,38 @@ Always-on cells and their area (um2)            7,629 and 1,014       First full
 SLVT share of cells                             4.1%                  First full synthesis
 Setup slack by the layout estimate              6 ps                  First full synthesis
 Cells after scan, clock tree and hold repair    40,568                backend-full-1
-Chosen ROB_DEPTH                                64
+ROB_DEPTH of the first synthesis                64                    First full synthesis
 ==============================================  ====================  =====================
 
 The two largest units are the output writer, with about 11,300 cells, and the
-line pool, with about 7,200. The line pool holds its free list and link table of
-128 entries each in flops, which the estimate did not foresee. These unit
+line pool, with about 7,200. The line pool then held its free list and link
+table of 128 entries each in flops, which the estimate did not foresee. The free
+list has since become one flag a line. These unit
 figures come from synthesis of each unit alone at the core clock, because the
 flat netlist does not keep the unit boundaries.
 
 The layout adds about a quarter to the synthesized cell count, in scan flops,
-clock buffers and hold buffers, so the block lands at about 40,000 cells, below
-the 50,000 of the original sizing. ROB_DEPTH stays at 64, because it is already
-the largest depth that the two 64x64 metadata macros hold and the reorder depth
-cannot raise the size further. The planned size is therefore corrected to about
-40,000 cells, and neither the macros are changed nor logic is added to reach
-the original figure.
+clock buffers and hold buffers. The depth was first held at 64, in the belief
+that the two 64x64 metadata macros hold at most 64 entries. That was wrong,
+because an entry takes under 32 bits. Synthesis at the three depths of the next
+table, run synth-2, moved the count by about 25 cells a tag, so depth 80 comes
+nearest 50,000 cells and is chosen.
+
+============  ========  ==========  ===========  ===========
+ROB_DEPTH     Cells     Registers   Area (um2)   Source
+============  ========  ==========  ===========  ===========
+32            34,030    7,612       7,510.8      synth-2
+64            34,944    7,750       7,620.7      synth-2
+80            35,224    7,824       7,667.3      synth-2
+============  ========  ==========  ===========  ===========
+
+The committed offsets and the open-line age bound then added about 2,400
+cells, and the free list of the line pool, rebuilt as one flag a line, saved
+about 2,100, so the design synthesizes to 34,820 cells (7,917 registers,
+7,668.0 um2) in run synth-3. Even at depth 80 the block stays far from the
+original 50,000 cells, so the planned size is corrected to about 40,000 cells
+after layout, the figure of the final layout being given in the README. Neither
+the macros are changed nor logic is added to reach the original figure.
 
 11. Timing budgets
 ==================

@@ -17,8 +17,8 @@ power.workload = "test=workload"
 power.from_ns  = "steady_from_ns"
 power.to_ns    = "steady_to_ns"
 power.sources.VDD_SO = [["M9", 17.580, 71.580], ["M9", 17.580, 65.580], ["M9", 17.580, 59.580], ["M9", 11.580, 71.580], ["M9", 11.580, 65.580], ["M9", 11.580, 59.580], ["M9", 5.580, 71.580], ["M9", 5.580, 65.580], ["M9", 5.580, 59.580], ["M9", 101.580, 71.580], ["M9", 101.580, 65.580], ["M9", 101.580, 59.580], ["M9", 65.580, 125.580], ["M9", 65.580, 119.580], ["M9", 65.580, 113.580], ["M9", 59.580, 125.580], ["M9", 59.580, 119.580], ["M9", 59.580, 113.580], ["M9", 53.580, 125.580], ["M9", 53.580, 119.580], ["M9", 53.580, 113.580]]
-power.sources.VDD_AO = [["M9", 65.580, 11.580], ["M9", 59.580, 11.580], ["M9", 53.580, 11.580]]
-power.sources.VSS = [["M9", 14.580, 20.580], ["M9", 14.580, 14.580], ["M9", 14.580, 8.580], ["M9", 8.580, 20.580], ["M9", 8.580, 14.580], ["M9", 8.580, 8.580], ["M9", 2.580, 20.580], ["M9", 2.580, 14.580], ["M9", 2.580, 8.580], ["M9", 116.580, 20.580], ["M9", 116.580, 14.580], ["M9", 116.580, 8.580], ["M9", 110.580, 20.580], ["M9", 110.580, 14.580], ["M9", 110.580, 8.580], ["M9", 104.580, 20.580], ["M9", 104.580, 14.580], ["M9", 104.580, 8.580], ["M9", 68.580, 74.580], ["M9", 68.580, 68.580], ["M9", 68.580, 62.580], ["M9", 62.580, 74.580], ["M9", 62.580, 68.580], ["M9", 62.580, 62.580], ["M9", 56.580, 74.580], ["M9", 56.580, 68.580], ["M9", 56.580, 62.580], ["M9", 14.580, 122.580], ["M9", 14.580, 116.580], ["M9", 14.580, 110.580], ["M9", 8.580, 122.580], ["M9", 8.580, 116.580], ["M9", 8.580, 110.580], ["M9", 2.580, 122.580], ["M9", 2.580, 116.580], ["M9", 2.580, 110.580]]
+power.sources.VDD_AO = [["M9", 65.580, 17.580], ["M9", 65.580, 11.580], ["M9", 59.580, 17.580], ["M9", 59.580, 11.580], ["M9", 53.580, 17.580], ["M9", 53.580, 11.580]]
+power.sources.VSS = [["M9", 14.580, 26.580], ["M9", 14.580, 20.580], ["M9", 14.580, 14.580], ["M9", 8.580, 26.580], ["M9", 8.580, 20.580], ["M9", 8.580, 14.580], ["M9", 2.580, 26.580], ["M9", 2.580, 20.580], ["M9", 2.580, 14.580], ["M9", 116.580, 26.580], ["M9", 116.580, 20.580], ["M9", 116.580, 14.580], ["M9", 110.580, 26.580], ["M9", 110.580, 20.580], ["M9", 110.580, 14.580], ["M9", 104.580, 26.580], ["M9", 104.580, 20.580], ["M9", 104.580, 14.580], ["M9", 68.580, 74.580], ["M9", 68.580, 68.580], ["M9", 68.580, 62.580], ["M9", 62.580, 74.580], ["M9", 62.580, 68.580], ["M9", 62.580, 62.580], ["M9", 56.580, 74.580], ["M9", 56.580, 68.580], ["M9", 56.580, 62.580], ["M9", 14.580, 122.580], ["M9", 14.580, 116.580], ["M9", 14.580, 110.580], ["M9", 8.580, 122.580], ["M9", 8.580, 116.580], ["M9", 8.580, 110.580], ["M9", 2.580, 122.580], ["M9", 2.580, 116.580], ["M9", 2.580, 110.580]]
 
 # =============================================================================
 # Views
@@ -134,14 +134,3 @@ what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is a whole 32-bit word, so the byte address bits are ignored"
 
-# =============================================================================
-# Register naming
-# =============================================================================
-
-# Synthesis keeps the declared bit ranges of these register arrays (open_address
-# [0][47:6], the packed counters), which the RTL reader numbers afresh, so their
-# names do not pair. The equivalence check of the flow proves the final netlist
-# equal to the RTL with registers free.
-[[retimed]]
-registers = ["u_core.u_writer.*", "u_core.u_alloc.*", "u_core.u_pool.*", "u_ao.u_counters.*"]
-reason    = "array bit ranges are named differently by synthesis and the RTL reader; proved equal by the flow's equivalence check"
