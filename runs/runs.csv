@@ -37,3 +37,5 @@ signoff-2,2026-12-20,0789913,signoff,0.0283,0.0,0.0002,0,0,6362.6,46559,routed l
 signoff-3,2026-12-20,ac9a7e3,eco,0.0283,0.0,0.0113,0,0,6431.2,47735,ECO on sign-off parasitics; SIGNOFF PASS 28 checks; own checks found the shared tie cell on VDD_SO
 signoff-4,2026-12-20,6796be4,eco,0.0198,0.0,0.0250,0,0,6414.6,47576,make signoff with --record: SIGNOFF PASS 28 checks; own checks 7 of 7; IR 1.05/1.09/1.40%
 signoff-clean,2026-12-20,d3bca79,eco,0.0198,0.0,0.0250,0,0,6414.6,47576,make signoff from a fresh clone with an empty build folder and HOME: SIGNOFF PASS 29 checks with record compared; own checks 7 of 7; figures equal to signoff-4
+synth-2,2026-12-20,887341d,synth,0.002,,,,,7667.3,35224,reorder depth 80 with banked metadata (32: 34030 cells; 64: 34944)
+synth-3,2026-12-20,e146221,synth,0.002,,,,,7668.0,34820,committed offsets and age bound (37986 cells before) with the free list as flags; floorplan utilization 52.1% against 55.3%
