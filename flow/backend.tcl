@@ -23,6 +23,8 @@ set route(bottom_layer)      M2
 set route(top_layer)         M7
 set route(adjust_vertical)   0.25
 set route(adjust_horizontal) 0.10
+set route(crossing_layer)    M6
+set route(adjust_crossing)   0.0
 set route(end_iterations)    64
 
 # Fill, one set a threshold voltage, since each fills beside cells of its own implant

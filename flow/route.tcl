@@ -19,12 +19,19 @@ set_routing_layers -signal $route(bottom_layer)-$route(top_layer) -clock $place(
 # Horizontal wires cross the macros on M6 alone and pass the grid's via stacks in
 # the bar, so the horizontal layers keep less capacity in reserve than the
 # vertical ones; the detailed router had room for both at the vertical value.
+# M6 keeps no reserve, since it alone carries the read data of the staging
+# columns east over the third column. A gcell edge there has nine M6 tracks, so
+# any reserve from 1 to 11% leaves eight, and nine wires overflowed it with the
+# ninth track free.
 set tech [[ord::get_db] getTech]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} {
     continue
   }
   set adjust [expr {[$layer getDirection] eq "HORIZONTAL" ? $route(adjust_horizontal) : $route(adjust_vertical)}]
+  if {[$layer getName] eq $route(crossing_layer)} {
+    set adjust $route(adjust_crossing)
+  }
   set_global_routing_layer_adjustment [$layer getName] $adjust
 }
 
