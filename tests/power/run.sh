@@ -86,19 +86,20 @@ status=$?
 bench_status "$OUT/control.log" || status=1
 result "control outputs known after reset" $status "see $OUT/control.log"
 
-# Power cycles with every u_core output unknown, rst_n pulsed inside the second
+# Two power cycles with every u_core output unknown, then memory BIST
 sim_run so_power_x_tb "$OUT/design.f" "$OUT/power_x.log" +test=power +dump="$OUT/power_x.vcd"
 status=$?
 bench_status "$OUT/power_x.log" || status=1
-grep -q "^power_x: 3 forced windows" "$OUT/power_x.log" || status=1
+grep -q "^power_x: 2 forced windows" "$OUT/power_x.log" || status=1
 result "outputs clamped and model matched after forced power cycles" $status "see $OUT/power_x.log"
 
 python3 tests/power/check_always_on.py ${NETLIST:+--netlist} "$OUT/power_x.vcd" > "$OUT/always_on.log" 2>&1
 result "always-on block known while the switched domain is unknown" $? "$(tail -1 "$OUT/always_on.log")"
 
-# rst_n pulsed while powered down with pwr_req held high, on another seed. The
-# dump runs from the pulse until the clamps open after the restore.
-sim_run so_power_x_tb "$OUT/design.f" "$OUT/power_reset.log" +test=power +seed=2 +reset_window \
+# rst_n pulsed three times while powered down with pwr_req held high, on
+# another seed. The dump runs from the first pulse until the clamps open after
+# the restore.
+sim_run so_power_x_tb "$OUT/design.f" "$OUT/power_reset.log" +test=reset_off +seed=2 +reset_window \
   +dump="$OUT/power_reset.vcd"
 status=$?
 bench_status "$OUT/power_reset.log" || status=1

@@ -16,8 +16,8 @@ module so_power_x_tb;
 
   // While VDD_SO may be absent (pwr_req and pwr_ack high), every output of
   // u_core is forced unknown, from ten cycles into the window until pwr_req
-  // falls, which is when the supply is back. The power run pulses rst_n inside
-  // its second window.
+  // falls, which is when the supply is back. The reset_off run pulses rst_n
+  // three times inside its first window.
   int    windows;
   bit    forced;
   string dump_file;
