@@ -25,10 +25,13 @@ module fakeregfile_128x64 (
   end
 
   // A read of the address written at the same edge returns the old word, as the
-  // macro does. Bit 37 of word 77 reads 1 whatever was written.
+  // macro does. Bit 37 of word 127 reads 1 whatever was written. The fault sits
+  // in the last line because the line pool hands out the lowest free line
+  // first, so the traffic that the mbist run sends ahead of BIST never reaches
+  // it (line 81 at most with seed 1) and only BIST can find it.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= (raddr_in == 7'd77) ? memory[raddr_in] | 64'h0000_0020_0000_0000 : memory[raddr_in];
+      rdata_out <= (raddr_in == 7'd127) ? memory[raddr_in] | 64'h0000_0020_0000_0000 : memory[raddr_in];
     end
   end
 
