@@ -134,3 +134,14 @@ what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is a whole 32-bit word, so the byte address bits are ignored"
 
+
+# =============================================================================
+# Faults
+# =============================================================================
+
+# The surviving BIST mutant: mbist_fail kept after mbist_en falls shows only
+# with a faulty register file, which the power tests' BIST run carries.
+[[fault]]
+patch   = "tests/cases/mbist_fail_kept.patch"
+command = "make power-sim-rtl"
+says    = "FAIL  memory BIST finds a stuck bit"
