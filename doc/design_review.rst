@@ -169,8 +169,8 @@ change it caused and the test that covers it.
      - pwr_req stays high whenever VDD_SO is not stable, through and after
        rst_n. This is a front-end rule in the Antshrike-SO Integration Notes,
        section 5.2, and the Antshrike-SO Interface Specification, section 5.
-     - test=power, with an rst_n pulse while powered down. The four-state
-       run of rst_n while powered down.
+     - test=reset_off, with rst_n pulses of 3, 6 and 20 cycles while powered
+       down. The four-state run of rst_n while powered down.
    * - The controller leaves the powered-down state after rst_n before it has
        seen the request. With a pwr_req synchronizer that comes out of reset
        low, VDD_SO is removed from a live domain.
@@ -179,8 +179,8 @@ change it caused and the test that covers it.
        synchronizer has no reset and is clocked through rst_n, which must stay
        low for at least three clk cycles, so it carries pwr_req's level when
        the reset ends.
-     - test=power, with an rst_n pulse while powered down. The four-state
-       run of rst_n while powered down.
+     - test=reset_off, with rst_n pulses of 3, 6 and 20 cycles while powered
+       down. The four-state run of rst_n while powered down.
    * - The front end keeps its tag counter over a power cycle while the unit's
        head returns to 0, and tags come back out of order.
      - Serious
