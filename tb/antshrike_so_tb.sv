@@ -2382,9 +2382,15 @@ module antshrike_so_tb;
     check_stream_registers();
     $display("register walk: 36 registers written and read, %0d unmapped writes and 8 writes of COMMITTED changed none",
              writes);
-    for (int s = 0; s < STREAMS; s++)
-      for (int index = 'h00; index <= 'h20; index += 4)
-        reg_write_model(stream_reg(s, REG_BASE_LO + index), 32'h0);
+
+    // Every bit of every register, COMMITTED through WRITE_OFFSET, once set
+    // and once clear
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < STREAMS; s++)
+        for (int index = 'h00; index <= 'h20; index += 4)
+          reg_write_model(stream_reg(s, REG_BASE_LO + index), pass == 0 ? 32'hFFFF_FFFF : 32'h0);
+      check_stream_registers();
+    end
   endtask
 
   task automatic test_unconfigured();
@@ -2468,7 +2474,7 @@ module antshrike_so_tb;
       end
       wave_add(wave, prims[i]);
     end
-    wave.count = wave.prims.size();
+    wave.count          = wave.prims.size();
     wave.lines_reserved = wave.count;
   endtask
 
@@ -2586,30 +2592,46 @@ module antshrike_so_tb;
 
   // Stream 2's next 16 bytes reach the merge 56 to 72 releases after its
   // last, one of which is the cycle in which its open line ages; the monitor
-  // fails a byte that is enabled twice
+  // fails a byte that is enabled twice. Within a line, the shorter gaps
+  // must share a request and the longer ones must not.
   task automatic age_merge_at_bound();
     so_prim prims[$];
-    int     requests;
-    int     partial;
+    so_prim watched[$];
+    int     shared;
+    int     aged;
     for (int s = 1; s < 3; s++)
       configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
     set_random_traffic(1'b0);
     for (int i = 0; i < 32; i++)
       prims.push_back(make_prim(1, 32, 3, 1'b0));
     for (int gap = 56; gap <= 72; gap++) begin
-      prims.push_back(make_prim(2, 16, 2, 1'b0));
+      watched.push_back(make_prim(2, 16, 2, 1'b0));
+      prims.push_back(watched[$]);
       for (int i = 1; i < gap; i++)
         prims.push_back(make_prim(1, 32, 3, 1'b0));
     end
-    prims.push_back(make_prim(2, 16, 2, 1'b0));
+    watched.push_back(make_prim(2, 16, 2, 1'b0));
+    prims.push_back(watched[$]);
     for (int i = 0; i < 32; i++)
       prims.push_back(make_prim(1, 32, 3, 1'b0));
-    requests = link_requests;
     queue_in_waves(prims);
     wait_idle(20000);
     check_stream_registers();
-    $display("merge at the age bound: 18 stream 2 primitives 56 to 72 releases apart, %0d requests in all",
-             link_requests - requests);
+
+    shared = 0;
+    aged   = 0;
+    for (int k = 0; k < 17; k++) begin
+      if (k % 4 == 3)
+        continue;
+      if (watched[k].first_request_cycle == watched[k + 1].first_request_cycle)
+        shared++;
+      else
+        aged++;
+    end
+    $display("merge at the age bound: of 13 stream 2 gaps of 56 to 72 releases within a line, %0d merged into one request and %0d sent the line by age",
+             shared, aged);
+    if (shared == 0 || aged == 0)
+      fail("stream 2 gaps did not straddle the cycle in which its line ages");
   endtask
 
   // ---------------------------------------------------------------------------
