@@ -145,11 +145,14 @@ them is a protocol error, and the behaviour that follows is not specified.
    instead, in API order. Each batch takes the tags and lines that are free when
    it is reserved, up to what the rest of the wave can still need, and at least
    one tag and the lines of one primitive. The front end exports only primitives
-   whose tags are reserved. A batch ends when its tags are used, or when its
-   remaining lines are fewer than one primitive can take, and it is completed by
+   whose tags are reserved. A batch ends when its tags are used, when its
+   remaining lines are fewer than one primitive can take, or when the wave has
+   exported its last primitive, which makes it the wave's last batch, and it is
+   completed by
    a record of its own, in which its unused tags carry no data. The next batch
-   is reserved after that record is sent. No later wave is launched while an
-   earlier wave still has batches to reserve.
+   is reserved after that record is sent. A batch is the wave's last when its
+   tags and lines cover every primitive that the wave can still export, and no
+   later wave is launched before the last batch of an earlier wave is reserved.
 4. A primitive of B bytes uses ceil(B / 64) lines. When the record of a wave or
    batch has been sent, the front end returns the unused part of its
    reservation to its own pool. It takes back the used lines from the
@@ -244,7 +247,7 @@ of these cases:
 - In a cycle in which the writer takes no new data, one open line is sent.
   Open lines are therefore sent one per cycle while no new data arrive.
 - The open line that takes the first new data after a cycle without new data is
-  sent in the next cycle, ahead of any other line.
+  sent in the next cycle, ahead of any other line that has not aged.
 - The line has aged, as described below.
 
 Every request needs a credit, and a line waits while none is available. The
@@ -257,9 +260,10 @@ available since the line last took new data. New data start it again at 0. A
 line whose age has reached the open-line bound of 64 has aged. An aged line is
 loaded into the request register in the next cycle in which a credit is
 available, ahead of the line that the merge would send and of every line that
-has not aged, with the lowest stream first among aged lines. It is not sent in a
-cycle in which new data of its own stream reach the merge, because they restart
-its age. Counting only the cycles in which a credit is available, an open line
+has not aged, with the lowest stream first among aged lines. It is not sent by
+this rule in a cycle in which new data are merged into it, because they restart
+its age. A merge that waits leaves the age unchanged, and an aged line that is
+in the way of new data of its stream is sent by the second case above. Counting only the cycles in which a credit is available, an open line
 is therefore loaded no later than the 68th such cycle after the one in which it
 last took new data, and l2_req_valid presents it in the following cycle. This
 holds also while other streams release in every cycle.
@@ -267,9 +271,11 @@ holds also while other streams release in every cycle.
 6.4 Throughput
 --------------
 
-With both rails on, credits returned within the pool, and the front end
-offering one beat in every cycle, the unit writes 32 bytes per core cycle on
-average. This holds for four streams with one release per cycle, and for write
+With both rails on, every credit returned within 32 core cycles of its
+request, and the front end offering one beat in every cycle, the unit writes 32
+bytes per core cycle on average. The bound follows from the pool, since 16
+requests of 64 bytes cover 32 cycles at 32 bytes per cycle. A longer round trip
+lowers the rate in proportion. This holds for four streams with one release per cycle, and for write
 offsets that are not 32-byte aligned.
 
 7. AXI4-Lite port
@@ -412,27 +418,24 @@ register before the update of the clk cycle in which it samples.
 Each written primitive has an end offset, which is the value {ww, wo} that its
 allocation gave WRITE_OFFSET (section 9.2). Its last request is the request that
 holds its last byte. When the credit of a primitive's last request returns,
-COMMITTED of its stream takes the primitive's end offset, no later than the third
+COMMITTED of its stream takes the primitive's end offset, or the latest end
+offset where that request is the last request of several primitives, no later than the third
 clk rising edge after the edge at which the l2_credit pulse is high. Because
 credits return in request order (section 6.2), every byte that this and every
 earlier written primitive of the stream placed in memory is then visible. A
 primitive that overflows does not change COMMITTED.
 
-Each stream has an epoch bit, which every WRITE_OFFSET write of the stream
-toggles in the cycle in which it lands, and each allocation records the epoch of
-its cycle. A WRITE_OFFSET write also loads COMMITTED with the value that
-WRITE_OFFSET takes in that cycle. The credit return of a primitive whose epoch
-differs from its stream's epoch leaves COMMITTED unchanged, so primitives placed
-before the write, including one allocated in the cycle in which it lands, no
-longer move the register. The epoch is one bit, so a second WRITE_OFFSET write of
-a stream while primitives placed before the first are still waiting for their
-credits lets those primitives move COMMITTED again. Software writes WRITE_OFFSET
-of a stream at most once while primitives of the stream are in flight, for
-example once after the unit has drained (section 10).
+A WRITE_OFFSET write loads COMMITTED with the value that WRITE_OFFSET takes in
+the cycle in which it lands, and cancels the update of every primitive of the
+stream that was allocated up to and including that cycle. The credit returns of
+those primitives leave COMMITTED unchanged, also when they come after further
+WRITE_OFFSET writes, and a write that lands between a credit pulse and the
+update that it would cause wins. Software may therefore write WRITE_OFFSET at
+any time, and COMMITTED then counts only data placed after the write.
 
-COMMITTED reads 0 after rst_n, together with WRITE_OFFSET, and the epoch bits
-are 0. rst_axi_n alone leaves COMMITTED and the epochs unchanged, and
-primitives allocated before it still move COMMITTED when their credits return.
+COMMITTED reads 0 after rst_n, together with WRITE_OFFSET. rst_axi_n alone
+leaves COMMITTED unchanged, and primitives allocated before it still move
+COMMITTED when their credits return.
 Through a power cycle COMMITTED keeps its value. The drain before power-down
 waits for every credit, so COMMITTED equals WRITE_OFFSET while VDD_SO is off.
 
@@ -601,8 +604,8 @@ the pwr_req synchronizer, which has no reset either, then hold pwr_req's level
 when the reset ends, and the controller stays in the off state until the
 synchronized pwr_req is low.
 
-When it takes effect, rst_n resets WRITE_OFFSET, COMMITTED, WRITTEN, NEEDED
-and the epoch bit of every stream to 0 and puts the power controller into the off state of section 10,
+When it takes effect, rst_n resets WRITE_OFFSET, COMMITTED, WRITTEN and NEEDED
+of every stream to 0 and puts the power controller into the off state of section 10,
 with the clamps enabled, the SO clock stopped and pwr_ack high. Every primitive
 in flight, every open line and every queued request is dropped, and the SO
 registers are reset in the restore that follows. rst_n is also the reset of the
@@ -637,7 +640,7 @@ rst_axi_n is also the reset of the AXI4-Lite master.
 The SO domain keeps running. Primitives allocated before the reset are written
 where they were placed. Every later primitive overflows until software
 configures the stream again, because SIZE is 0. WRITE_OFFSET, COMMITTED, the
-epoch bits, the counters and the power controller keep their state, and
+counters and the power controller keep their state, and
 primitives allocated before the reset move COMMITTED when their credits return. The first transfer offered when the
 ready outputs rise after the reset is accepted.
 
@@ -721,9 +724,9 @@ AXI write of a counter half and an increment of    The written half takes the AX
 that counter in one clk cycle                      takes the incremented value (8.4)
 AXI read of a counter, WRITE_OFFSET or COMMITTED   The read returns the value before that cycle's
 and its update in one clk cycle                    update
-AXI write of WRITE_OFFSET and the credit return    The write loads COMMITTED and the return is lost,
-of a primitive of the same stream in one clk       since the primitive belongs to the earlier epoch
-cycle                                              (8.5)
+AXI write of WRITE_OFFSET and the credit return    The write loads COMMITTED, and the update of the
+of a primitive of the same stream, or the update   primitive is cancelled (8.5)
+that the return causes, in one clk cycle
 Read of a LO half, increments, then the HI half    HI returns the shadow captured by the LO read (8.3)
 AXI read and write accepted in one cycle           The write is served first and the read returns the
                                                    written value (7.3)

@@ -15,6 +15,7 @@ module so_core
   input  logic [STREAMS-1:0][30:6]  cfg_size,
   input  logic [STREAMS-1:0][31:2]  cfg_write_offset,
   input  logic [STREAMS-1:0][31:2]  cfg_read_offset,
+  input  logic [STREAMS-1:0]        cfg_offset_write,
 
   // Emit port
   input  logic                      emit_valid,
@@ -30,8 +31,8 @@ module so_core
   input  logic                      cmp_valid,
   output logic                      cmp_ready,
   input  logic [TAG_W-1:0]          cmp_tag,
-  input  logic [TAG_W:0]            cmp_count,
-  input  logic [TAG_W:0]            cmp_data_count,
+  input  logic [COUNT_W-1:0]        cmp_count,
+  input  logic [COUNT_W-1:0]        cmp_data_count,
   output logic                      cmp_tag_free,
   output logic                      cmp_line_free,
 
@@ -48,6 +49,11 @@ module so_core
   output logic [STREAM_W-1:0]       upd_stream,
   output logic [31:2]               upd_write_offset,
   output logic [VERTEX_W-1:0]       upd_vertices,
+
+  // Committed offsets to the always-on block
+  output logic                      commit_valid,
+  output logic [STREAM_W-1:0]       commit_stream,
+  output logic [31:2]               commit_offset,
 
   // Status and test
   output logic                      so_idle,
@@ -332,6 +338,11 @@ module so_core
     .l2_req_data      (l2_req_data),
     .l2_req_be        (l2_req_be),
     .l2_credit        (l2_credit),
+    .cfg_write_offset (cfg_write_offset),
+    .offset_write     (cfg_offset_write),
+    .commit_valid     (commit_valid),
+    .commit_stream    (commit_stream),
+    .commit_offset    (commit_offset),
     .writer_idle      (writer_idle)
   );
 

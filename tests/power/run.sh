@@ -27,15 +27,17 @@ failed=0
 # also holds filler and tap cells, whose empty models are in empty.v.
 if [ -n "$NETLIST" ]; then
   python3 tests/power/cell_variants.py "$OUT/cells" "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v"
-  python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/clamp_forces.log" || exit 1
+  python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/forces.log" || exit 1
+else
+  python3 tests/power/core_forces.py rtl/so_core.sv "$OUT/core_forces.svh" > "$OUT/forces.log" || exit 1
 fi
 
 # The bench imports the size package, so it is read with a netlist too
 file_list() {
   local macro_128=$1
+  sim_include_dir "$OUT"
   if [ -n "$NETLIST" ]; then
     sim_define SO_NETLIST
-    sim_include_dir "$OUT"
     echo rtl/so_pkg.sv
     echo "$NETLIST"
     for cells in "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v" "$OUT"/cells/*.v; do
@@ -55,7 +57,7 @@ file_list() {
 }
 
 file_list rtl/macros/fakeregfile_128x64.v > "$OUT/design.f"
-file_list tests/power/fakeregfile_128x64_stuck.v > "$OUT/stuck.f"
+file_list tests/cases/fakeregfile_128x64_stuck.v > "$OUT/stuck.f"
 
 # =============================================================================
 # Checks
@@ -93,6 +95,19 @@ result "outputs clamped and model matched after forced power cycles" $status "se
 
 python3 tests/power/check_always_on.py ${NETLIST:+--netlist} "$OUT/power_x.vcd" > "$OUT/always_on.log" 2>&1
 result "always-on block known while the switched domain is unknown" $? "$(tail -1 "$OUT/always_on.log")"
+
+# rst_n pulsed while powered down with pwr_req held high, on another seed. The
+# dump runs from the pulse until the clamps open after the restore.
+sim_run so_power_x_tb "$OUT/design.f" "$OUT/power_reset.log" +test=power +seed=2 +reset_window \
+  +dump="$OUT/power_reset.vcd"
+status=$?
+bench_status "$OUT/power_reset.log" || status=1
+grep -q "^power_reset: PASS" "$OUT/power_reset.log" || status=1
+result "rst_n while powered down: held off, outputs clamped, model matched after restore" $status \
+  "$(grep -o -m1 -E 'BENCH FAIL.*|power_reset: FAIL .+' "$OUT/power_reset.log" || echo "see $OUT/power_reset.log")"
+
+python3 tests/power/check_always_on.py ${NETLIST:+--netlist} "$OUT/power_reset.vcd" > "$OUT/power_reset_always_on.log" 2>&1
+result "rst_n while powered down: always-on block known" $? "$(tail -1 "$OUT/power_reset_always_on.log")"
 
 # Memory BIST with a stuck bit in every staging macro model
 sim_run antshrike_so_tb "$OUT/stuck.f" "$OUT/bist_stuck.log" +test=mbist +mbist_faulty
