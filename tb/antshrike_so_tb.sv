@@ -239,6 +239,7 @@ module antshrike_so_tb;
   so_prim      commit_prim [STREAMS][$];
   longint      commit_reads;
   longint      axi_read_taken;
+  longint      axi_write_taken;
 
   // Accesses handed to the AXI4-Lite processes, and background reads of
   // COMMITTED, which stop for resets and timed cases. The flags that those
@@ -410,7 +411,8 @@ module antshrike_so_tb;
   // Specification model: committed offsets
   // ===========================================================================
 
-  // rst_n and every WRITE_OFFSET write load the register and start a new epoch
+  // rst_n and every WRITE_OFFSET write load the register and cancel the
+  // updates of every primitive placed before
   function automatic void commit_load(int s, logic [31:0] value);
     commit_value[s].delete();
     commit_prim[s].delete();
@@ -1371,8 +1373,10 @@ module antshrike_so_tb;
         address_done = 1'b1;
       if (axi_wvalid && axi_wready)
         data_done = 1'b1;
-      if (address_done && data_done)
+      if (address_done && data_done) begin
         model_write_taken(address, data, strobe);
+        axi_write_taken = cycle;
+      end
       axi_slot();
       if (address_done)
         axi_awvalid = 1'b0;
@@ -2676,10 +2680,10 @@ module antshrike_so_tb;
     wait_idle(4000);
   endtask
 
-  // A WRITE_OFFSET write while a primitive of the old placement waits for its
-  // credit, or for a credit to be sent at all: COMMITTED takes the written
-  // value and the old primitive no longer moves it
-  task automatic commit_rebind_in_flight(bit unsent);
+  // WRITE_OFFSET writes while a primitive of the old placement waits for its
+  // credit, or for a credit to be sent at all: COMMITTED takes each written
+  // value and the old primitive no longer moves it, however many writes come
+  task automatic commit_rebind_in_flight(bit unsent, int writes);
     logic [31:0] data;
     int          waited;
     configure_stream(0, stream_base(0), 64'd4096, 1'b0, 64'hF00, 1'b0, 64'hF00);
@@ -2704,15 +2708,67 @@ module antshrike_so_tb;
     end else begin
       wait_outstanding(1, 400);
     end
-    reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h0);
-    reg_expect(stream_reg(0, REG_COMMITTED), 32'h0, "COMMITTED[0] after the WRITE_OFFSET write");
+    for (int w = writes - 1; w >= 0; w--) begin
+      reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h100 * w);
+      reg_expect(stream_reg(0, REG_COMMITTED), 32'h100 * w, "COMMITTED[0] after a WRITE_OFFSET write");
+    end
     link_hold = 1'b0;
     wait_idle(4000);
     check_stream(0);
     if (unsent)
-      $display("commit: WRITE_OFFSET written with the primitive at 0xF00 not yet sent, COMMITTED[0] stayed 0");
+      $display("commit: %0d WRITE_OFFSET write(s) with the primitive at 0xF00 not yet sent, COMMITTED[0] stayed 0", writes);
     else
-      $display("commit: WRITE_OFFSET written with the primitive at 0xF00 waiting for its credit, COMMITTED[0] stayed 0");
+      $display("commit: %0d WRITE_OFFSET write(s) with the primitive at 0xF00 waiting for its credit, COMMITTED[0] stayed 0",
+               writes);
+  endtask
+
+  // A WRITE_OFFSET write that lands from about eight cycles before the credit
+  // of a primitive of the old placement to eight after it: the write wins
+  // also between the credit pulse and the update that it causes
+  task automatic commit_write_at_credit();
+    longint start;
+    longint response;
+    so_prim prim;
+    int     credit_first;
+    int     credit_during;
+    int     credit_last;
+    credit_first  = 0;
+    credit_during = 0;
+    credit_last   = 0;
+    for (int delta = -8; delta <= 8; delta++) begin
+      configure_stream(0, stream_base(0), 64'd4096, 1'b0, 64'hF00, 1'b0, 64'hF00);
+      set_random_traffic(1'b0);
+      link_hold = 1'b1;
+      queue_single(0, 64, 9, 1, 1);
+      prim = all_prims[all_prims.size() - 1];
+      wait_outstanding(1, 400);
+      cycles(20);
+      axi_slot();
+      start = cycle;
+      fork
+        begin
+          reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h200);
+          response = cycle;
+        end
+        begin
+          while (cycle < start + 6 + delta)
+            step();
+          link_hold = 1'b0;
+        end
+      join
+      wait_idle(4000);
+      check_stream(0);
+      if (prim.visible_cycle < axi_write_taken)
+        credit_first++;
+      else if (prim.visible_cycle < response)
+        credit_during++;
+      else
+        credit_last++;
+    end
+    $display("commit: WRITE_OFFSET written around the old primitive's credit, credit %0d times before the write's handshake, %0d times up to its response, %0d times after; COMMITTED[0] took the write each time",
+             credit_first, credit_during, credit_last);
+    if (credit_first == 0 || credit_during == 0 || credit_last == 0)
+      fail("WRITE_OFFSET writes did not straddle the credit");
   endtask
 
   // A draw ends at 0x800, and the stream is bound to a new buffer while
@@ -2741,8 +2797,11 @@ module antshrike_so_tb;
 
   task automatic test_commit();
     commit_held_credits();
-    commit_rebind_in_flight(1'b0);
-    commit_rebind_in_flight(1'b1);
+    commit_rebind_in_flight(1'b0, 1);
+    commit_rebind_in_flight(1'b1, 1);
+    commit_rebind_in_flight(1'b0, 2);
+    commit_rebind_in_flight(1'b1, 3);
+    commit_write_at_credit();
     commit_rebind_power();
     age_busy_stream();
     age_slow_credits();
@@ -3072,6 +3131,7 @@ module antshrike_so_tb;
     axi_reset_window     = 1'b0;
     commit_reads         = 0;
     axi_read_taken       = 0;
+    axi_write_taken      = 0;
     poll_stream          = 0;
     poll_gap             = 8;
     poll_next            = 0;
