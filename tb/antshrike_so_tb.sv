@@ -1117,8 +1117,8 @@ module antshrike_so_tb;
   function automatic void check_rest(string state);
     if ({emit_ready, cmp_ready, cmp_tag_free, cmp_line_free, l2_req_valid, mbist_done, mbist_fail} !== '0 ||
         l2_req_addr !== '0 || l2_req_data !== '0 || l2_req_be !== '0 || scan_out[19:0] !== '0 || pwr_ack !== 1'b1)
-      fail($sformatf("output off its rest value %s: emit_ready %b cmp_ready %b returns %b%b l2_req_valid %b pwr_ack %b",
-                     state, emit_ready, cmp_ready, cmp_tag_free, cmp_line_free, l2_req_valid, pwr_ack));
+      fail($sformatf("output off its rest value %s: emit_ready %b cmp_ready %b returns %b%b l2_req_valid %b pwr_ack %b scan_out[19:0] %h",
+                     state, emit_ready, cmp_ready, cmp_tag_free, cmp_line_free, l2_req_valid, pwr_ack, scan_out[19:0]));
   endfunction
 
   // rst_n closes the AXI port by the fourth clk edge and takes effect at the
