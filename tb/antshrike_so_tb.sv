@@ -1157,6 +1157,13 @@ module antshrike_so_tb;
       request_high_cycles++;
     else
       request_high_cycles = 0;
+
+    // A netlist's outputs mean nothing until the first reset has acted
+    if (!reset_acted) begin
+      previous_pwr_req = pwr_req;
+      previous_pwr_ack = pwr_ack;
+      return;
+    end
     if (previous_pwr_req && !pwr_req && !previous_pwr_ack)
       fail("pwr_req fell before pwr_ack rose");
     if (previous_pwr_ack && !pwr_ack && pwr_req)
