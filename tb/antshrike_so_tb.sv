@@ -239,6 +239,7 @@ module antshrike_so_tb;
   so_prim      commit_prim [STREAMS][$];
   longint      commit_reads;
   longint      axi_read_taken;
+  longint      axi_write_taken;
 
   // Accesses handed to the AXI4-Lite processes, and background reads of
   // COMMITTED, which stop for resets and timed cases. The flags that those
@@ -410,7 +411,8 @@ module antshrike_so_tb;
   // Specification model: committed offsets
   // ===========================================================================
 
-  // rst_n and every WRITE_OFFSET write load the register and start a new epoch
+  // rst_n and every WRITE_OFFSET write load the register and cancel the
+  // updates of every primitive placed before
   function automatic void commit_load(int s, logic [31:0] value);
     commit_value[s].delete();
     commit_prim[s].delete();
@@ -1115,8 +1117,8 @@ module antshrike_so_tb;
   function automatic void check_rest(string state);
     if ({emit_ready, cmp_ready, cmp_tag_free, cmp_line_free, l2_req_valid, mbist_done, mbist_fail} !== '0 ||
         l2_req_addr !== '0 || l2_req_data !== '0 || l2_req_be !== '0 || scan_out[19:0] !== '0 || pwr_ack !== 1'b1)
-      fail($sformatf("output off its rest value %s: emit_ready %b cmp_ready %b returns %b%b l2_req_valid %b pwr_ack %b",
-                     state, emit_ready, cmp_ready, cmp_tag_free, cmp_line_free, l2_req_valid, pwr_ack));
+      fail($sformatf("output off its rest value %s: emit_ready %b cmp_ready %b returns %b%b l2_req_valid %b pwr_ack %b scan_out[19:0] %h",
+                     state, emit_ready, cmp_ready, cmp_tag_free, cmp_line_free, l2_req_valid, pwr_ack, scan_out[19:0]));
   endfunction
 
   // rst_n closes the AXI port by the fourth clk edge and takes effect at the
@@ -1155,6 +1157,13 @@ module antshrike_so_tb;
       request_high_cycles++;
     else
       request_high_cycles = 0;
+
+    // A netlist's outputs mean nothing until the first reset has acted
+    if (!reset_acted) begin
+      previous_pwr_req = pwr_req;
+      previous_pwr_ack = pwr_ack;
+      return;
+    end
     if (previous_pwr_req && !pwr_req && !previous_pwr_ack)
       fail("pwr_req fell before pwr_ack rose");
     if (previous_pwr_ack && !pwr_ack && pwr_req)
@@ -1371,8 +1380,10 @@ module antshrike_so_tb;
         address_done = 1'b1;
       if (axi_wvalid && axi_wready)
         data_done = 1'b1;
-      if (address_done && data_done)
+      if (address_done && data_done) begin
         model_write_taken(address, data, strobe);
+        axi_write_taken = cycle;
+      end
       axi_slot();
       if (address_done)
         axi_awvalid = 1'b0;
@@ -2382,9 +2393,15 @@ module antshrike_so_tb;
     check_stream_registers();
     $display("register walk: 36 registers written and read, %0d unmapped writes and 8 writes of COMMITTED changed none",
              writes);
-    for (int s = 0; s < STREAMS; s++)
-      for (int index = 'h00; index <= 'h20; index += 4)
-        reg_write_model(stream_reg(s, REG_BASE_LO + index), 32'h0);
+
+    // Every bit of every register, COMMITTED through WRITE_OFFSET, once set
+    // and once clear
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < STREAMS; s++)
+        for (int index = 'h00; index <= 'h20; index += 4)
+          reg_write_model(stream_reg(s, REG_BASE_LO + index), pass == 0 ? 32'hFFFF_FFFF : 32'h0);
+      check_stream_registers();
+    end
   endtask
 
   task automatic test_unconfigured();
@@ -2468,7 +2485,7 @@ module antshrike_so_tb;
       end
       wave_add(wave, prims[i]);
     end
-    wave.count = wave.prims.size();
+    wave.count          = wave.prims.size();
     wave.lines_reserved = wave.count;
   endtask
 
@@ -2586,30 +2603,46 @@ module antshrike_so_tb;
 
   // Stream 2's next 16 bytes reach the merge 56 to 72 releases after its
   // last, one of which is the cycle in which its open line ages; the monitor
-  // fails a byte that is enabled twice
+  // fails a byte that is enabled twice. Within a line, the shorter gaps
+  // must share a request and the longer ones must not.
   task automatic age_merge_at_bound();
     so_prim prims[$];
-    int     requests;
-    int     partial;
+    so_prim watched[$];
+    int     shared;
+    int     aged;
     for (int s = 1; s < 3; s++)
       configure_stream(s, stream_base(s), 64'h0001_0000, 1'b0, 0, 1'b0, 0);
     set_random_traffic(1'b0);
     for (int i = 0; i < 32; i++)
       prims.push_back(make_prim(1, 32, 3, 1'b0));
     for (int gap = 56; gap <= 72; gap++) begin
-      prims.push_back(make_prim(2, 16, 2, 1'b0));
+      watched.push_back(make_prim(2, 16, 2, 1'b0));
+      prims.push_back(watched[$]);
       for (int i = 1; i < gap; i++)
         prims.push_back(make_prim(1, 32, 3, 1'b0));
     end
-    prims.push_back(make_prim(2, 16, 2, 1'b0));
+    watched.push_back(make_prim(2, 16, 2, 1'b0));
+    prims.push_back(watched[$]);
     for (int i = 0; i < 32; i++)
       prims.push_back(make_prim(1, 32, 3, 1'b0));
-    requests = link_requests;
     queue_in_waves(prims);
     wait_idle(20000);
     check_stream_registers();
-    $display("merge at the age bound: 18 stream 2 primitives 56 to 72 releases apart, %0d requests in all",
-             link_requests - requests);
+
+    shared = 0;
+    aged   = 0;
+    for (int k = 0; k < 17; k++) begin
+      if (k % 4 == 3)
+        continue;
+      if (watched[k].first_request_cycle == watched[k + 1].first_request_cycle)
+        shared++;
+      else
+        aged++;
+    end
+    $display("merge at the age bound: of 13 stream 2 gaps of 56 to 72 releases within a line, %0d merged into one request and %0d sent the line by age",
+             shared, aged);
+    if (shared == 0 || aged == 0)
+      fail("stream 2 gaps did not straddle the cycle in which its line ages");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2654,10 +2687,10 @@ module antshrike_so_tb;
     wait_idle(4000);
   endtask
 
-  // A WRITE_OFFSET write while a primitive of the old placement waits for its
-  // credit, or for a credit to be sent at all: COMMITTED takes the written
-  // value and the old primitive no longer moves it
-  task automatic commit_rebind_in_flight(bit unsent);
+  // WRITE_OFFSET writes while a primitive of the old placement waits for its
+  // credit, or for a credit to be sent at all: COMMITTED takes each written
+  // value and the old primitive no longer moves it, however many writes come
+  task automatic commit_rebind_in_flight(bit unsent, int writes);
     logic [31:0] data;
     int          waited;
     configure_stream(0, stream_base(0), 64'd4096, 1'b0, 64'hF00, 1'b0, 64'hF00);
@@ -2682,15 +2715,67 @@ module antshrike_so_tb;
     end else begin
       wait_outstanding(1, 400);
     end
-    reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h0);
-    reg_expect(stream_reg(0, REG_COMMITTED), 32'h0, "COMMITTED[0] after the WRITE_OFFSET write");
+    for (int w = writes - 1; w >= 0; w--) begin
+      reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h100 * w);
+      reg_expect(stream_reg(0, REG_COMMITTED), 32'h100 * w, "COMMITTED[0] after a WRITE_OFFSET write");
+    end
     link_hold = 1'b0;
     wait_idle(4000);
     check_stream(0);
     if (unsent)
-      $display("commit: WRITE_OFFSET written with the primitive at 0xF00 not yet sent, COMMITTED[0] stayed 0");
+      $display("commit: %0d WRITE_OFFSET write(s) with the primitive at 0xF00 not yet sent, COMMITTED[0] stayed 0", writes);
     else
-      $display("commit: WRITE_OFFSET written with the primitive at 0xF00 waiting for its credit, COMMITTED[0] stayed 0");
+      $display("commit: %0d WRITE_OFFSET write(s) with the primitive at 0xF00 waiting for its credit, COMMITTED[0] stayed 0",
+               writes);
+  endtask
+
+  // A WRITE_OFFSET write that lands from about eight cycles before the credit
+  // of a primitive of the old placement to eight after it: the write wins
+  // also between the credit pulse and the update that it causes
+  task automatic commit_write_at_credit();
+    longint start;
+    longint response;
+    so_prim prim;
+    int     credit_first;
+    int     credit_during;
+    int     credit_last;
+    credit_first  = 0;
+    credit_during = 0;
+    credit_last   = 0;
+    for (int delta = -8; delta <= 8; delta++) begin
+      configure_stream(0, stream_base(0), 64'd4096, 1'b0, 64'hF00, 1'b0, 64'hF00);
+      set_random_traffic(1'b0);
+      link_hold = 1'b1;
+      queue_single(0, 64, 9, 1, 1);
+      prim = all_prims[all_prims.size() - 1];
+      wait_outstanding(1, 400);
+      cycles(20);
+      axi_slot();
+      start = cycle;
+      fork
+        begin
+          reg_write_model(stream_reg(0, REG_WRITE_OFFSET), 32'h200);
+          response = cycle;
+        end
+        begin
+          while (cycle < start + 6 + delta)
+            step();
+          link_hold = 1'b0;
+        end
+      join
+      wait_idle(4000);
+      check_stream(0);
+      if (prim.visible_cycle < axi_write_taken)
+        credit_first++;
+      else if (prim.visible_cycle < response)
+        credit_during++;
+      else
+        credit_last++;
+    end
+    $display("commit: WRITE_OFFSET written around the old primitive's credit, credit %0d times before the write's handshake, %0d times up to its response, %0d times after; COMMITTED[0] took the write each time",
+             credit_first, credit_during, credit_last);
+    if (credit_first == 0 || credit_during == 0 || credit_last == 0)
+      fail("WRITE_OFFSET writes did not straddle the credit");
   endtask
 
   // A draw ends at 0x800, and the stream is bound to a new buffer while
@@ -2719,8 +2804,11 @@ module antshrike_so_tb;
 
   task automatic test_commit();
     commit_held_credits();
-    commit_rebind_in_flight(1'b0);
-    commit_rebind_in_flight(1'b1);
+    commit_rebind_in_flight(1'b0, 1);
+    commit_rebind_in_flight(1'b1, 1);
+    commit_rebind_in_flight(1'b0, 2);
+    commit_rebind_in_flight(1'b1, 3);
+    commit_write_at_credit();
     commit_rebind_power();
     age_busy_stream();
     age_slow_credits();
@@ -3050,6 +3138,7 @@ module antshrike_so_tb;
     axi_reset_window     = 1'b0;
     commit_reads         = 0;
     axi_read_taken       = 0;
+    axi_write_taken      = 0;
     poll_stream          = 0;
     poll_gap             = 8;
     poll_next            = 0;
