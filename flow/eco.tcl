@@ -79,6 +79,12 @@ repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold  -hold_margin  $cts(hold_margin)
 
+# A weak hold buffer can land on a long net, such as a read address shared by
+# three staging columns (0.42 ns of slew against 0.32), so the slew repair runs
+# again and hold is checked once more behind it.
+repair_design
+repair_timing -hold  -hold_margin  $cts(hold_margin)
+
 settle_new_cells "ECO repair"
 
 foreach inst $locked {
