@@ -81,9 +81,9 @@ repair_timing -hold  -hold_margin  $cts(hold_margin)
 
 # A weak hold buffer can land on a long net, such as a read address shared by
 # three staging columns (0.42 ns of slew against 0.32), so the slew repair runs
-# again and hold is checked once more behind it.
+# again. A second hold repair behind it found no violation but padded 954 more
+# endpoints, so it is left out.
 repair_design
-repair_timing -hold  -hold_margin  $cts(hold_margin)
 
 settle_new_cells "ECO repair"
 
