@@ -78,6 +78,15 @@ $(FINAL_DIR)/route.png: $(FINAL_DEF) flow/picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@test -s $@ || { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
 
+# A copy in 32 colours for the documents
+ROUTED_PICTURE := doc/layout_routed.png
+
+$(ROUTED_PICTURE): $(FINAL_DIR)/route.png
+	convert $< -resize 640x -colors 32 $@
+
+.PHONY: routed-picture
+routed-picture: $(ROUTED_PICTURE)
+
 # =============================================================================
 # ECO
 # =============================================================================
