@@ -37,8 +37,9 @@ testbench run, script, check or model that covers it.
      - A primitive takes ceil(bytes / 64) lines. The front end returns the
        unused reservation itself, and the unit pulses cmp_line_free for every
        line it frees, written or dropped.
-     - test=random and test=ring_full, whose front-end model checks that tags
-       and lines in hand return to 64 and 128 when idle. Tag and line
+     - test=random and the ring-full phase of test=unconfigured, whose
+       front-end model checks that tags and lines in hand return to 80 and
+       128 when idle. Tag and line
        conservation in the Murphi message model.
    * - A wave launched one cycle before pwr_req rises is unknown to the unit,
        which powers down, so its beats meet a clamped emit_ready. A beat
@@ -117,8 +118,8 @@ testbench run, script, check or model that covers it.
      - Serious
      - The write and read offsets carry a wrap bit. Equal offsets with equal wrap
        bits mean empty, with different wrap bits full.
-     - test=ring_full, which fills a ring exactly and checks that the next
-       primitive overflows. test=workload, which writes into freshly configured
+     - The ring-full phase of test=unconfigured, which fills a ring exactly and
+       checks that the next primitive overflows. test=workload, which writes into freshly configured
        rings. Model tests of wrap and of full against empty.
    * - rst_n falls during AXI traffic. The clk registers enter reset at the
        clk edge after the synchronized reset rises, while the AXI readies,
