@@ -40,3 +40,4 @@ signoff-clean,2026-12-20,d3bca79,eco,0.0198,0.0,0.0250,0,0,6414.6,47576,make sig
 synth-2,2026-12-20,887341d,synth,0.002,,,,,7667.3,35224,reorder depth 80 with banked metadata (32: 34030 cells; 64: 34944)
 synth-3,2026-12-20,e146221,synth,0.002,,,,,7668.0,34820,committed offsets and age bound (37986 cells before) with the free list as flags; floorplan utilization 52.1% against 55.3%
 signoff-5,2026-12-20,7f66915,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,first run at depth 80 with committed offsets; FAIL on one hold buffer slew (0.42 ns) gatesim of the synthesized netlist from a random start and the stale hand-off views; last checks stopped
+signoff-6,2026-12-20,2501b76,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,signoff run --record on the ECO layout after the slew repair: SIGNOFF PASS 30 checks; IR 1.27/1.34/1.21%; own checks left to the release run
