@@ -440,9 +440,9 @@ at their centres from the die's origin.
 ============  ============  ============  ================
 Row           x = 10.1 um   x = 60.1 um   x = 110.1 um
 ============  ============  ============  ================
-y = 116.86    VSS           VDD_SO        None (keep-out)
-y = 66.86     VDD_SO        VSS           VDD_SO
-y = 16.86     VSS           VDD_AO        VSS
+y = 118.48    VSS           VDD_SO        None (keep-out)
+y = 68.48     VDD_SO        VSS           VDD_SO
+y = 18.48     VSS           VDD_AO        VSS
 ============  ============  ============  ================
 
 Each bump feeds its net at every crossing of an M9 and an M8 strap of that net

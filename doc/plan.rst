@@ -473,9 +473,9 @@ SO east         Between the staging macros and the east    Allocator at its sout
 The strip holds the L2 clamps, their port buffers, iso_en_east and the write
 offsets. The bar holds every other always-on cell. Its height is the area of
 those cells, with 9% added for the buffers that placement and repair put there,
-divided by 55% of the core width and rounded up to whole rows. About 1,020 um2
-of always-on cells give 17.28 um (64 rows of 0.27 um), from layout-full-2 on,
-so the bar's top edge lies at y = 18.36 um. The strip is 10.04 um wide, the
+divided by 55% of the core width and rounded up to whole rows. With the
+committed offsets, about 1,112 um2 of always-on cells give 18.9 um (70 rows of
+0.27 um), from signoff-5 on, so the bar's top edge lies at y = 19.98 um. The strip is 10.04 um wide, the
 10 um setting on the site grid, and about 96 um tall, from the bar's top edge to
 the keep-out at y = 114.18 um.
 
@@ -550,17 +550,17 @@ switched and ground grids. M6 and M7 at 3.6 and 2.7 um were tried there and
 dropped again, because they overflowed global routing on the rebuilt netlist.
 
 Bumps sit on a 50 um grid with 16 um pads, in three columns at x = 10.1, 60.1
-and 110.1 um. The south row lies at y = 16.86 um, 1.5 um inside the top edge of
+and 110.1 um. The south row lies at y = 18.48 um, 1.5 um inside the top edge of
 the bar, so the bump centres lie over the always-on bar and the pads reach 6.5 um
-above it. This brings the rows above as far north as the bar allows, at 66.86
-and 116.86 um. The nets of the bumps are given in the following table.
+above it. This brings the rows above as far north as the bar allows, at 68.48
+and 118.48 um. The nets of the bumps are given in the following table.
 
 ============  ============  ============  ================
 Row           x = 10.1 um   x = 60.1 um   x = 110.1 um
 ============  ============  ============  ================
-y = 116.86    VSS           VDD_SO        None (keep-out)
-y = 66.86     VDD_SO        VSS           VDD_SO
-y = 16.86     VSS           VDD_AO        VSS
+y = 118.48    VSS           VDD_SO        None (keep-out)
+y = 68.48     VDD_SO        VSS           VDD_SO
+y = 18.48     VSS           VDD_AO        VSS
 ============  ============  ============  ================
 
 The south row alternates VSS and VDD_AO, and the rows above alternate VSS and
@@ -825,6 +825,8 @@ ir-grid-5  M6 and M7 at 3.6 and 2.7 um, dense M5 over the  86.8 mW  2.30%   2.02
            south bump row at y = 16.86 um
 signoff-3  Grid of section 7.5, register files at the      35.0 mW  1.07%   1.13%  1.48%
            specification's power
+signoff-6  As signoff-3 at depth 80, south bump row at     34.8 mW  1.27%   1.34%  1.21%
+           y = 18.48 um
 =========  ==============================================  =======  ======  =====  ======
 
 Runs signoff-1 and ir-grid-5 still count the kit's placeholder macro power on

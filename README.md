@@ -3,62 +3,105 @@
 Antshrike-SO is the stream-output unit of a desktop GPU's geometry front end, four
 of which sit on each chip. Geometry-shader waves export vertex data to it in
 256-bit beats. It packs the data into a staging buffer of eight 128x64 register
-files, releases primitives in API order through a 64-entry reorder buffer, reserves
+files, releases primitives in API order through an 80-entry reorder buffer, reserves
 space in one of four ring buffers and writes the data to L2 as 64-byte requests on
-a credit link, at one 32-byte beat per cycle. It is one flat block on ASAP7 at
+a credit link, at one 32-byte beat per cycle. A committed offset for each stream
+tells the driver which data are in memory. It is one flat block on ASAP7 at
 937.5 MHz with ten register-file macros, a switched supply VDD_SO for the data path
 and an always-on supply VDD_AO for the registers that the driver keeps, in an
 L-shaped region along the south and east edges.
 
-![Placed layout: the always-on L along the south and east edges, the keep-out at the north-east corner, the staging and metadata register files in three columns](doc/layout_placed.png)
+![Routed layout: the always-on L along the south and east edges, the keep-out at the north-east corner, the staging and metadata register files in columns at the north-west](doc/layout_routed.png)
 
-The picture is the placed design of run signoff-4 (`make layout-picture`).
+The picture is the routed design of runs signoff-6 and release-1.0, before the ECO
+adds its hold buffers (`make routed-picture`). The placed
+design is in doc/layout_placed.png.
 
 ## Targets and results
 
-The figures below come from commit 6796be4 and its whole sign-off run signoff-4
-(`make signoff`), which gave SIGNOFF PASS, unless the row names another run. Run
-records are in [runs/](runs/), with the run table in runs/runs.csv.
+The figures below come from the release run release-1.0 at commit fa42a68 (`make
+signoff` from a clean checkout, then the release-bar sign-off), which gave @VERDICT@,
+unless the row names another run. Run records are in [runs/](runs/), with the run
+table in runs/runs.csv.
 
 | Target (the specification's) | Result | Check |
 |---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV in func / so_off / shift | +19.8 / +19.8 / +644.7 ps | sign-off slack |
-| Hold in every mode at SS, TT and FF | +25.0 ps | sign-off slack |
+| Setup at SS, 0.63 V, 100 C with 5% OCV in func / so_off / shift | +8.8 / +8.8 / +704.5 ps | sign-off slack |
+| Hold in every mode at SS, TT and FF | +25.0 ps (FF), +61.0 ps (SS) | sign-off slack |
 | Clocks 937.5 MHz, 468.75 MHz divided from it, scan shift 100 MHz | periods 1.0667, 2.1333 and 10 ns | sign-off sdc |
-| Port budgets, skew at port registers | met, port skew 13.8 ps | sign-off slack, clocks |
-| SLVT at most 35% of cells | 1.1% | own check-vt |
-| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.05%, VDD_AO 1.40%, VSS 1.09% | sign-off ir |
-| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 26,316 switched, 7,626 always-on, 688 clamps, no unclamped load | own check-domains |
-| DRC and LVS with both rails | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
-| Power-cycle simulation on the final netlist | 4 of 4 four-state tests pass | own power-sim |
+| Port budgets, skew at port registers | met, port skew 16.9 ps | sign-off slack, clocks |
+| SLVT at most 35% of cells | @SLVT@ | own check-vt |
+| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.27%, VDD_AO 1.21%, VSS 1.34% | sign-off ir |
+| Every switched cell in its region, every clamp and always-on flop on VDD_AO | @DOMAINS@ | own check-domains |
+| DRC and LVS with both rails | 0 markers beyond the stock rules, 0 opens of 48,974 nets, 0 shorts | sign-off drc, lvs |
+| Power-cycle simulation on the final netlist | @POWERSIM@ | own power-sim |
 | Memory BIST on all ten macros on the final netlist | passes, 2,566 cycles | sign-off gatesim, own power-sim |
 | Sustained throughput 32 B per cycle | 32.0 aligned, 32.0 misaligned | sign-off bench |
 | First L2 request within 8 cycles of a completion at an empty head | 7 cycles | sign-off bench |
-| Scan chains within one domain and clock | 24 chains of 317 to 372 flops, shift passes | own check-scan |
-| Outline at 52% utilization, 1.2 times as tall as wide | 51.8% at the floorplan, 120.2 x 144.2 um | own check-floorplan |
-| About 50,000 cells | 35,080 synthesized, 47,576 placed (planned size corrected to about 40,000) | sign-off size |
-| Coverage and mutants | lines 98.3%, branches 97.9%, mutants 93.3% and 95.0% | sign-off coverage, mutants |
+| Open line sent within the age bound of 64 credit cycles (68 with the wait) | 65 credit cycles with one stream busy | sign-off bench |
+| Scan chains within one domain and clock | @SCAN@ | own check-scan |
+| Outline at 52% utilization, 1.2 times as tall as wide, die at most 17,400 um2 | 52.1% at the floorplan, 120.2 x 144.2 um, 17,331 um2 | own check-floorplan, sign-off goals |
+| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,810 synthesized, 47,782 placed (planned size corrected to about 40,000) | sign-off size |
+| Coverage and mutants | lines 98.2%, branches 98.4%, mutants 96.7% and 90.0% | sign-off coverage, mutants |
+
+## Release 1.0
+
+Release 1.0 is commit fa42a68. From a clean checkout of it, `make signoff
+SYNTH_THREADS=8 PNR_THREADS=8` rebuilt every stage to GDS, the ECO and the
+hand-off views included, and its sign-off run with the release bars gave
+@VERDICT@ (run release-1.0, runs/release-1.0.rst). `make handoff` writes the views below
+into build/handoff/. The LEF and the Liberty models are also committed in
+handoff/views/, and sign-off compares them with the rebuilt ones. The integration
+notes (doc/integration.rst) describe each view and what it rests on.
+
+| View | Files |
+|---|---|
+| Layout with both supplies | antshrike_so.gds |
+| Abstract with VDD_SO, VDD_AO and VSS pins and the keep-out left open | antshrike_so.lef |
+| Timing models, both rails on and VDD_SO off, at SS, TT and FF | antshrike_so_on_{slow,typical,fast}.lib, antshrike_so_so_off_{slow,typical,fast}.lib |
+| Power intent, two domains, clamps and power states | antshrike_so.upf |
+| Netlists without and with supplies | antshrike_so.v, antshrike_so.pg.v |
+| Parasitics for each corner | antshrike_so.{slow,typical,fast}.spef |
+| Constraints for each mode | antshrike_so.{func,so_off,shift}.sdc |
+
+`make handoff-check` reads every view back in fresh sessions of the open tools:
+a wrapper that instantiates the block from its LEF and Liberty is linked and
+timed in both power states, and its port slacks must lie within 2 ps above and
+25 ps below the block's flat timing.
 
 ## What is closed and what is open
 
-Closed at commit 6796be4: every exit criterion of the specification above. Sign-off
-run signoff-4 passed 28 checks with none failed (antenna, frozen, rebuilt, levels,
-faults and record had nothing to judge), and the project's own checks passed 7 of
-7. The RTL is frozen at that commit. `make signoff` from a fresh clone at commit
-d3bca79 (run signoff-clean) rebuilt everything and gave the same figures and
-SIGNOFF PASS, with the recorded figures compared.
+Closed at commit fa42a68: @CLOSED@
 
 Open or estimated:
 
+- The hand-off readback (`make handoff-check`) fails and stands in
+  signoff/pending: the timing models read up to 16.8 ps more setup slack than
+  flat timing at the completion inputs at SS (10.2 ps at TT, 6.2 ps at FF) and up
+  to 6.6 ps at the L2 outputs, against a tolerance of 2 ps, while no comparison is
+  pessimistic by more than 25 ps. The likely cause, not confirmed, is that the
+  timing-model writer leaves the 5% variation out of the input setup arcs, which
+  the adders now ahead of the completion registers lengthen. Until it is mended,
+  the models are optimistic by up to 17 ps at those ports.
 - The register files have typical-only timing views, so every timing figure that
-  rests on them is an estimate. Their sign-off views are the kit's with the
-  placeholder clock energy removed, so that each macro counts the specification's
-  2.0 or 1.2 mW (doc/plan.rst, section 12).
+  rests on them is an estimate. Their delays are derated by 1.67 late and 0.65
+  early in every corner, from the kit's corner ratios of comparable cells
+  (doc/plan.rst, section 11), and their sign-off views carry the specification's
+  2.0 or 1.2 mW of power only (section 12).
+- The committed views and the layout were built with eight threads for synthesis
+  and layout. Another thread count gives a different layout, and then different
+  views from the committed ones.
+- The timing models leave out the asynchronous and clock ports in their
+  comparison with flat timing, the three SPEF corners are equal because the kit
+  has one set of extraction rules, and DRC and LVS were not run again on the
+  hand-off copy of the GDS, which adds supply pin shapes on M9.
+- Mutants that survive the benches: the BIST flush state, which only a faulty
+  register file shows (the stuck-bit run of the own power tests catches it, as a
+  fault entry of sign-off), and the load enable of the commit register ahead of
+  the clamps, which changes only registers that nothing reads while the commit is
+  not valid.
 - Flat timing across a hierarchy does not apply: the block is one level with no
   hardened sub-block.
-- Two mutants survive the testbench because no test at the ports reaches them: a
-  status clamp of a scan output that the RTL ties low, and the BIST flush state,
-  which only a faulty macro shows (the own BIST test with a stuck bit catches it).
 
 ## Building and testing
 
@@ -66,15 +109,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the reference
-model's tests, the four-state simulations on the RTL, synthesis, the layout flow
+It runs the sign-off command's lock, design, bench, coverage and mutants checks,
+the reference model's tests, the four-state simulations on the RTL, synthesis, the layout flow
 through placement, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout and the floorplan check. `make signoff` rebuilds
-every stage from a clean checkout to GDS, the ECO included, runs the whole sign-off
-and then the project's own checks (scan shift, domains, clock trees, threshold
+sign-off of the placed layout and the floorplan check, in about 18 minutes. `make
+signoff` rebuilds every stage from a clean checkout to GDS, the ECO and the
+hand-off views included, runs the whole sign-off and then the project's own checks (scan shift, domains, clock trees, threshold
 mix, flat timing, power-cycle simulations, floorplan). `make handoff` writes the
 integrator's views (GDS, LEF, Liberty for each power state, UPF, netlists, SPEF,
-SDC) to build/handoff/. `make model` runs the Murphi protocol models, outside CI.
+SDC) to build/handoff/, and `make handoff-check` reads them back. `make model`
+runs the Murphi protocol models, and `make model-variants` the broken variants
+that each must fail, outside CI.
 
 The machine needs the `signoff` command, which is the project's sign-off, and the
 team's synthesis, place-and-route, simulation and equivalence tools described in
@@ -93,9 +138,9 @@ repository.
 | constraints/ | SDC by clock, interface and mode (func, so_off, shift) |
 | flow/ | Layout stages: floorplan, pins, grid, scan, placement, clock tree, routing, finish, ECO |
 | upf/ | Power intent of the two domains |
-| signoff/ | Sign-off configuration, locked limits and the own checks' make fragment |
+| signoff/ | Sign-off configuration, locked limits, the own checks' make fragment and the pending list |
 | tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, and their own test inputs in tests/cases/ |
-| handoff/ | Scripts that write the integrator's views |
+| handoff/ | Scripts that write and read back the integrator's views, and the committed LEF and Liberty in handoff/views/ |
 | tools/ | Everything that names the team's tools |
 | doc/ | Specification, interface specification, integration notes, design review, protocol models |
 | runs/ | Run table, run records and the recorded sign-off figures |
