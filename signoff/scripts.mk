@@ -89,7 +89,7 @@ check-clock-tree:
 	@$(foreach corner,$(TREE_CORNERS), \
 	    test -s $(call corner_spef,$(corner)) || { echo "check-clock-tree: no parasitics for $(corner)"; exit 1; }; \
 	    echo "check-clock-tree: $(corner) corner with $(call corner_spef,$(corner))"; \
-	    PROJECT=$(CURDIR) CORNER=$(corner) VIEW_DEF=$(abspath $(VIEW_DEF)) \
+	    $(LAYOUT_ENV) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) PROJECT=$(CURDIR) CORNER=$(corner) VIEW_DEF=$(abspath $(VIEW_DEF)) \
 	    VIEW_SPEF=$(abspath $(call corner_spef,$(corner))) \
 	    $(PNR) -exit tests/timing/clock_tree.tcl > $(OWN_DIR)/clock_tree_$(corner).log 2>&1 \
 	        || { grep -v STA-1212 $(OWN_DIR)/clock_tree_$(corner).log | tail -10; exit 1; }; \

@@ -19,7 +19,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign"}
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "L", "H", "CON", "SN"}
-REPEATER = re.compile(r"^(BUF|INV|HB)\w*x\d")
+REPEATER = re.compile(r"^(BUF|INV|HB)\w*x(\d|p\d)")
 TIE = re.compile(r"^TIE(LO|HI)x\d")
 
 
