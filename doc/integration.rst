@@ -524,7 +524,11 @@ The views have the following limits, which the integrator must allow for.
   2 ps above and 25 ps below flat timing of the netlist with the SPEF of the
   same corner, and reports the largest difference for each state and corner.
   Hold checks at some AXI4-Lite and completion inputs come out pessimistic
-  within that band.
+  within that band. On the layout of release 1.0 the check fails: the models
+  read up to 16.8 ps more setup slack than flat timing at the completion inputs
+  at SS (10.2 ps at TT, 6.2 ps at FF) and up to 6.6 ps more at the L2 outputs.
+  Until this is mended, the integrator should take the models as optimistic by
+  that much at those ports.
 - The kit's extraction rules have one RC corner, so the three SPEF files are
   identical and the corners differ only in their cells.
 - No tool of the flow reads the UPF as a whole. ``make handoff-check`` checks it
