@@ -19,9 +19,9 @@ design is in doc/layout_placed.png.
 
 ## Targets and results
 
-The figures below come from the release run release-1.0 at commit fa42a68 (`make
-signoff` from a clean checkout, then the release-bar sign-off), which gave @VERDICT@,
-unless the row names another run. Run records are in [runs/](runs/), with the run
+The figures below come from the release run release-1.0 at commit f9a3a33 (the
+stages of `make signoff` from a clean checkout, then the release-bar sign-off and
+the own checks), which gave SIGNOFF PASS with 31 checks, unless the row names another run. Run records are in [runs/](runs/), with the run
 table in runs/runs.csv.
 
 | Target (the specification's) | Result | Check |
@@ -30,26 +30,28 @@ table in runs/runs.csv.
 | Hold in every mode at SS, TT and FF | +25.0 ps (FF), +61.0 ps (SS) | sign-off slack |
 | Clocks 937.5 MHz, 468.75 MHz divided from it, scan shift 100 MHz | periods 1.0667, 2.1333 and 10 ns | sign-off sdc |
 | Port budgets, skew at port registers | met, port skew 16.9 ps | sign-off slack, clocks |
-| SLVT at most 35% of cells | @SLVT@ | own check-vt |
+| SLVT at most 35% of cells | 2.1% (990 of 47,782) | own check-vt |
 | Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.27%, VDD_AO 1.21%, VSS 1.34% | sign-off ir |
-| Every switched cell in its region, every clamp and always-on flop on VDD_AO | @DOMAINS@ | own check-domains |
+| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 36,666 switched cells and 10 macros, 8,149 always-on cells (1,519 flops), 721 clamps, no unclamped load | own check-domains |
 | DRC and LVS with both rails | 0 markers beyond the stock rules, 0 opens of 48,974 nets, 0 shorts | sign-off drc, lvs |
-| Power-cycle simulation on the final netlist | @POWERSIM@ | own power-sim |
+| Power-cycle simulation on the final netlist | 6 of 6 four-state tests pass, 721 of 721 clamp inputs forced | own power-sim |
 | Memory BIST on all ten macros on the final netlist | passes, 2,566 cycles | sign-off gatesim, own power-sim |
 | Sustained throughput 32 B per cycle | 32.0 aligned, 32.0 misaligned | sign-off bench |
 | First L2 request within 8 cycles of a completion at an empty head | 7 cycles | sign-off bench |
 | Open line sent within the age bound of 64 credit cycles (68 with the wait) | 65 credit cycles with one stream busy | sign-off bench |
-| Scan chains within one domain and clock | @SCAN@ | own check-scan |
+| Scan chains within one domain and clock | 24 chains of 319 to 385 flops, shift passes | own check-scan |
 | Outline at 52% utilization, 1.2 times as tall as wide, die at most 17,400 um2 | 52.1% at the floorplan, 120.2 x 144.2 um, 17,331 um2 | own check-floorplan, sign-off goals |
 | About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,810 synthesized, 47,782 placed (planned size corrected to about 40,000) | sign-off size |
 | Coverage and mutants | lines 98.2%, branches 98.4%, mutants 96.7% and 90.0% | sign-off coverage, mutants |
 
 ## Release 1.0
 
-Release 1.0 is commit fa42a68. From a clean checkout of it, `make signoff
-SYNTH_THREADS=8 PNR_THREADS=8` rebuilt every stage to GDS, the ECO and the
-hand-off views included, and its sign-off run with the release bars gave
-@VERDICT@ (run release-1.0, runs/release-1.0.rst). `make handoff` writes the views below
+Release 1.0 is commit f9a3a33. A clean checkout rebuilt every stage of `make
+signoff` with `SYNTH_THREADS=8 PNR_THREADS=8`, to GDS with the ECO and the
+hand-off views, and `signoff run signoff/antshrike_so.toml --release` then gave
+SIGNOFF PASS with 31 checks (run release-1.0, runs/release-1.0.rst). The checkout was made at
+commit fa42a68 and moved to f9a3a33, which changed only two own checks and no
+input of a stage, so no stage was built again. `make handoff` writes the views below
 into build/handoff/. The LEF and the Liberty models are also committed in
 handoff/views/, and sign-off compares them with the rebuilt ones. The integration
 notes (doc/integration.rst) describe each view and what it rests on.
@@ -71,7 +73,12 @@ timed in both power states, and its port slacks must lie within 2 ps above and
 
 ## What is closed and what is open
 
-Closed at commit fa42a68: @CLOSED@
+Closed at commit f9a3a33: every exit criterion of the specification above. The
+release-bar sign-off passed 31 checks with none failed (frozen, antenna and
+levels had nothing to judge), and the own checks passed 7 of 7. The cases of the
+second design review and of the change review each have a fix and a test
+(doc/design_review.rst). The RTL is frozen at commit 9eca1e6, and
+runs/rtl-freeze-2.rst gives the reason for each change since the first freeze.
 
 Open or estimated:
 
@@ -79,10 +86,11 @@ Open or estimated:
   signoff/pending: the timing models read up to 16.8 ps more setup slack than
   flat timing at the completion inputs at SS (10.2 ps at TT, 6.2 ps at FF) and up
   to 6.6 ps at the L2 outputs, against a tolerance of 2 ps, while no comparison is
-  pessimistic by more than 25 ps. The likely cause, not confirmed, is that the
-  timing-model writer leaves the 5% variation out of the input setup arcs, which
-  the adders now ahead of the completion registers lengthen. Until it is mended,
-  the models are optimistic by up to 17 ps at those ports.
+  pessimistic by more than 25 ps. At the completion inputs the excess follows 5%
+  of the clock latency (16.5, 11.9 and 9.3 ps at SS, TT and FF), so the likely
+  cause, not confirmed, is that the setup arcs of the models leave out the early
+  derate of the capturing clock path. Until it is mended, the models are
+  optimistic by up to 17 ps at those ports.
 - The register files have typical-only timing views, so every timing figure that
   rests on them is an estimate. Their delays are derated by 1.67 late and 0.65
   early in every corner, from the kit's corner ratios of comparable cells
