@@ -96,9 +96,11 @@ Open or estimated:
   early in every corner, from the kit's corner ratios of comparable cells
   (doc/plan.rst, section 11), and their sign-off views carry the specification's
   2.0 or 1.2 mW of power only (section 12).
-- The committed views and the layout were built with eight threads for synthesis
-  and layout. Another thread count gives a different layout, and then different
-  views from the committed ones.
+- The committed views and the recorded figures come from builds with eight
+  threads for synthesis and layout, and a clean build at that count repeated
+  them exactly. No other thread count was tried, so `make signoff` at another
+  count may give a different layout, whose views would then differ from the
+  committed ones.
 - The timing models leave out the asynchronous and clock ports in their
   comparison with flat timing, the three SPEF corners are equal because the kit
   has one set of extraction rules, and DRC and LVS were not run again on the
