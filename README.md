@@ -107,9 +107,10 @@ Open or estimated:
   hand-off copy of the GDS, which adds supply pin shapes on M9.
 - Mutants that survive the benches: the BIST flush state, which only a faulty
   register file shows (the stuck-bit run of the own power tests catches it, as a
-  fault entry of sign-off), and the load enable of the commit register ahead of
-  the clamps, which changes only registers that nothing reads while the commit is
-  not valid.
+  fault entry of sign-off), the load enable of the commit register ahead of the
+  clamps, which changes only registers that nothing reads while the commit is
+  not valid, and the line pool's flag clear held on at every pop, which has no
+  better test yet.
 - Flat timing across a hierarchy does not apply: the block is one level with no
   hardened sub-block.
 
