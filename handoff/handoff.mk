@@ -54,6 +54,43 @@ handoff-parasitics:
 	$(foreach spef,$(HANDOFF_SPEFS),$(call need_file,$(spef),handoff)$(newline))
 
 # =============================================================================
+# Calibration
+# =============================================================================
+
+# The writer's models before and after their port arcs are moved
+HANDOFF_CALIBRATE := $(HANDOFF_WORK)/calibrate
+HANDOFF_JOBS      ?= 6
+handoff_finished   = $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).finished.lib
+
+# Port slacks of the layout in the open timer, and of a wrapper of the
+# finished model, under the same constraints
+define calibrate_state
+$(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt:
+	$$(HANDOFF_ENV) LAYOUT_THREADS=1 CORNER=$(3) VIEW_SPEF=$$(abspath $$(call handoff_spef,$(3))) \
+	    SDC=$$(HANDOFF_CALIBRATE)/flat_$(2).sdc OUT=$$(abspath $$@) \
+	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CALIBRATE)/switched.tcl) \
+	    openroad -no_init -exit handoff/calibrate.tcl > $$@.log 2>&1 \
+	    || { grep -v 'STA-1212' $$@.log | tail -10; exit 1; }
+
+$(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt:
+	$$(HANDOFF_ENV) LAYOUT_THREADS=1 LEF=$$(HANDOFF_DIR)/$$(TOP).lef LIBERTY=$$(call handoff_finished,$(1),$(3)) \
+	    WRAPPER=$$(HANDOFF_CALIBRATE)/wrapper.v SDC=$$(HANDOFF_CALIBRATE)/wrapper_$(2).sdc OUT=$$(abspath $$@) \
+	    openroad -no_init -exit handoff/readback_wrapper.tcl > $$@.log 2>&1 \
+	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $$@.log | tail -10; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(3).lib: $(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt $(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt
+	python3 handoff/views.py calibrate --liberty $$(call handoff_finished,$(1),$(3)) \
+	    --layout $(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt --model $(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt \
+	    --sdc $(HANDOFF_CALIBRATE)/flat_$(2).sdc --out $$@
+endef
+$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call calibrate_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner)))))
+
+.PHONY: handoff-calibration
+handoff-calibration: $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
+                     $(HANDOFF_DIR)/$(TOP)_$(call state_name,$(state))_$(corner).lib))
+
+# =============================================================================
 # Views
 # =============================================================================
 
@@ -95,11 +132,17 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 	    python3 handoff/views.py liberty --model $(HANDOFF_WORK)/$(TOP)_$(call state_name,$(state))_$(corner).lib \
 	        --ports $(HANDOFF_WORK)/$(TOP)_$(call state_name,$(state))_$(corner).ports --derates constraints/ocv.sdc \
 	        --state $(call state_name,$(state)) --corner $(corner) --source $(HANDOFF_SOURCE) \
-	        --out $(HANDOFF_DIR)/$(TOP)_$(call state_name,$(state))_$(corner).lib$(newline)))
+	        --out $(call handoff_finished,$(call state_name,$(state)),$(corner))$(newline)))
 
 	# Power intent
 	python3 handoff/views.py upf --source-upf $(HANDOFF_UPF) --domains $(HANDOFF_WORK)/domains.txt \
 	    --ports $(HANDOFF_WORK)/$(TOP)_on_typical.ports --source $(HANDOFF_SOURCE) --out $(HANDOFF_DIR)/$(TOP).upf
+
+	# Timing models moved to the layout's port timing
+	python3 handoff/readback.py prepare --liberty $(call handoff_finished,on,typical) --sdc-dir $(HANDOFF_DIR) \
+	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
+	    --out $(HANDOFF_CALIBRATE)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-calibration
 
 	@ls -l $(HANDOFF_DIR) | grep -v '^total\|work$$'
 
@@ -175,7 +218,7 @@ handoff-check:
 	$(foreach file,$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).upf $(HANDOFF_LIBS),\
 	    $(call need_file,$(file),handoff-check)$(newline))
 	@rm -rf $(HANDOFF_CHECK)
-	$(MAKE) --no-print-directory handoff-readback
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-readback
 	@failed=0; \
 	python3 handoff/readback.py abstract --dump $(HANDOFF_CHECK)/abstract.txt \
 	    --liberty $(HANDOFF_DIR)/$(TOP)_on_typical.lib || failed=$$((failed + 1)); \

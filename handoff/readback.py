@@ -135,12 +135,25 @@ def prepare(arguments):
 # Port timing
 # =============================================================================
 
+# Setup and hold slack of each transition at a port, as write_port_slacks
+# gives them
+CHECKS = [("setup", "rise"), ("setup", "fall"), ("hold", "rise"), ("hold", "fall")]
+
+
 def port_table(path):
     table = {}
     for line in pathlib.Path(path).read_text().splitlines():
-        name, direction, setup, hold, value = line.split()
-        table[name] = (direction, float(setup), float(hold), value)
+        words = line.split()
+        if len(words) != 9:
+            sys.exit(f"readback: {path}: unparsed line '{line}'")
+        name, direction, _, _, value = words[:5]
+        slacks = dict(zip(CHECKS, map(float, words[5:])))
+        table[name] = (direction, value, slacks)
     return table
+
+
+def is_open(slack):
+    return math.isinf(slack) or abs(slack) > 1e20
 
 
 def excluded_ports(sdc):
@@ -180,29 +193,29 @@ def compare(arguments):
         expected = expected_value(name, direction, arguments.state)
         if expected is not None:
             for view, table in (("flat", flat), ("model", model)):
-                value = table[name][3]
+                value = table[name][1]
                 if (expected == "0") != (value == "0") or value == "1":
                     fail(f"{label}: {name} is {value} in the {view} timing, expected {expected}")
 
         if name in clocks or name in asynchronous:
             continue
-        for index, check in ((1, "setup"), (2, "hold")):
-            flat_slack = flat[name][index]
-            model_slack = model[name][index]
-            flat_open = math.isinf(flat_slack) or abs(flat_slack) > 1e20
-            model_open = math.isinf(model_slack) or abs(model_slack) > 1e20
-            if flat_open and model_open:
+        for check in CHECKS:
+            flat_slack = flat[name][2][check]
+            model_slack = model[name][2][check]
+            if is_open(flat_slack) and is_open(model_slack):
                 continue
-            if flat_open != model_open:
-                fail(f"{label}: {name} {check} is timed in one view only (flat {flat_slack:g}, model {model_slack:g})")
+            if is_open(flat_slack) != is_open(model_slack):
+                fail(f"{label}: {name} {' '.join(check)} is timed in one view only "
+                     f"(flat {flat_slack:g}, model {model_slack:g})")
                 continue
             compared += 1
             difference = model_slack - flat_slack
             side = "optimistic" if difference > 0 else "pessimistic"
             if abs(difference) > abs(worst[side][0]):
-                worst[side] = (difference, f"{name} {check}")
+                worst[side] = (difference, f"{name} {' '.join(check)}")
             if difference > arguments.optimistic or -difference > arguments.pessimistic:
-                fail(f"{label}: {name} {check} slack {model_slack:.2f} ps in the model, {flat_slack:.2f} ps flat")
+                fail(f"{label}: {name} {' '.join(check)} slack {model_slack:.2f} ps in the model, "
+                     f"{flat_slack:.2f} ps flat")
 
     print(f"readback: {label}: {compared} port checks compared, model slack from "
           f"{worst['pessimistic'][0]:+.2f} ps ({worst['pessimistic'][1] or 'none'}) to "

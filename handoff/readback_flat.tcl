@@ -57,25 +57,9 @@ puts "Parasitics: [llength $loaded] loaded drivers without parasitics [lrange $l
 
 read_sdc $::env(SDC)
 
-# With VDD_SO off every cell of the switched domain is cut, as the model of
-# that state is.
+# With VDD_SO off every cell of the switched domain is cut
 if {[info exists ::env(SWITCHED)]} {
-  source $::env(SWITCHED)
-  set named [dict create]
-  foreach name $switched {
-    dict set named $name 1
-  }
-  set cells {}
-  foreach cell [get_cells *] {
-    if {[dict exists $named [get_full_name $cell]]} {
-      lappend cells $cell
-    }
-  }
-  if {[llength $cells] != [llength $switched]} {
-    error "[llength $switched] switched cells named, [llength $cells] found"
-  }
-  set_disable_timing $cells
-  puts "Switched cells cut: [llength $cells]"
+  cut_switched_cells $::env(SWITCHED)
 }
 
 write_port_slacks $out

@@ -6,9 +6,12 @@
 
 import argparse
 import collections
+import math
 import pathlib
 import re
 import sys
+
+import readback
 
 SUPPLIES = ("VDD_SO", "VDD_AO", "VSS")
 GROUND = "VSS"
@@ -359,6 +362,99 @@ def finish_upf(arguments):
 
 
 # =============================================================================
+# Calibration
+# =============================================================================
+
+# Raises the arcs of a check by a number of ps: constraints of an input check,
+# or an output's clock-to-output delays, where early arcs (those with an
+# sdf_cond) move down instead
+def raise_arcs(pin_text, check, transition, direction, step):
+    moved = 0
+    out = []
+    position = 0
+    for match in re.finditer(r"timing\(\) \{", pin_text):
+        end = group_end(pin_text, match.end() - 1)
+        group = pin_text[match.start():end + 1]
+        kind = re.search(r"timing_type : (\w+);", group).group(1)
+        if direction == "input":
+            chosen = kind.startswith(f"{check}_")
+            table, factor = f"{transition}_constraint", step
+        else:
+            chosen = kind in ("rising_edge", "falling_edge") and (("sdf_cond" in group) == (check == "hold"))
+            table, factor = f"cell_{transition}", step if check == "setup" else -step
+        if chosen:
+            group, count = re.subn(rf"({table}\([^)]*\) \{{.*?\}})",
+                                   lambda found: shift_values(found.group(1), factor), group, flags=re.S)
+            moved += count
+        out.append(pin_text[position:match.start()])
+        out.append(group)
+        position = end + 1
+    out.append(pin_text[position:])
+    return "".join(out), moved
+
+
+def shift_values(block, step):
+    def shift(match):
+        numbers = [float(value) + step for value in match.group(1).split(",")]
+        return '"' + ",".join(f"{value:.2f}" for value in numbers) + '"'
+    return re.sub(r'"([-0-9.,e]+)"', shift, block)
+
+
+# The writer follows no arc from one output of a cell to another (such as a
+# full adder's CON to SN), and its timer takes no slew from an input that case
+# analysis holds. Where either leaves a port's slack in the model above that of
+# the layout in the open timer, the port's arcs of that check and transition
+# are moved by the difference, rounded up to 0.01 ps.
+def calibrate_liberty(arguments):
+    layout = readback.port_table(arguments.layout)
+    model = readback.port_table(arguments.model)
+    clocks, asynchronous = readback.excluded_ports(arguments.sdc)
+    if set(layout) != set(model):
+        fail(f"ports differ, such as {sorted(set(layout) ^ set(model))[0]}")
+    text = pathlib.Path(arguments.liberty).read_text()
+
+    moved = {}
+    out = []
+    position = 0
+    for match in re.finditer(r'\n\s*pin\("([^"]+)"\) \{', text):
+        name = match.group(1)
+        end = group_end(text, match.end() - 1)
+        pin_text = text[match.start():end + 1]
+        direction = layout[name][0]
+        for check in readback.CHECKS:
+            if name in clocks or name in asynchronous:
+                break
+            layout_slack = layout[name][2][check]
+            model_slack = model[name][2][check]
+            if readback.is_open(layout_slack) and readback.is_open(model_slack):
+                continue
+            if readback.is_open(layout_slack) != readback.is_open(model_slack):
+                fail(f"{name} {' '.join(check)} is timed in one view only")
+            step = math.ceil((model_slack - layout_slack) * 100.0) / 100.0
+            if step <= 0.0:
+                continue
+            pin_text, count = raise_arcs(pin_text, *check, direction, step)
+            if not count:
+                fail(f"{name} {' '.join(check)} is {step} ps optimistic and has no arc to move")
+            moved[(name, *check)] = step
+        out.append(text[position:match.start()])
+        out.append(pin_text)
+        position = end + 1
+    out.append(text[position:])
+
+    text = "".join(out)
+    header = (f"   Arcs of {len(moved)} port checks are moved to the port timing that\n"
+              f"   handoff/calibrate.tcl reads from the layout; do not edit. */\n")
+    text, count = re.subn(r"; do not edit\. \*/\n", ".\n" + header, text, count=1)
+    if not count:
+        fail("no generated-file header")
+    pathlib.Path(arguments.out).write_text(text)
+    largest = max(moved.items(), key=lambda item: item[1], default=(("none", "", ""), 0.0))
+    print(f"views: {pathlib.Path(arguments.out).name}: {len(moved)} port checks moved, "
+          f"largest {largest[1]:.2f} ps ({' '.join(largest[0])})")
+
+
+# =============================================================================
 # Command line
 # =============================================================================
 
@@ -380,6 +476,13 @@ def main():
     lef.add_argument("--source", required=True)
     lef.add_argument("--out", required=True)
 
+    calibrate = commands.add_parser("calibrate", help="port arcs moved to the layout's port timing")
+    calibrate.add_argument("--liberty", required=True, help="finished timing model")
+    calibrate.add_argument("--layout", required=True, help="port slacks of the layout")
+    calibrate.add_argument("--model", required=True, help="port slacks of a wrapper of the model")
+    calibrate.add_argument("--sdc", required=True, help="constraints of both, naming clocks and asynchronous ports")
+    calibrate.add_argument("--out", required=True)
+
     upf = commands.add_parser("upf", help="power intent of the flat netlist")
     upf.add_argument("--source-upf", required=True)
     upf.add_argument("--domains", required=True, help="cell supplies and clamps of the abstract session")
@@ -388,7 +491,8 @@ def main():
     upf.add_argument("--out", required=True)
 
     arguments = parser.parse_args()
-    {"liberty": finish_liberty, "lef": finish_lef, "upf": finish_upf}[arguments.command](arguments)
+    {"liberty": finish_liberty, "calibrate": calibrate_liberty, "lef": finish_lef,
+     "upf": finish_upf}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
