@@ -520,15 +520,24 @@ The views have the following limits, which the integrator must allow for.
 - The writer also leaves the on-chip variation out of the clock-to-output arcs,
   and the hand-off scales those arcs by the constraints' early and late derates
   afterwards.
+- The writer follows no arc from one output of a cell to another, such as a
+  full adder's CON to SN, and its timer takes no slew from an input that case
+  analysis holds constant. Its models therefore read up to 16.8 ps more setup
+  slack than the layout at the completion inputs (SS) and up to 6.7 ps more at
+  the L2 outputs. ``make handoff`` times the layout in the open timer, times a
+  wrapper of each model under the same constraints, and moves the arcs of each
+  optimistic port check by the difference, for each transition at the port.
+  The move is the same at every slew and load point of a table, and it is
+  exact only at the port's own conditions, which are a zero input slew, a
+  zero clock slew and a 10 fF load.
 - At every other port, ``make handoff-check`` holds each model's slack within
   2 ps above and 25 ps below flat timing of the netlist with the SPEF of the
-  same corner, and reports the largest difference for each state and corner.
-  Hold checks at some AXI4-Lite and completion inputs come out pessimistic
-  within that band. On the layout of release 1.0 the check fails: the models
-  read up to 16.8 ps more setup slack than flat timing at the completion inputs
-  at SS (10.2 ps at TT, 6.2 ps at FF) and up to 6.6 ps more at the L2 outputs.
-  Until this is mended, the integrator should take the models as optimistic by
-  that much at those ports.
+  same corner, for setup and hold of a rising and a falling transition, and
+  reports the largest difference for each state and corner. Hold checks at
+  some AXI4-Lite inputs come out pessimistic within that band (up to 20.3 ps
+  at SS). The flat timing runs in another timer, on the hand-off netlist, so
+  it does not share the calibration's session. Table points away from the
+  port's own conditions are not compared.
 - The kit's extraction rules have one RC corner, so the three SPEF files are
   identical and the corners differ only in their cells.
 - No tool of the flow reads the UPF as a whole. ``make handoff-check`` checks it
