@@ -5,11 +5,9 @@
 # -----------------------------------------------------------------------------
 
 import argparse
-import re
 import sys
 
-HEADER = re.compile(r"^module\s+so_core\b(.*?)^\);", re.M | re.S)
-OUTPUT = re.compile(r"^\s*output\s+(?:logic|wire)?\s*(?:\[[^\]]*\]\s*)*(\w+)\s*,?\s*$", re.M)
+from check_always_on import SWITCHED, read_modules
 
 
 def main():
@@ -18,10 +16,10 @@ def main():
     parser.add_argument("out")
     arguments = parser.parse_args()
 
-    header = HEADER.search(open(arguments.core).read())
-    outputs = OUTPUT.findall(header.group(1)) if header else []
+    ports = read_modules([arguments.core]).get(SWITCHED, {}).get("ports", {})
+    outputs = [name for name, direction in ports.items() if direction == "output"]
     if not outputs:
-        print("no outputs of so_core found in %s" % arguments.core)
+        print("no outputs of %s found in %s" % (SWITCHED, arguments.core))
         return 1
 
     with open(arguments.out, "w") as out:
