@@ -41,4 +41,4 @@ synth-2,2026-12-20,887341d,synth,0.002,,,,,7667.3,35224,reorder depth 80 with ba
 synth-3,2026-12-20,e146221,synth,0.002,,,,,7668.0,34820,committed offsets and age bound (37986 cells before) with the free list as flags; floorplan utilization 52.1% against 55.3%
 signoff-5,2026-12-20,7f66915,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,first run at depth 80 with committed offsets; FAIL on one hold buffer slew (0.42 ns) gatesim of the synthesized netlist from a random start and the stale hand-off views; last checks stopped
 signoff-6,2026-12-20,2501b76,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,signoff run --record on the ECO layout after the slew repair: SIGNOFF PASS 30 checks; IR 1.27/1.34/1.21%; own checks left to the release run
-release-1.0,2026-12-20,f9a3a33,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone (made at fa42a68) with 8 threads: signoff run --release SIGNOFF PASS 31 checks at fa42a68 and again at f9a3a33; own checks 7 of 7 at f9a3a33 after two script faults
+release-1.0-rc1,2026-12-20,f9a3a33,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone (made at fa42a68) with 8 threads: signoff run --release SIGNOFF PASS 31 checks at fa42a68 and again at f9a3a33; own checks 7 of 7 at f9a3a33 after two script faults

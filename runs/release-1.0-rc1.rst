@@ -1,5 +1,9 @@
-Release 1.0
-===========
+Release candidate 1.0-rc1
+=========================
+
+This candidate, commit f9a3a33, was withdrawn because its timing models failed
+the hand-off readback (section 3). Release 1.0 was made again once the models
+were mended (run records handoff-models-1 and release-1.0).
 
 1. Run
 ------
@@ -51,7 +55,7 @@ At f9a3a33 the release-bar run passed again, and the own checks passed 7 of 7::
 The main figures are given below. They are those of signoff-6.
 
 =============================  ======================================
-Figure                         release-1.0
+Figure                         release-1.0-rc1
 =============================  ======================================
 Setup slack, SS, func / so_off +8.8 ps / +8.8 ps
 Setup slack, SS, shift         +704.5 ps
