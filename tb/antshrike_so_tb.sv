@@ -672,6 +672,7 @@ module antshrike_so_tb;
     wave.batches        = 0;
     wave.sent           = 1'b0;
     wave.open_batch     = null;
+    wave.held           = 1'b0;
     wave.watch_latency  = latency_watch;
     wave.record_anchor  = null;
     wave.record_anchor_offset = 0;
@@ -849,7 +850,8 @@ module antshrike_so_tb;
     end
     if (fe_record_wave == null) begin
       foreach (fe_records[i])
-        if (fe_records[i].bursts_left == 0 && cycle >= fe_records[i].last_beat_cycle + fe_records[i].record_gap &&
+        if (fe_records[i].bursts_left == 0 && !fe_records[i].held &&
+            cycle >= fe_records[i].last_beat_cycle + fe_records[i].record_gap &&
             cycle >= fe_last_record_cycle + fe_records[i].record_spacing && record_anchor_done(fe_records[i]) &&
             (fe_random_order || i == 0))
           eligible.push_back(i);
@@ -2872,6 +2874,97 @@ module antshrike_so_tb;
     check_stream_registers();
     $display("batches: 120 of 150 primitives in %0d batches, a wave of 200 tags without data in %0d, 13 of 20 primitives of 8 lines in %0d",
              partial.batches, empty.batches, heavy.batches);
+
+    pool_full();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every line taken
+  // ---------------------------------------------------------------------------
+
+  // Waves of one primitive size each whose lines add up to exactly 128, with
+  // their records withheld. A primitive takes at least two lines while fewer
+  // tags than lines are left, so the 80 tags always suffice.
+  task automatic queue_pool_fill(output so_wave waves[$]);
+    so_wave wave;
+    int     lines_left;
+    int     tags_left;
+    int     lines;
+    int     count;
+    int     bytes;
+    waves.delete();
+    lines_left = LINES;
+    tags_left  = ROB_DEPTH;
+    while (lines_left > 0) begin
+      lines = random_range(tags_left >= lines_left ? 1 : 2, 16);
+      if (lines > lines_left)
+        lines = lines_left;
+      count = random_range(1, 4);
+      if (count > lines_left / lines)
+        count = lines_left / lines;
+      wave      = make_wave(count, lines, 1);
+      wave.held = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        bytes = random_range((lines - 1) * 16 + 1, lines * 16) * 4;
+        wave_add(wave, make_prim(random_range(0, STREAMS - 1), bytes, random_range(1, 255), 1'b1));
+      end
+      fe_waiting.push_back(wave);
+      waves.push_back(wave);
+      lines_left -= count * lines;
+      tags_left  -= count;
+    end
+  endtask
+
+  // Every wave of the round reserved and every burst of it accepted
+  function automatic bit pool_fill_in(so_wave waves[$]);
+    if (fe_waiting.size() != 0)
+      return 1'b0;
+    foreach (waves[i])
+      if (waves[i].bursts_left != 0)
+        return 1'b0;
+    if (fe_lines_free != 0)
+      fail($sformatf("full pool: %0d lines free with every wave of the round reserved", fe_lines_free));
+    return 1'b1;
+  endfunction
+
+  // Each round fills all 128 lines while the lines of the round before are
+  // still coming back. Bursts go in random tag order, so lines return to the
+  // pool in an order unlike the one they were taken in. A line handed out
+  // twice shows as wrong data on the L2 link, and a line the pool loses
+  // stalls the round.
+  task automatic pool_full();
+    so_wave waves[$];
+    so_wave previous[$];
+    int     prims;
+    int     waited;
+    for (int s = 0; s < STREAMS; s++)
+      consume_stream(s);
+    set_random_traffic(1'b1);
+    link_credit_spacing = 0;
+    for (int round = 0; round < 4; round++) begin
+      queue_pool_fill(waves);
+      foreach (previous[i])
+        previous[i].held = 1'b0;
+      waited = 0;
+      while (!pool_fill_in(waves)) begin
+        step();
+        waited++;
+        if (waited > 20000)
+          fail($sformatf("round %0d of the full pool: lines %0d of %0d still free after %0d cycles",
+                         round, fe_lines_free, LINES, waited));
+      end
+      prims = 0;
+      foreach (waves[i])
+        prims += waves[i].data_count;
+      $display("pool: round %0d holds all %0d lines in %0d primitives of %0d waves, cycle %0d",
+               round, LINES, prims, waves.size(), cycle);
+      cycles(random_range(0, 30));
+      previous = waves;
+    end
+    foreach (previous[i])
+      previous[i].held = 1'b0;
+    wait_idle(60000);
+    check_stream_registers();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -73,6 +73,9 @@ package so_tb_pkg;
     bit     sent;
     so_wave open_batch;
 
+    // Record withheld until the sequence clears it
+    bit     held;
+
     // Directed timing: the record waits for the anchor wave's last beat plus
     // an offset, and for a spacing after the previous record
     bit     watch_latency;
