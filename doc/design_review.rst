@@ -333,7 +333,10 @@ sizing case below is the plan's own wrong limit on that depth.
      - Moderate
      - The unused tags and lines of a batch return when its record is sent.
      - test=batches, which checks that tags and lines return to 80 and 128.
-       Murphi message model, line ownership.
+       Its last phase then takes all 128 lines at once in four rounds, each
+       while the lines of the round before are still returning, so a line
+       that the free list hands out twice shows as wrong L2 data and a lost
+       line stalls the round. Murphi message model, line ownership.
    * - Change. With one credit every four cycles, three busy streams take
        every credit and the aged line of the fourth waits without bound.
      - Moderate
