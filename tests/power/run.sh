@@ -57,7 +57,19 @@ file_list() {
 }
 
 file_list rtl/macros/fakeregfile_128x64.v > "$OUT/design.f"
-file_list tests/cases/fakeregfile_128x64_stuck.v > "$OUT/stuck.f"
+
+# Staging macro model with bit 37 of word 127 stuck at one. The fault sits in
+# the last line because the line pool hands out the lowest free line first, so
+# the traffic that the BIST run sends ahead of BIST never reaches it (line 81
+# at most with seed 1) and only BIST can find it.
+stuck_read="rdata_out <= (raddr_in == 7'd127) ? memory[raddr_in] | 64'h0000_0020_0000_0000 : memory[raddr_in];"
+sed "s/rdata_out <= memory\[raddr_in\];/$stuck_read/" rtl/macros/fakeregfile_128x64.v \
+  > "$OUT/fakeregfile_128x64_stuck.v"
+if [ "$(grep -c -F "$stuck_read" "$OUT/fakeregfile_128x64_stuck.v")" -ne 1 ]; then
+  echo "no read port to fault in rtl/macros/fakeregfile_128x64.v"
+  exit 1
+fi
+file_list "$OUT/fakeregfile_128x64_stuck.v" > "$OUT/stuck.f"
 
 # =============================================================================
 # Checks
