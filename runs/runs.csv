@@ -42,3 +42,5 @@ synth-3,2026-12-20,e146221,synth,0.002,,,,,7668.0,34820,committed offsets and ag
 signoff-5,2026-12-20,7f66915,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,first run at depth 80 with committed offsets; FAIL on one hold buffer slew (0.42 ns) gatesim of the synthesized netlist from a random start and the stale hand-off views; last checks stopped
 signoff-6,2026-12-20,2501b76,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,signoff run --record on the ECO layout after the slew repair: SIGNOFF PASS 30 checks; IR 1.27/1.34/1.21%; own checks left to the release run
 release-1.0-rc1,2026-12-20,f9a3a33,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone (made at fa42a68) with 8 threads: signoff run --release SIGNOFF PASS 31 checks at fa42a68 and again at f9a3a33; own checks 7 of 7 at f9a3a33 after two script faults
+handoff-models-1,2026-12-20,7753ec6,handoff,,,,,,,,timing models moved to the layout port timing where the writer reads less (up to 16.84 ps at SS); handoff-check passes
+release-1.0,2026-12-20,4d658a3,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks; own checks 7 of 7; handoff-check passes; mutants 100/90%
