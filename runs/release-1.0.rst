@@ -60,7 +60,16 @@ Coverage lines / branches      98.5% / 98.7%
 Mutants all / control          100% / 90.0%
 =============================  ======================================
 
-3. Hand-off GDS
+3. Thread count
+---------------
+
+The stages of `make signoff` up to the hand-off views were run again in another
+clean clone of 4d658a3 with the default thread counts (four for synthesis and
+layout). The synthesized netlist, the routed and the ECO layouts' DEF and the
+hand-off LEF and Liberty equalled those of the eight-thread build byte for byte.
+Sign-off was not run on that build.
+
+4. Hand-off GDS
 ---------------
 
 Sign-off's drc and lvs checks were also run on the hand-off GDS, which adds
@@ -74,7 +83,7 @@ both, in the main working tree at commit 19d088f)::
 As in every run, the deck covered 39 of the die's 195 windows, and the 41,530
 markers in rules that stock blocks also break were not judged.
 
-4. Not run or open
+5. Not run or open
 ------------------
 
 CI (`bash .ci/run` in a fresh clone of 4d658a3 with an empty HOME) passed 8 of 8

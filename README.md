@@ -99,10 +99,10 @@ Open or estimated:
   (doc/plan.rst, section 11), and their sign-off views carry the specification's
   2.0 or 1.2 mW of power only (section 12).
 - The committed views and the recorded figures come from builds with eight
-  threads for synthesis and layout, and a clean build at that count repeated
-  them exactly. No other thread count was tried, so `make signoff` at another
-  count may give a different layout, whose views would then differ from the
-  committed ones.
+  threads for synthesis and layout. A clean build of 4d658a3 at the default four
+  threads gave the same synthesized netlist, the same routed and ECO layouts and
+  the same LEF and Liberty (runs/release-1.0.rst). No other thread count was
+  tried.
 - The timing models are compared with flat timing only at the ports' own
   conditions (zero input and clock slew, 10 fF load), and the move of their arcs
   is the same at every table point. The asynchronous and clock ports are left
