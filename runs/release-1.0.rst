@@ -12,6 +12,10 @@ hand-off views. It then ran `signoff run signoff/antshrike_so.toml --release` on
 the ECO layout, and the own checks followed, in 48 minutes in all. `make
 handoff-check` read the views back afterwards.
 
+A first start of this run, in a clean clone of commit 0d78919, was stopped
+during placement so that the release would include the power tests' change of
+commit 4d658a3. It judged nothing.
+
 The synthesized netlist and the ECO layout's DEF equalled those of the build
 that signoff-6 judged, byte for byte. The two GDS files differ only in the dates
 of their library and structure records (1 and 275 records). The hand-off LEF and
