@@ -48,18 +48,22 @@ FORCE:
 # Synthesis
 # =============================================================================
 
+# Synthesis and layout close at the faster grade, 1000 MHz, and the same
+# layout is signed off at both grades.
+FLOW_PERIOD_PS := 1000
+
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     := constraints/flow.sdc
 SYNTH_INPUTS  := $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VT) $(shell $(SYNTH) --version))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VT) $(FLOW_PERIOD_PS) $(shell $(SYNTH) --version))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis: $(words $(SYNTH_RTL)) files, constraints $(SYNTH_SDC)"
 	@rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH) $(SYNTH_SCRIPT) top=$(TOP) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) \
+	CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(SYNTH) $(SYNTH_SCRIPT) top=$(TOP) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) \
 	    files=$(subst $(space),$(comma),$(SYNTH_RTL)) threads=$(SYNTH_THREADS) vt=$(SYNTH_VT) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	awk '/^source \$$constraints_dir\//{ file = $$2; sub(/\$$constraints_dir/, "constraints", file); \

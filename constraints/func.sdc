@@ -6,9 +6,7 @@
 set constraints_dir [file dirname [info script]]
 
 # Mode settings
-# 937.5 MHz rounded down, so that the AXI clock at twice the period stays
-# within 2133.3 ps as well.
-set core_period_ps  1066.65
+source $constraints_dir/grade.sdc
 set axi_divide_by   2
 
 source $constraints_dir/clocks.sdc

@@ -15,7 +15,7 @@ LAYOUT_COMMON   := flow/settings.tcl flow/load.tcl flow/domains.tcl flow/scan.tc
 PLACED_NETLIST  := $(LAYOUT_DIR)/place/$(TOP).v
 PLACED_DEF      := $(LAYOUT_DIR)/place/$(TOP).def
 
-LAYOUT_ENV = LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_THREADS=$(PNR_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
+LAYOUT_ENV = CORE_PERIOD_PS=$(FLOW_PERIOD_PS) LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_THREADS=$(PNR_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_PLAN=$(LAYOUT_DIR)/plan.tcl \
              LAYOUT_PINS=$(LAYOUT_DIR)/pins_place.tcl LAYOUT_SDC=$(LAYOUT_SDC)
 
@@ -66,7 +66,7 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/pdn.sha256
 # =============================================================================
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/pdn.sha256 flow/place.tcl $(SDC_FILES),place)
+	$(call content_stamp,$(LAYOUT_DIR)/pdn.sha256 flow/place.tcl $(SDC_FILES),place $(FLOW_PERIOD_PS))
 
 $(LAYOUT_DIR)/4_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(LAYOUT_DIR)/place.sha256
 	$(call layout_stage,place)
