@@ -44,3 +44,7 @@ signoff-6,2026-12-20,2501b76,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,signoff run 
 release-1.0-rc1,2026-12-20,f9a3a33,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone (made at fa42a68) with 8 threads: signoff run --release SIGNOFF PASS 31 checks at fa42a68 and again at f9a3a33; own checks 7 of 7 at f9a3a33 after two script faults
 handoff-models-1,2026-12-20,7753ec6,handoff,,,,,,,,timing models moved to the layout port timing where the writer reads less (up to 16.84 ps at SS); handoff-check passes
 release-1.0,2026-12-20,4d658a3,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks; own checks 7 of 7; handoff-check passes; mutants 100/90%
+speed-1,2026-12-20,2eb7829,signoff,-0.0579,-1.57,0.0250,0,0,6506.6,47782,release-1.0 layout timed at 1000 MHz: cmp_tag to range_end; 83 endpoints miss at SS
+speed-1,2026-12-20,2eb7829,place,0.0253,0.0,,,,,,released RTL with the flow at 1000 MHz; func at SS with ideal clocks
+speed-1,2026-12-20,2eb7829,route,0.0167,0.0,0.0158,0,0,6383.6,45920,sign-off slack at 1000 MHz on the routed layout
+speed-1,2026-12-20,2eb7829,eco,0.0201,0.0,0.0249,0,0,6452.9,47108,sign-off slack at 1000 MHz (937.5 MHz: +86.7 ps); slack and electrical pass at both grades
