@@ -39,6 +39,15 @@ define handoff_session
 	    || { grep -v STA-1212 $(HANDOFF_WORK)/$(2).log | tail -10; exit 1; }
 endef
 
+# Runs one session of the open tools on one thread, writing $@; the log's tail
+# shows on failure
+HANDOFF_CHECK_ENV  = $(HANDOFF_ENV) LAYOUT_THREADS=1
+
+define readback_session
+	$(HANDOFF_CHECK_ENV) $(3) OUT=$(abspath $@) $(1) -no_init -exit handoff/$(2).tcl > $@.log 2>&1 \
+	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $@.log | tail -10; exit 1; }
+endef
+
 # =============================================================================
 # Parasitics
 # =============================================================================
@@ -66,17 +75,14 @@ handoff_finished   = $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).finished.lib
 # finished model, under the same constraints
 define calibrate_state
 $(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt:
-	$$(HANDOFF_ENV) LAYOUT_THREADS=1 CORNER=$(3) VIEW_SPEF=$$(abspath $$(call handoff_spef,$(3))) \
-	    SDC=$$(HANDOFF_CALIBRATE)/flat_$(2).sdc OUT=$$(abspath $$@) \
-	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CALIBRATE)/switched.tcl) \
-	    openroad -no_init -exit handoff/calibrate.tcl > $$@.log 2>&1 \
-	    || { grep -v 'STA-1212' $$@.log | tail -10; exit 1; }
+	$$(call readback_session,openroad,calibrate,CORNER=$(3) VIEW_SPEF=$$(abspath $$(call handoff_spef,$(3))) \
+	    SDC=$$(HANDOFF_CALIBRATE)/flat_$(2).sdc \
+	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CALIBRATE)/switched.tcl))
 
 $(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt:
-	$$(HANDOFF_ENV) LAYOUT_THREADS=1 LEF=$$(HANDOFF_DIR)/$$(TOP).lef LIBERTY=$$(call handoff_finished,$(1),$(3)) \
-	    WRAPPER=$$(HANDOFF_CALIBRATE)/wrapper.v SDC=$$(HANDOFF_CALIBRATE)/wrapper_$(2).sdc OUT=$$(abspath $$@) \
-	    openroad -no_init -exit handoff/readback_wrapper.tcl > $$@.log 2>&1 \
-	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $$@.log | tail -10; exit 1; }
+	$$(call readback_session,openroad,readback_wrapper,LEF=$$(HANDOFF_DIR)/$$(TOP).lef \
+	    LIBERTY=$$(call handoff_finished,$(1),$(3)) WRAPPER=$$(HANDOFF_CALIBRATE)/wrapper.v \
+	    SDC=$$(HANDOFF_CALIBRATE)/wrapper_$(2).sdc)
 
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(3).lib: $(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt $(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt
 	python3 handoff/views.py calibrate --liberty $$(call handoff_finished,$(1),$(3)) \
@@ -160,7 +166,6 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 MODEL_OPTIMISTIC_PS  := 2
 MODEL_PESSIMISTIC_PS := 25
 
-HANDOFF_CHECK_ENV  = $(HANDOFF_ENV) LAYOUT_THREADS=1
 HANDOFF_LIBS       = $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
                      $(HANDOFF_DIR)/$(TOP)_$(call state_name,$(state))_$(corner).lib))
 
@@ -170,12 +175,6 @@ $(HANDOFF_CHECK)/prepared:
 	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
 	    --out $(HANDOFF_CHECK)
 	@touch $@
-
-# Runs one readback session with the open tools; the log's tail shows on failure
-define readback_session
-	$(HANDOFF_CHECK_ENV) $(3) OUT=$(abspath $@) $(1) -no_init -exit handoff/$(2).tcl > $@.log 2>&1 \
-	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $@.log | tail -10; exit 1; }
-endef
 
 # Flat timing of the hand-off netlist and the wrapper's timing, each state and corner
 define readback_state

@@ -3,9 +3,9 @@
 # Port slacks and logic values, and the switched cut
 # -----------------------------------------------------------------------------
 
-# One line a port: name, direction, worst setup and hold slack (ps), the logic
-# value that case analysis gives the port or the block pin behind it, then
-# setup and hold slack of a rising and of a falling transition at the port
+# One line a port: name, direction, the logic value that case analysis gives
+# the port or the block pin behind it, then setup and hold slack (ps) of a
+# rising and of a falling transition at the port
 proc write_port_slacks {file {instance ""}} {
   set out [open $file w]
   foreach port [get_ports *] {
@@ -15,7 +15,7 @@ proc write_port_slacks {file {instance ""}} {
       set pin [get_pins $instance/$name]
     }
     set slacks {}
-    foreach property {slack_max slack_min slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
       lappend slacks [get_property $port $property]
     }
 
@@ -23,10 +23,9 @@ proc write_port_slacks {file {instance ""}} {
     set net [get_nets -quiet $name]
     if {[get_property $port direction] eq "input" && $instance eq ""
         && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
-      set slacks [lrepeat 6 inf]
+      set slacks [lrepeat 4 inf]
     }
-    puts $out [format "%s %s %s %s %s %s %s %s %s" $name [get_property $port direction] \
-                 {*}[lrange $slacks 0 1] [sta::pin_sim_logic_value $pin] {*}[lrange $slacks 2 5]]
+    puts $out [join [list $name [get_property $port direction] [sta::pin_sim_logic_value $pin] {*}$slacks]]
   }
   close $out
 }

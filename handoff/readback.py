@@ -144,16 +144,32 @@ def port_table(path):
     table = {}
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
-        if len(words) != 9:
+        if len(words) != 3 + len(CHECKS):
             sys.exit(f"readback: {path}: unparsed line '{line}'")
-        name, direction, _, _, value = words[:5]
-        slacks = dict(zip(CHECKS, map(float, words[5:])))
+        name, direction, value = words[:3]
+        slacks = dict(zip(CHECKS, map(float, words[3:])))
         table[name] = (direction, value, slacks)
     return table
 
 
 def is_open(slack):
     return math.isinf(slack) or abs(slack) > 1e20
+
+
+# The checks of a port that two port tables can be compared at, as
+# (check, first slack, second slack), and those that only one of them times
+def timed_checks(name, first, second):
+    timed = []
+    one_sided = []
+    for check in CHECKS:
+        slacks = (first[name][2][check], second[name][2][check])
+        if is_open(slacks[0]) and is_open(slacks[1]):
+            continue
+        if is_open(slacks[0]) != is_open(slacks[1]):
+            one_sided.append((check, *slacks))
+        else:
+            timed.append((check, *slacks))
+    return timed, one_sided
 
 
 def excluded_ports(sdc):
@@ -199,15 +215,11 @@ def compare(arguments):
 
         if name in clocks or name in asynchronous:
             continue
-        for check in CHECKS:
-            flat_slack = flat[name][2][check]
-            model_slack = model[name][2][check]
-            if is_open(flat_slack) and is_open(model_slack):
-                continue
-            if is_open(flat_slack) != is_open(model_slack):
-                fail(f"{label}: {name} {' '.join(check)} is timed in one view only "
-                     f"(flat {flat_slack:g}, model {model_slack:g})")
-                continue
+        timed, one_sided = timed_checks(name, flat, model)
+        for check, flat_slack, model_slack in one_sided:
+            fail(f"{label}: {name} {' '.join(check)} is timed in one view only "
+                 f"(flat {flat_slack:g}, model {model_slack:g})")
+        for check, flat_slack, model_slack in timed:
             compared += 1
             difference = model_slack - flat_slack
             side = "optimistic" if difference > 0 else "pessimistic"

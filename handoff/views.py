@@ -129,16 +129,25 @@ def group_end(text, start):
     fail("unbalanced Liberty group")
 
 
-def scale_values(block, factor):
-    def scale(match):
-        numbers = [float(value) * factor for value in match.group(1).split(",")]
+# Each quoted number of a table, changed and written to 0.01 ps
+def rewrite_values(block, change):
+    def rewrite(match):
+        numbers = [change(float(value)) for value in match.group(1).split(",")]
         return '"' + ",".join(f"{value:.2f}" for value in numbers) + '"'
-    return re.sub(r'"([-0-9.,e]+)"', scale, block)
+    return re.sub(r'"([-0-9.,e]+)"', rewrite, block)
+
+
+# The writer gives each clock-to-output arc as two timing groups, and the one
+# with an sdf_cond holds the early times. Other groups have no side.
+def output_arc_side(group):
+    if not re.search(r"timing_type : (rising|falling)_edge;", group):
+        return None
+    return "early" if "sdf_cond" in group else "late"
 
 
 # The writer leaves the constraints' derate out of clock-to-output arcs, while
-# its input checks carry it. Each cell_rise and cell_fall table of an output
-# arc is scaled here: the groups with an sdf_cond hold the early times.
+# its input checks carry it, so each cell_rise and cell_fall table of an
+# output arc is scaled by the derate of its side.
 def derate_output_arcs(pin_text, derates):
     out = []
     position = 0
@@ -147,10 +156,12 @@ def derate_output_arcs(pin_text, derates):
             continue
         end = group_end(pin_text, match.end() - 1)
         group = pin_text[match.start():end + 1]
-        if re.search(r"timing_type : (rising|falling)_edge;", group):
-            factor = derates["early"] if "sdf_cond" in group else derates["late"]
+        side = output_arc_side(group)
+        if side:
+            factor = derates[side]
             group = re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{.*?\})",
-                           lambda table: scale_values(table.group(1), factor), group, flags=re.S)
+                           lambda table: rewrite_values(table.group(1), lambda value: value * factor),
+                           group, flags=re.S)
         out.append(pin_text[position:match.start()])
         out.append(group)
         position = end + 1
@@ -366,8 +377,8 @@ def finish_upf(arguments):
 # =============================================================================
 
 # Raises the arcs of a check by a number of ps: constraints of an input check,
-# or an output's clock-to-output delays, where early arcs (those with an
-# sdf_cond) move down instead
+# or an output's clock-to-output delays, where the early arcs of a hold check
+# move down instead
 def raise_arcs(pin_text, check, transition, direction, step):
     moved = 0
     out = []
@@ -375,29 +386,23 @@ def raise_arcs(pin_text, check, transition, direction, step):
     for match in re.finditer(r"timing\(\) \{", pin_text):
         end = group_end(pin_text, match.end() - 1)
         group = pin_text[match.start():end + 1]
-        kind = re.search(r"timing_type : (\w+);", group).group(1)
         if direction == "input":
+            kind = re.search(r"timing_type : (\w+);", group).group(1)
             chosen = kind.startswith(f"{check}_")
-            table, factor = f"{transition}_constraint", step
+            table, shift = f"{transition}_constraint", step
         else:
-            chosen = kind in ("rising_edge", "falling_edge") and (("sdf_cond" in group) == (check == "hold"))
-            table, factor = f"cell_{transition}", step if check == "setup" else -step
+            chosen = output_arc_side(group) == ("early" if check == "hold" else "late")
+            table, shift = f"cell_{transition}", step if check == "setup" else -step
         if chosen:
             group, count = re.subn(rf"({table}\([^)]*\) \{{.*?\}})",
-                                   lambda found: shift_values(found.group(1), factor), group, flags=re.S)
+                                   lambda found: rewrite_values(found.group(1), lambda value: value + shift),
+                                   group, flags=re.S)
             moved += count
         out.append(pin_text[position:match.start()])
         out.append(group)
         position = end + 1
     out.append(pin_text[position:])
     return "".join(out), moved
-
-
-def shift_values(block, step):
-    def shift(match):
-        numbers = [float(value) + step for value in match.group(1).split(",")]
-        return '"' + ",".join(f"{value:.2f}" for value in numbers) + '"'
-    return re.sub(r'"([-0-9.,e]+)"', shift, block)
 
 
 # The writer follows no arc from one output of a cell to another (such as a
@@ -421,15 +426,16 @@ def calibrate_liberty(arguments):
         end = group_end(text, match.end() - 1)
         pin_text = text[match.start():end + 1]
         direction = layout[name][0]
-        for check in readback.CHECKS:
-            if name in clocks or name in asynchronous:
-                break
-            layout_slack = layout[name][2][check]
-            model_slack = model[name][2][check]
-            if readback.is_open(layout_slack) and readback.is_open(model_slack):
-                continue
-            if readback.is_open(layout_slack) != readback.is_open(model_slack):
-                fail(f"{name} {' '.join(check)} is timed in one view only")
+        out.append(text[position:match.start()])
+        position = end + 1
+        if name in clocks or name in asynchronous:
+            out.append(pin_text)
+            continue
+
+        timed, one_sided = readback.timed_checks(name, layout, model)
+        if one_sided:
+            fail(f"{name} {' '.join(one_sided[0][0])} is timed in one view only")
+        for check, layout_slack, model_slack in timed:
             step = math.ceil((model_slack - layout_slack) * 100.0) / 100.0
             if step <= 0.0:
                 continue
@@ -437,9 +443,7 @@ def calibrate_liberty(arguments):
             if not count:
                 fail(f"{name} {' '.join(check)} is {step} ps optimistic and has no arc to move")
             moved[(name, *check)] = step
-        out.append(text[position:match.start()])
         out.append(pin_text)
-        position = end + 1
     out.append(text[position:])
 
     text = "".join(out)
