@@ -514,9 +514,23 @@ The views have the following limits, which the integrator must allow for.
   edge of each clock pin, or 5.04 mW a macro at 937.5 MHz. A chip power estimate
   that reads it counts the ten at 50.4 mW instead of 18.4 mW.
 - The timing-model writer leaves out path exceptions that use -to or -through,
-  among them the bounds on the asynchronous outputs. The readback therefore
-  leaves the seven asynchronous ports and the two clock ports out of its
-  comparison with flat timing, and the models are unchecked at them.
+  among them the bounds on the asynchronous outputs. The arcs at the seven
+  asynchronous ports are ordinary setup and clock-to-output arcs, which count
+  from the clock pin and hold the insertion delay of the clock tree, so a
+  bound that ignores clock latency, as the block's own do (section 9), cannot
+  be expressed at the model's pins. A chip-level bound on these pins must count
+  the latency at the block's clock pins for the same reason.
+  ``make handoff-check`` compares these arcs with flat timing in which the
+  bounds count the clock latency, which is what the arcs give, under the same
+  band as the other ports (below). Their arcs are not moved by the hand-off,
+  since they lay within 0.8 ps of flat timing at every corner and none was
+  more than 0.02 ps optimistic (run handoff-models-2). With VDD_SO off,
+  mbist_en has no arcs, like every input read only in the switched domain,
+  and is not compared.
+- The clock ports are left out of the comparison. The slack at a clock port is
+  the worst of every path that its clock times inside the block, which the
+  model does not hold, and the clocks' arrival is compared through the arcs
+  of every other port.
 - The writer also leaves the on-chip variation out of the clock-to-output arcs,
   and the hand-off scales those arcs by the constraints' early and late derates
   afterwards.
@@ -530,10 +544,10 @@ The views have the following limits, which the integrator must allow for.
   The move is the same at every slew and load point of a table, and it is
   exact only at the port's own conditions, which are a zero input slew, a
   zero clock slew and a 10 fF load.
-- At every other port, ``make handoff-check`` holds each model's slack within
-  2 ps above and 25 ps below flat timing of the netlist with the SPEF of the
-  same corner, for setup and hold of a rising and a falling transition, and
-  reports the largest difference for each state and corner. Hold checks at
+- At every port but the clock ports, ``make handoff-check`` holds each model's
+  slack within 2 ps above and 25 ps below flat timing of the netlist with the
+  SPEF of the same corner, for setup and hold of a rising and a falling
+  transition, and reports the largest difference for each state and corner. Hold checks at
   some AXI4-Lite inputs come out pessimistic within that band (up to 20.3 ps
   at SS). The flat timing runs in another timer, on the hand-off netlist, so
   it does not share the calibration's session. Table points away from the

@@ -229,7 +229,8 @@ handoff-check:
 	$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
 	python3 handoff/readback.py compare --flat $(HANDOFF_CHECK)/flat_$(call state_name,$(state))_$(corner).txt \
 	    --model $(HANDOFF_CHECK)/model_$(call state_name,$(state))_$(corner).txt \
-	    --sdc $(HANDOFF_CHECK)/flat_$(call state_mode,$(state)).sdc --state $(call state_name,$(state)) \
+	    --sdc $(HANDOFF_CHECK)/flat_$(call state_mode,$(state)).sdc --upf $(HANDOFF_DIR)/$(TOP).upf \
+	    --state $(call state_name,$(state)) \
 	    --corner $(corner) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
 	    || failed=$$((failed + 1)); )) \
 	for file in $(HANDOFF_CHECK)/*.summary; do \

@@ -109,6 +109,11 @@ def prepare(arguments):
             if command.startswith("set_driving_cell"):
                 continue
             command = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", command)
+
+            # The model's arcs at an asynchronous port hold the insertion delay
+            # of the clock tree, so its bound counts the clock latency here
+            # in both views. The wrapper's clocks have none.
+            command = re.sub(r"^set_max_delay -ignore_clock_latency\b", "set_max_delay", command)
             flat.append(command)
             if command.startswith(("current_design", "set_timing_derate")) \
                     or (command.startswith("set_case_analysis") and "get_pins" in command):
@@ -172,7 +177,8 @@ def timed_checks(name, first, second):
     return timed, one_sided
 
 
-def excluded_ports(sdc):
+# Clock ports, and the asynchronous ports that the constraints bound
+def special_ports(sdc):
     clocks = set()
     asynchronous = set()
     for command in sdc_commands(sdc):
@@ -192,15 +198,30 @@ def expected_value(name, direction, state):
     return "X"
 
 
+# Inputs that only PD_SO receives, as the UPF's port attributes name them
+def switched_inputs(upf):
+    match = re.search(r"set_port_attributes -receiver_supply SS_SO -ports \{\n(.*?)\n\s*\}",
+                      pathlib.Path(upf).read_text(), re.S)
+    return set(re.findall(r"\{([^}]+)\}", match.group(1))) if match else set()
+
+
+# The slack at a clock port is the worst of every path that its clock times
+# inside the block, which the model does not hold, so clock ports are left
+# out. With VDD_SO off the inputs that only PD_SO receives have no arcs in the
+# model and end at cut cells in flat timing, and are left out too.
 def compare(arguments):
     flat = port_table(arguments.flat)
     model = port_table(arguments.model)
-    clocks, asynchronous = excluded_ports(arguments.sdc)
+    clocks, asynchronous = special_ports(arguments.sdc)
+    received = switched_inputs(arguments.upf) if arguments.state == "so_off" else set()
     label = f"{arguments.state} {arguments.corner}"
     if set(flat) != set(model):
         fail(f"{label}: ports differ, {sorted(set(flat) ^ set(model))[:5]}")
+    if not asynchronous:
+        fail(f"{label}: no asynchronous ports bounded in {arguments.sdc}")
 
     compared = 0
+    compared_asynchronous = 0
     worst = {"optimistic": (0.0, ""), "pessimistic": (0.0, "")}
     for name in sorted(set(flat) & set(model)):
         direction = flat[name][0]
@@ -213,7 +234,7 @@ def compare(arguments):
                 if (expected == "0") != (value == "0") or value == "1":
                     fail(f"{label}: {name} is {value} in the {view} timing, expected {expected}")
 
-        if name in clocks or name in asynchronous:
+        if name in clocks or name in received:
             continue
         timed, one_sided = timed_checks(name, flat, model)
         for check, flat_slack, model_slack in one_sided:
@@ -221,6 +242,7 @@ def compare(arguments):
                  f"(flat {flat_slack:g}, model {model_slack:g})")
         for check, flat_slack, model_slack in timed:
             compared += 1
+            compared_asynchronous += name in asynchronous
             difference = model_slack - flat_slack
             side = "optimistic" if difference > 0 else "pessimistic"
             if abs(difference) > abs(worst[side][0]):
@@ -229,10 +251,10 @@ def compare(arguments):
                 fail(f"{label}: {name} {' '.join(check)} slack {model_slack:.2f} ps in the model, "
                      f"{flat_slack:.2f} ps flat")
 
-    print(f"readback: {label}: {compared} port checks compared, model slack from "
-          f"{worst['pessimistic'][0]:+.2f} ps ({worst['pessimistic'][1] or 'none'}) to "
+    print(f"readback: {label}: {compared} port checks compared ({compared_asynchronous} at asynchronous ports), "
+          f"model slack from {worst['pessimistic'][0]:+.2f} ps ({worst['pessimistic'][1] or 'none'}) to "
           f"{worst['optimistic'][0]:+.2f} ps ({worst['optimistic'][1] or 'none'}) of flat; "
-          f"{len(clocks)} clock and {len(asynchronous)} asynchronous ports left out")
+          f"{len(clocks)} clock ports and {len(received)} inputs of PD_SO left out")
     finish(f"timing {label}")
 
 
@@ -394,9 +416,7 @@ def layout(arguments):
 # =============================================================================
 
 def liberty(arguments):
-    upf = pathlib.Path(arguments.upf).read_text()
-    match = re.search(r"set_port_attributes -receiver_supply SS_SO -ports \{\n(.*?)\n\s*\}", upf, re.S)
-    received = set(re.findall(r"\{([^}]+)\}", match.group(1))) if match else set()
+    received = switched_inputs(arguments.upf)
     if not received:
         fail("no inputs received in PD_SO in the UPF")
 
@@ -575,6 +595,7 @@ def main():
     command.add_argument("--flat", required=True)
     command.add_argument("--model", required=True)
     command.add_argument("--sdc", required=True, help="flat constraints of the state's mode")
+    command.add_argument("--upf", required=True, help="power intent naming the inputs of PD_SO")
     command.add_argument("--state", required=True)
     command.add_argument("--corner", required=True)
     command.add_argument("--optimistic", type=float, required=True, help="ps the model may lie above flat")

@@ -413,7 +413,7 @@ def raise_arcs(pin_text, check, transition, direction, step):
 def calibrate_liberty(arguments):
     layout = readback.port_table(arguments.layout)
     model = readback.port_table(arguments.model)
-    clocks, asynchronous = readback.excluded_ports(arguments.sdc)
+    clocks, asynchronous = readback.special_ports(arguments.sdc)
     if set(layout) != set(model):
         fail(f"ports differ, such as {sorted(set(layout) ^ set(model))[0]}")
     text = pathlib.Path(arguments.liberty).read_text()

@@ -105,9 +105,10 @@ Open or estimated:
   tried.
 - The timing models are compared with flat timing only at the ports' own
   conditions (zero input and clock slew, 10 fF load), and the move of their arcs
-  is the same at every table point. The asynchronous and clock ports are left
-  out of the comparison, and the three SPEF corners are equal because the kit
-  has one set of extraction rules. Sign-off's DRC and LVS passed on the hand-off
+  is the same at every table point. The clock ports are left out of the
+  comparison, the asynchronous ports are compared with their bounds counting
+  the clock latency (runs/handoff-models-2.rst), and the three SPEF corners are
+  equal because the kit has one set of extraction rules. Sign-off's DRC and LVS passed on the hand-off
   copy of the GDS, which adds supply pin shapes on M9 (runs/release-1.0.rst).
 - Mutants that survive the benches, both in the control draw: the BIST flush
   state, which only a faulty register file shows (the stuck-bit run of the own
