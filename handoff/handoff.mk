@@ -17,6 +17,17 @@ HANDOFF_STATES    := on:func so_off:so_off
 state_name         = $(word 1,$(subst :, ,$(1)))
 state_mode         = $(word 2,$(subst :, ,$(1)))
 
+# Speed grades: core clock (MHz), core period of the constraints (ps) and the
+# name of the grade's hand-off SDC files. The released grade keeps the names
+# without a suffix.
+HANDOFF_GRADES    := 937.5:1066.65:$(TOP) 1000:1000:$(TOP)_1000
+grade_name         = $(word 1,$(subst :, ,$(1)))
+grade_period       = $(word 2,$(subst :, ,$(1)))
+grade_stem         = $(word 3,$(subst :, ,$(1)))
+HANDOFF_RELEASED  := $(firstword $(HANDOFF_GRADES))
+HANDOFF_SDCS      := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                     $(call grade_stem,$(grade)).$(mode)))
+
 # Sign-off's parasitics of the signed-off layout, one file a process corner
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/parasitics
 corner_process     = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -29,8 +40,12 @@ HANDOFF_INPUTS    := rtl constraints upf flow tools design.json handoff ':!$(HAN
 HANDOFF_SOURCE    := $(shell git log -1 --format=%h -- $(HANDOFF_INPUTS) 2>/dev/null)$(shell \
                      git status --porcelain -- $(HANDOFF_INPUTS) 2>/dev/null | grep -q . && echo +changes)
 
-HANDOFF_ENV        = $(LAYOUT_ENV) PROJECT=$(CURDIR) VIEW_DEF=$(abspath $(VIEW_DEF)) \
-                     MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR))
+# The layout's sessions take the period that synthesis and layout closed at.
+# The views are written at the released grade's period instead: their arcs do
+# not depend on it, and only the models' minimum period moves in the fifth
+# decimal, so they stay equal to the committed ones.
+HANDOFF_ENV        = $(LAYOUT_ENV) CORE_PERIOD_PS=$(call grade_period,$(HANDOFF_RELEASED)) \
+                     PROJECT=$(CURDIR) VIEW_DEF=$(abspath $(VIEW_DEF)) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR))
 
 # Runs one view's session; the log's tail shows on failure
 define handoff_session
@@ -122,9 +137,11 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --out $(HANDOFF_DIR)/$(TOP).gds
 
-	# Constraints by mode
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,sdc,sdc_$(mode),MODE=$(mode) \
-	    OUT_SDC=$(abspath $(HANDOFF_DIR))/$(TOP).$(mode).sdc)$(newline))
+	# Constraints by mode for each speed grade
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	    $(call handoff_session,sdc,$(call grade_stem,$(grade)).$(mode).sdc,MODE=$(mode) \
+	    CORE_PERIOD_PS=$(call grade_period,$(grade)) \
+	    OUT_SDC=$(abspath $(HANDOFF_DIR))/$(call grade_stem,$(grade)).$(mode).sdc)$(newline)))
 
 	# Timing models, a session each, from constraints without their driving cells
 	cp constraints/*.sdc $(HANDOFF_WORK)/constraints/
@@ -191,10 +208,11 @@ endef
 $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner)))))
 
-# Each mode's constraints as handed off, at the slow corner
-$(HANDOFF_CHECK)/sdc_%.txt: $(HANDOFF_CHECK)/prepared
+# Each grade's constraints of each mode as handed off, at the slow corner
+$(HANDOFF_CHECK)/sdc/%.txt: $(HANDOFF_CHECK)/prepared
+	@mkdir -p $(@D)
 	$(call readback_session,sta,readback_flat,CORNER=slow NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-	    SPEF=$(HANDOFF_DIR)/$(TOP).slow.spef SDC=$(HANDOFF_DIR)/$(TOP).$*.sdc)
+	    SPEF=$(HANDOFF_DIR)/$(TOP).slow.spef SDC=$(HANDOFF_DIR)/$*.sdc)
 
 $(HANDOFF_CHECK)/netlist_pg.txt: $(HANDOFF_CHECK)/prepared
 	$(call readback_session,sta,readback_flat,CORNER=typical NETLIST=$(HANDOFF_DIR)/$(TOP).pg.v)
@@ -205,7 +223,7 @@ $(HANDOFF_CHECK)/abstract.txt: $(HANDOFF_CHECK)/prepared
 HANDOFF_READBACK := $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
                     $(HANDOFF_CHECK)/flat_$(call state_name,$(state))_$(corner).txt \
                     $(HANDOFF_CHECK)/model_$(call state_name,$(state))_$(corner).txt)) \
-                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/sdc_$(mode).txt) \
+                    $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_CHECK)/sdc/$(sdc).txt) \
                     $(HANDOFF_CHECK)/netlist_pg.txt $(HANDOFF_CHECK)/abstract.txt
 
 .PHONY: handoff-readback handoff-check
@@ -233,11 +251,16 @@ handoff-check:
 	    --state $(call state_name,$(state)) \
 	    --corner $(corner) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
 	    || failed=$$((failed + 1)); )) \
-	for file in $(HANDOFF_CHECK)/*.summary; do \
-	    echo "readback: $$(basename $$file .txt.summary): $$(tr '\n' ' ' < $$file)"; \
+	for file in $(HANDOFF_CHECK)/*.summary $(HANDOFF_CHECK)/sdc/*.summary; do \
+	    echo "readback: $${file#$(HANDOFF_CHECK)/}: $$(tr '\n' ' ' < $$file)"; \
 	    grep -q '^unannotated_loaded [1-9]' $$file && { echo "readback: FAIL $$file"; failed=$$((failed + 1)); }; \
 	done; \
-	cells=$$(grep -h '^cells' $(HANDOFF_CHECK)/*.summary | sort -u | wc -l); \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),\
+	awk -v period=$(call grade_period,$(grade)) '$$1 == "clk_period" { found = 1; exit ($$2 - period) ^ 2 > 1e-6 } \
+	    END { if (!found) exit 1 }' $(HANDOFF_CHECK)/sdc/$(call grade_stem,$(grade)).$(call state_mode,$(state)).txt.summary \
+	    || { echo "readback: FAIL $(call grade_stem,$(grade)).$(call state_mode,$(state)).sdc does not time clk at \
+	    $(call grade_period,$(grade)) ps"; failed=$$((failed + 1)); }; )) \
+	cells=$$(grep -h '^cells' $(HANDOFF_CHECK)/*.summary $(HANDOFF_CHECK)/sdc/*.summary | sort -u | wc -l); \
 	test $$cells -eq 1 || { echo "readback: FAIL the netlists differ in cell count"; failed=$$((failed + 1)); }; \
 	grep -q '^supply_ports 3' $(HANDOFF_CHECK)/netlist_pg.txt.summary \
 	    || { echo "readback: FAIL the netlist with supplies lacks its supply ports"; failed=$$((failed + 1)); }; \

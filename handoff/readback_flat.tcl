@@ -64,6 +64,7 @@ if {[info exists ::env(SWITCHED)]} {
 
 write_port_slacks $out
 puts $summary "unannotated_loaded [llength $loaded]"
+puts $summary "clk_period [get_property [get_clocks clk] period]"
 puts $summary "setup_wns [worst_slack -max]"
 puts $summary "hold_wns [worst_slack -min]"
 close $summary

@@ -68,7 +68,7 @@ notes (doc/integration.rst) describe each view and what it rests on.
 | Power intent, two domains, clamps and power states | antshrike_so.upf |
 | Netlists without and with supplies | antshrike_so.v, antshrike_so.pg.v |
 | Parasitics for each corner | antshrike_so.{slow,typical,fast}.spef |
-| Constraints for each mode | antshrike_so.{func,so_off,shift}.sdc |
+| Constraints for each mode, at 937.5 MHz and at 1000 MHz | antshrike_so.{func,so_off,shift}.sdc, antshrike_so_1000.{func,so_off,shift}.sdc |
 
 The model writer follows no arc from one cell output to another and takes no
 slew from inputs held by case analysis, so `make handoff` moves each port
