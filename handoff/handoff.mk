@@ -162,7 +162,8 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 	    --ports $(HANDOFF_WORK)/$(TOP)_on_typical.ports --source $(HANDOFF_SOURCE) --out $(HANDOFF_DIR)/$(TOP).upf
 
 	# Timing models moved to the layout's port timing
-	python3 handoff/readback.py prepare --liberty $(call handoff_finished,on,typical) --sdc-dir $(HANDOFF_DIR) \
+	python3 handoff/readback.py prepare --liberty $(call handoff_finished,on,typical) \
+	    --sdc-stem $(HANDOFF_DIR)/$(call grade_stem,$(HANDOFF_RELEASED)) \
 	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
 	    --out $(HANDOFF_CALIBRATE)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-calibration
@@ -186,43 +187,49 @@ MODEL_PESSIMISTIC_PS := 25
 HANDOFF_LIBS       = $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
                      $(HANDOFF_DIR)/$(TOP)_$(call state_name,$(state))_$(corner).lib))
 
-$(HANDOFF_CHECK)/prepared:
-	@mkdir -p $(HANDOFF_CHECK)
-	python3 handoff/readback.py prepare --liberty $(HANDOFF_DIR)/$(TOP)_on_typical.lib --sdc-dir $(HANDOFF_DIR) \
-	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
-	    --out $(HANDOFF_CHECK)
-	@touch $@
-
-# Flat timing of the hand-off netlist and the wrapper's timing, each state and corner
-define readback_state
-$(HANDOFF_CHECK)/flat_$(1)_$(3).txt: $(HANDOFF_CHECK)/prepared
-	$$(call readback_session,sta,readback_flat,CORNER=$(3) NETLIST=$$(HANDOFF_DIR)/$$(TOP).v \
-	    SPEF=$$(HANDOFF_DIR)/$$(TOP).$(3).spef SDC=$$(HANDOFF_CHECK)/flat_$(2).sdc \
-	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CHECK)/switched.tcl))
-
-$(HANDOFF_CHECK)/model_$(1)_$(3).txt: $(HANDOFF_CHECK)/prepared
-	$$(call readback_session,openroad,readback_wrapper,LEF=$$(HANDOFF_DIR)/$$(TOP).lef \
-	    LIBERTY=$$(HANDOFF_DIR)/$$(TOP)_$(1)_$(3).lib WRAPPER=$$(HANDOFF_CHECK)/wrapper.v \
-	    SDC=$$(HANDOFF_CHECK)/wrapper_$(2).sdc)
+# Wrapper, constraints and switched cells of the comparison at one grade
+define readback_grade
+$(HANDOFF_CHECK)/$(1)/prepared:
+	@mkdir -p $$(@D)
+	python3 handoff/readback.py prepare --liberty $$(HANDOFF_DIR)/$$(TOP)_on_typical.lib \
+	    --sdc-stem $$(HANDOFF_DIR)/$(2) --modes $$(foreach state,$$(HANDOFF_STATES),$$(call state_mode,$$(state))) \
+	    --upf $$(HANDOFF_DIR)/$$(TOP).upf --out $$(@D)
+	@touch $$@
 endef
-$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call readback_grade,$(call grade_name,$(grade)),$(call grade_stem,$(grade)))))
+
+# Flat timing of the hand-off netlist and the wrapper's timing, each state and
+# corner at one grade
+define readback_state
+$(HANDOFF_CHECK)/$(4)/flat_$(1)_$(3).txt: $(HANDOFF_CHECK)/$(4)/prepared
+	$$(call readback_session,sta,readback_flat,CORNER=$(3) NETLIST=$$(HANDOFF_DIR)/$$(TOP).v \
+	    SPEF=$$(HANDOFF_DIR)/$$(TOP).$(3).spef SDC=$$(@D)/flat_$(2).sdc \
+	    $(if $(filter so_off,$(1)),SWITCHED=$$(@D)/switched.tcl))
+
+$(HANDOFF_CHECK)/$(4)/model_$(1)_$(3).txt: $(HANDOFF_CHECK)/$(4)/prepared
+	$$(call readback_session,openroad,readback_wrapper,LEF=$$(HANDOFF_DIR)/$$(TOP).lef \
+	    LIBERTY=$$(HANDOFF_DIR)/$$(TOP)_$(1)_$(3).lib WRAPPER=$$(@D)/wrapper.v SDC=$$(@D)/wrapper_$(2).sdc)
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+    $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner),$(call grade_name,$(grade)))))))
 
 # Each grade's constraints of each mode as handed off, at the slow corner
-$(HANDOFF_CHECK)/sdc/%.txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/sdc/%.txt:
 	@mkdir -p $(@D)
 	$(call readback_session,sta,readback_flat,CORNER=slow NETLIST=$(HANDOFF_DIR)/$(TOP).v \
 	    SPEF=$(HANDOFF_DIR)/$(TOP).slow.spef SDC=$(HANDOFF_DIR)/$*.sdc)
 
-$(HANDOFF_CHECK)/netlist_pg.txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/netlist_pg.txt:
+	@mkdir -p $(@D)
 	$(call readback_session,sta,readback_flat,CORNER=typical NETLIST=$(HANDOFF_DIR)/$(TOP).pg.v)
 
-$(HANDOFF_CHECK)/abstract.txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/abstract.txt:
+	@mkdir -p $(@D)
 	$(call readback_session,openroad,readback_abstract,LEF=$(HANDOFF_DIR)/$(TOP).lef)
 
-HANDOFF_READBACK := $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-                    $(HANDOFF_CHECK)/flat_$(call state_name,$(state))_$(corner).txt \
-                    $(HANDOFF_CHECK)/model_$(call state_name,$(state))_$(corner).txt)) \
+HANDOFF_READBACK := $(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
+                    $(HANDOFF_CHECK)/$(call grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt))) \
                     $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_CHECK)/sdc/$(sdc).txt) \
                     $(HANDOFF_CHECK)/netlist_pg.txt $(HANDOFF_CHECK)/abstract.txt
 
@@ -244,14 +251,15 @@ handoff-check:
 	python3 handoff/readback.py liberty --upf $(HANDOFF_DIR)/$(TOP).upf $(HANDOFF_LIBS) || failed=$$((failed + 1)); \
 	python3 handoff/readback.py power --upf $(HANDOFF_DIR)/$(TOP).upf --netlist $(HANDOFF_DIR)/$(TOP).pg.v \
 	    || failed=$$((failed + 1)); \
-	$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-	python3 handoff/readback.py compare --flat $(HANDOFF_CHECK)/flat_$(call state_name,$(state))_$(corner).txt \
-	    --model $(HANDOFF_CHECK)/model_$(call state_name,$(state))_$(corner).txt \
-	    --sdc $(HANDOFF_CHECK)/flat_$(call state_mode,$(state)).sdc --upf $(HANDOFF_DIR)/$(TOP).upf \
-	    --state $(call state_name,$(state)) \
-	    --corner $(corner) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
-	    || failed=$$((failed + 1)); )) \
-	for file in $(HANDOFF_CHECK)/*.summary $(HANDOFF_CHECK)/sdc/*.summary; do \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
+	python3 handoff/readback.py compare \
+	    --flat $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
+	    --model $(HANDOFF_CHECK)/$(call grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt \
+	    --sdc $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_mode,$(state)).sdc \
+	    --upf $(HANDOFF_DIR)/$(TOP).upf --state $(call state_name,$(state)) --corner $(corner) \
+	    --grade $(call grade_name,$(grade)) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
+	    || failed=$$((failed + 1)); ))) \
+	for file in $$(find $(HANDOFF_CHECK) -name '*.summary' | sort); do \
 	    echo "readback: $${file#$(HANDOFF_CHECK)/}: $$(tr '\n' ' ' < $$file)"; \
 	    grep -q '^unannotated_loaded [1-9]' $$file && { echo "readback: FAIL $$file"; failed=$$((failed + 1)); }; \
 	done; \
@@ -260,7 +268,7 @@ handoff-check:
 	    END { if (!found) exit 1 }' $(HANDOFF_CHECK)/sdc/$(call grade_stem,$(grade)).$(call state_mode,$(state)).txt.summary \
 	    || { echo "readback: FAIL $(call grade_stem,$(grade)).$(call state_mode,$(state)).sdc does not time clk at \
 	    $(call grade_period,$(grade)) ps"; failed=$$((failed + 1)); }; )) \
-	cells=$$(grep -h '^cells' $(HANDOFF_CHECK)/*.summary $(HANDOFF_CHECK)/sdc/*.summary | sort -u | wc -l); \
+	cells=$$(find $(HANDOFF_CHECK) -name '*.summary' -exec grep -h '^cells' {} + | sort -u | wc -l); \
 	test $$cells -eq 1 || { echo "readback: FAIL the netlists differ in cell count"; failed=$$((failed + 1)); }; \
 	grep -q '^supply_ports 3' $(HANDOFF_CHECK)/netlist_pg.txt.summary \
 	    || { echo "readback: FAIL the netlist with supplies lacks its supply ports"; failed=$$((failed + 1)); }; \

@@ -105,7 +105,7 @@ def prepare(arguments):
     for mode in arguments.modes:
         flat = []
         wrapper = []
-        for command in sdc_commands(pathlib.Path(arguments.sdc_dir) / f"{TOP}.{mode}.sdc"):
+        for command in sdc_commands(f"{arguments.sdc_stem}.{mode}.sdc"):
             if command.startswith("set_driving_cell"):
                 continue
             command = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", command)
@@ -214,7 +214,7 @@ def compare(arguments):
     model = port_table(arguments.model)
     clocks, asynchronous = special_ports(arguments.sdc)
     received = switched_inputs(arguments.upf) if arguments.state == "so_off" else set()
-    label = f"{arguments.state} {arguments.corner}"
+    label = f"{arguments.state} {arguments.corner} at {arguments.grade} MHz"
     if set(flat) != set(model):
         fail(f"{label}: ports differ, {sorted(set(flat) ^ set(model))[:5]}")
     if not asynchronous:
@@ -586,7 +586,7 @@ def main():
 
     command = commands.add_parser("prepare", help="wrapper, port constraints and switched cells")
     command.add_argument("--liberty", required=True)
-    command.add_argument("--sdc-dir", required=True)
+    command.add_argument("--sdc-stem", required=True, help="path of the hand-off SDC files up to the mode")
     command.add_argument("--modes", nargs="+", required=True)
     command.add_argument("--upf", required=True)
     command.add_argument("--out", required=True)
@@ -598,6 +598,7 @@ def main():
     command.add_argument("--upf", required=True, help="power intent naming the inputs of PD_SO")
     command.add_argument("--state", required=True)
     command.add_argument("--corner", required=True)
+    command.add_argument("--grade", required=True, help="core clock of the constraints (MHz)")
     command.add_argument("--optimistic", type=float, required=True, help="ps the model may lie above flat")
     command.add_argument("--pessimistic", type=float, required=True, help="ps the model may lie below flat")
 
