@@ -31,7 +31,8 @@ layout, which is the layout after the ECO, and from sign-off's extraction of it.
 and compares the timing models with flat timing of the netlist. The abstract
 and the six timing models are also kept in the repository in handoff/views/,
 and the header of each names the commit of the layout that it was made from.
-The views and their sources are listed below.
+Every view but the SDC serves both speed grades (section 11). The views and
+their sources are listed below.
 
 ==========  ==============================================  ==============================================
 View        Files                                           Made from
@@ -46,8 +47,8 @@ UPF         antshrike_so.upf                                The block's power in
                                                             the routed cells
 Netlist     antshrike_so.v, antshrike_so.pg.v               Routed database, without and with supplies
 SPEF        antshrike_so.{slow,typical,fast}.spef           Sign-off's extraction of the signed-off layout
-SDC         antshrike_so.{func,so_off,shift}.sdc            The block's constraints of each mode, read on
-                                                            the layout
+SDC         antshrike_so.{func,so_off,shift}.sdc,           The block's constraints of each mode at each
+            antshrike_so_1000.{func,so_off,shift}.sdc       speed grade, read on the layout
 ==========  ==============================================  ==============================================
 
 The corners of the timing views are the kit's, as the following table shows.
@@ -114,8 +115,8 @@ supply pins of every cell as the layout does. Instance names are flat and keep
 the path of their domain, so every cell name starts with u_core or u_ao.
 
 The three SPEF files are sign-off's extraction at the SS, TT and FF corners.
-The SDC files are the block's constraints of each mode, written after they were
-read on the layout with its clock trees built. Their port delays count from a
+The SDC files are the block's constraints of each mode at each speed grade,
+written after they were read on the layout with its clock trees built. Their port delays count from a
 register clock pin at the mean clock arrival, and the so_off file holds the
 outputs of the two clamp-enable registers at their clamping values. They time
 the block's own netlist with its SPEF, and because they name pins inside the
@@ -124,7 +125,8 @@ block they do not apply to the timing models.
 3. Clocks
 =========
 
-The block takes clk at 937.5 MHz and clk_axi at 468.75 MHz. Both enter on the
+The block takes clk at 937.5 MHz and clk_axi at 468.75 MHz, or clk at 1000 MHz
+and clk_axi at 500 MHz in the faster speed grade (section 11). Both enter on the
 south edge, where the roots of the block's clock trees sit. The constraints set
 the clk period to 1,066.65 ps, the period of 937.5 MHz rounded down, so that
 clk_axi at twice the period stays within 2,133.3 ps.
@@ -476,19 +478,21 @@ Specification, section 12.
 ===============
 
 The block was closed against the port budgets of the Antshrike-SO
-Specification, section 11. Each budget counts from the mean clock arrival at the
-block's registers, and the time left inside the block is the period less the
-budget and the 30 ps setup uncertainty, as the following table shows.
+Specification, section 11, which are the same at both speed grades. Each budget
+counts from the mean clock arrival at the block's registers, and the time left
+inside the block is the period less the budget and the 30 ps setup
+uncertainty, as the following table shows for each grade.
 
-======================================  =========  ========  ==============
-Path                                    Clock      Budget    Left in block
-======================================  =========  ========  ==============
-``emit_*`` inputs, emit_ready           clk        400 ps    636.7 ps
-``cmp_*`` inputs, cmp_ready, returns    clk        500 ps    536.7 ps
-l2_credit                               clk        450 ps    586.7 ps
-``l2_req_*`` outputs                    clk        550 ps    486.7 ps
-``axi_*`` inputs and outputs            clk_axi    960 ps    1,143.3 ps
-======================================  =========  ========  ==============
+======================================  =========  ========  ==============  ==============
+Path                                    Clock      Budget    Left at         Left at
+                                                             937.5 MHz       1000 MHz
+======================================  =========  ========  ==============  ==============
+``emit_*`` inputs, emit_ready           clk        400 ps    636.7 ps        570.0 ps
+``cmp_*`` inputs, cmp_ready, returns    clk        500 ps    536.7 ps        470.0 ps
+l2_credit                               clk        450 ps    586.7 ps        520.0 ps
+``l2_req_*`` outputs                    clk        550 ps    486.7 ps        420.0 ps
+``axi_*`` inputs and outputs            clk_axi    960 ps    1,143.3 ps      1,010.0 ps
+======================================  =========  ========  ==============  ==============
 
 The budgets are maximum delays outside the block, and the minimum delays are
 0 ps both ways. Every input is taken as driven by a BUFx2_ASAP7_75t_R and every
@@ -547,7 +551,8 @@ The views have the following limits, which the integrator must allow for.
 - At every port but the clock ports, ``make handoff-check`` holds each model's
   slack within 2 ps above and 25 ps below flat timing of the netlist with the
   SPEF of the same corner, for setup and hold of a rising and a falling
-  transition, and reports the largest difference for each state and corner. Hold checks at
+  transition, under the constraints of each speed grade, and reports the
+  largest difference for each grade, state and corner. Hold checks at
   some AXI4-Lite inputs come out pessimistic within that band (up to 20.3 ps
   at SS). The flat timing runs in another timer, on the hand-off netlist, so
   it does not share the calibration's session. Table points away from the
@@ -563,3 +568,30 @@ The views have the following limits, which the integrator must allow for.
 - Sign-off ran design-rule and layout-versus-schematic checks on the signed-off
   layout, not on the hand-off GDS with its added supply pins. The register
   files are empty cells in the GDS (section 2.2).
+
+11. Speed grades
+================
+
+One layout of the block serves two speed grades, which differ only in their
+clocks. The core clock of each grade is the pin rate of the chip's GDDR7
+memory divided by 32, as the following table shows.
+
+=========  ========  ===========  ===============  =========================================
+Grade      Pin rate  clk period   clk_axi period   Hand-off SDC
+=========  ========  ===========  ===============  =========================================
+937.5 MHz  30 Gb/s   1,066.65 ps  2,133.3 ps       antshrike_so.{func,so_off,shift}.sdc
+1000 MHz   32 Gb/s   1,000 ps     2,000 ps         antshrike_so_1000.{func,so_off,shift}.sdc
+=========  ========  ===========  ===============  =========================================
+
+The GDS, the LEF, the Liberty models of both power states at every corner, the
+UPF, the netlists and the SPEF are one set for both grades. The models count
+every arc from the clock pins and carry no clock period, so the integrator
+times them under the chip's clocks of its grade. The minimum_period on clk in
+each model is the block's own at that corner, and it must lie within the clk
+period of the grade that the chip runs.
+
+The SDC is written for each mode at each grade. The files of the two grades
+differ only in the clk period, from which clk_axi is divided by two. The port
+budgets, the clock uncertainty and the derates are the same, and the shift
+files are equal, since scan shift runs at 100 MHz in both grades. The 937.5 MHz
+files keep the names of release 1.0.
