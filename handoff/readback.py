@@ -217,8 +217,6 @@ def compare(arguments):
     label = f"{arguments.state} {arguments.corner} at {arguments.grade} MHz"
     if set(flat) != set(model):
         fail(f"{label}: ports differ, {sorted(set(flat) ^ set(model))[:5]}")
-    if not asynchronous:
-        fail(f"{label}: no asynchronous ports bounded in {arguments.sdc}")
 
     compared = 0
     compared_asynchronous = 0
@@ -251,6 +249,8 @@ def compare(arguments):
                 fail(f"{label}: {name} {' '.join(check)} slack {model_slack:.2f} ps in the model, "
                      f"{flat_slack:.2f} ps flat")
 
+    if not compared_asynchronous:
+        fail(f"{label}: no check compared at an asynchronous port ({len(asynchronous)} bounded)")
     print(f"readback: {label}: {compared} port checks compared ({compared_asynchronous} at asynchronous ports), "
           f"model slack from {worst['pessimistic'][0]:+.2f} ps ({worst['pessimistic'][1] or 'none'}) to "
           f"{worst['optimistic'][0]:+.2f} ps ({worst['optimistic'][1] or 'none'}) of flat; "
