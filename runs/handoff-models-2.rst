@@ -117,7 +117,10 @@ and at pwr_ack (setup rise) with the calibration's own move::
    handoff-check: 2 failed
 
 The comparison of commit a7e2477 passed the same port slack files, since it
-left both ports out. The 1000 MHz file
+left both ports out. Flat constraints without the bounds failed the guard that
+some asynchronous port is compared::
+
+   readback: FAIL on slow at 1000 MHz: no check compared at an asynchronous port (0 bounded) The 1000 MHz file
 copied over antshrike_so.func.sdc, as commit 2eb7829 would have written it,
 failed the period readback::
 
