@@ -120,9 +120,10 @@ The comparison of commit a7e2477 passed the same port slack files, since it
 left both ports out. Flat constraints without the bounds failed the guard that
 some asynchronous port is compared::
 
-   readback: FAIL on slow at 1000 MHz: no check compared at an asynchronous port (0 bounded) The 1000 MHz file
-copied over antshrike_so.func.sdc, as commit 2eb7829 would have written it,
-failed the period readback::
+   readback: FAIL on slow at 1000 MHz: no check compared at an asynchronous port (0 bounded)
+
+The 1000 MHz file copied over antshrike_so.func.sdc, as commit 2eb7829 would
+have written it, failed the period readback::
 
    readback: FAIL antshrike_so.func.sdc does not time clk at 1066.65 ps
    handoff-check: 1 failed
