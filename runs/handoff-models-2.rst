@@ -133,8 +133,8 @@ have written it, failed the period readback::
 
 Sign-off's rebuilt check fails on the LEF, whose header names the commit of the
 last change to the layout's sources and the hand-off scripts. That commit is
-2eb7829 from the speed grade's constraints on, and 8d8b140 now, against 7753ec6
-in the committed views. The Liberty models pass within sign-off's 1%::
+2eb7829 from the speed grade's constraints on, and was 8d8b140 in this run,
+against 7753ec6 in the committed views. The Liberty models pass within sign-off's 1%::
 
    FAIL  rebuilt      6 of 7 items passed, 7 s
            fail handoff/views/antshrike_so.lef: differs from build/handoff/antshrike_so.lef
