@@ -17,6 +17,17 @@ HANDOFF_STATES    := on:func so_off:so_off
 state_name         = $(word 1,$(subst :, ,$(1)))
 state_mode         = $(word 2,$(subst :, ,$(1)))
 
+# Speed grades: core clock (MHz), core period of the constraints (ps) and the
+# name of the grade's hand-off SDC files. The released grade keeps the names
+# without a suffix.
+HANDOFF_GRADES    := 937.5:1066.65:$(TOP) 1000:1000:$(TOP)_1000
+grade_name         = $(word 1,$(subst :, ,$(1)))
+grade_period       = $(word 2,$(subst :, ,$(1)))
+grade_stem         = $(word 3,$(subst :, ,$(1)))
+HANDOFF_RELEASED  := $(firstword $(HANDOFF_GRADES))
+HANDOFF_SDCS      := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                     $(call grade_stem,$(grade)).$(mode)))
+
 # Sign-off's parasitics of the signed-off layout, one file a process corner
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/parasitics
 corner_process     = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -29,14 +40,27 @@ HANDOFF_INPUTS    := rtl constraints upf flow tools design.json handoff ':!$(HAN
 HANDOFF_SOURCE    := $(shell git log -1 --format=%h -- $(HANDOFF_INPUTS) 2>/dev/null)$(shell \
                      git status --porcelain -- $(HANDOFF_INPUTS) 2>/dev/null | grep -q . && echo +changes)
 
-HANDOFF_ENV        = $(LAYOUT_ENV) PROJECT=$(CURDIR) VIEW_DEF=$(abspath $(VIEW_DEF)) \
-                     MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR))
+# The layout's sessions take the period that synthesis and layout closed at.
+# The views are written at the released grade's period instead: their arcs do
+# not depend on it, and only the models' minimum period moves in the fifth
+# decimal, so they stay equal to the committed ones.
+HANDOFF_ENV        = $(LAYOUT_ENV) CORE_PERIOD_PS=$(call grade_period,$(HANDOFF_RELEASED)) \
+                     PROJECT=$(CURDIR) VIEW_DEF=$(abspath $(VIEW_DEF)) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR))
 
 # Runs one view's session; the log's tail shows on failure
 define handoff_session
 	@echo "handoff: $(2)"
 	$(HANDOFF_ENV) $(3) $(PNR) -exit handoff/$(1).tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
 	    || { grep -v STA-1212 $(HANDOFF_WORK)/$(2).log | tail -10; exit 1; }
+endef
+
+# Runs one session of the open tools on one thread, writing $@; the log's tail
+# shows on failure
+HANDOFF_CHECK_ENV  = $(HANDOFF_ENV) LAYOUT_THREADS=1
+
+define readback_session
+	$(HANDOFF_CHECK_ENV) $(3) OUT=$(abspath $@) $(1) -no_init -exit handoff/$(2).tcl > $@.log 2>&1 \
+	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $@.log | tail -10; exit 1; }
 endef
 
 # =============================================================================
@@ -66,17 +90,14 @@ handoff_finished   = $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).finished.lib
 # finished model, under the same constraints
 define calibrate_state
 $(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt:
-	$$(HANDOFF_ENV) LAYOUT_THREADS=1 CORNER=$(3) VIEW_SPEF=$$(abspath $$(call handoff_spef,$(3))) \
-	    SDC=$$(HANDOFF_CALIBRATE)/flat_$(2).sdc OUT=$$(abspath $$@) \
-	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CALIBRATE)/switched.tcl) \
-	    openroad -no_init -exit handoff/calibrate.tcl > $$@.log 2>&1 \
-	    || { grep -v 'STA-1212' $$@.log | tail -10; exit 1; }
+	$$(call readback_session,openroad,calibrate,CORNER=$(3) VIEW_SPEF=$$(abspath $$(call handoff_spef,$(3))) \
+	    SDC=$$(HANDOFF_CALIBRATE)/flat_$(2).sdc \
+	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CALIBRATE)/switched.tcl))
 
 $(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt:
-	$$(HANDOFF_ENV) LAYOUT_THREADS=1 LEF=$$(HANDOFF_DIR)/$$(TOP).lef LIBERTY=$$(call handoff_finished,$(1),$(3)) \
-	    WRAPPER=$$(HANDOFF_CALIBRATE)/wrapper.v SDC=$$(HANDOFF_CALIBRATE)/wrapper_$(2).sdc OUT=$$(abspath $$@) \
-	    openroad -no_init -exit handoff/readback_wrapper.tcl > $$@.log 2>&1 \
-	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $$@.log | tail -10; exit 1; }
+	$$(call readback_session,openroad,readback_wrapper,LEF=$$(HANDOFF_DIR)/$$(TOP).lef \
+	    LIBERTY=$$(call handoff_finished,$(1),$(3)) WRAPPER=$$(HANDOFF_CALIBRATE)/wrapper.v \
+	    SDC=$$(HANDOFF_CALIBRATE)/wrapper_$(2).sdc)
 
 $(HANDOFF_DIR)/$(TOP)_$(1)_$(3).lib: $(HANDOFF_CALIBRATE)/layout_$(1)_$(3).txt $(HANDOFF_CALIBRATE)/model_$(1)_$(3).txt
 	python3 handoff/views.py calibrate --liberty $$(call handoff_finished,$(1),$(3)) \
@@ -116,9 +137,11 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 	    --tech $(PLATFORM)/KLayout/asap7.lyt \
 	    --out $(HANDOFF_DIR)/$(TOP).gds
 
-	# Constraints by mode
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,sdc,sdc_$(mode),MODE=$(mode) \
-	    OUT_SDC=$(abspath $(HANDOFF_DIR))/$(TOP).$(mode).sdc)$(newline))
+	# Constraints by mode for each speed grade
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	    $(call handoff_session,sdc,$(call grade_stem,$(grade)).$(mode).sdc,MODE=$(mode) \
+	    CORE_PERIOD_PS=$(call grade_period,$(grade)) \
+	    OUT_SDC=$(abspath $(HANDOFF_DIR))/$(call grade_stem,$(grade)).$(mode).sdc)$(newline)))
 
 	# Timing models, a session each, from constraints without their driving cells
 	cp constraints/*.sdc $(HANDOFF_WORK)/constraints/
@@ -139,7 +162,8 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 	    --ports $(HANDOFF_WORK)/$(TOP)_on_typical.ports --source $(HANDOFF_SOURCE) --out $(HANDOFF_DIR)/$(TOP).upf
 
 	# Timing models moved to the layout's port timing
-	python3 handoff/readback.py prepare --liberty $(call handoff_finished,on,typical) --sdc-dir $(HANDOFF_DIR) \
+	python3 handoff/readback.py prepare --liberty $(call handoff_finished,on,typical) \
+	    --sdc-stem $(HANDOFF_DIR)/$(call grade_stem,$(HANDOFF_RELEASED)) \
 	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
 	    --out $(HANDOFF_CALIBRATE)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-calibration
@@ -160,53 +184,53 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 MODEL_OPTIMISTIC_PS  := 2
 MODEL_PESSIMISTIC_PS := 25
 
-HANDOFF_CHECK_ENV  = $(HANDOFF_ENV) LAYOUT_THREADS=1
 HANDOFF_LIBS       = $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
                      $(HANDOFF_DIR)/$(TOP)_$(call state_name,$(state))_$(corner).lib))
 
-$(HANDOFF_CHECK)/prepared:
-	@mkdir -p $(HANDOFF_CHECK)
-	python3 handoff/readback.py prepare --liberty $(HANDOFF_DIR)/$(TOP)_on_typical.lib --sdc-dir $(HANDOFF_DIR) \
-	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
-	    --out $(HANDOFF_CHECK)
-	@touch $@
-
-# Runs one readback session with the open tools; the log's tail shows on failure
-define readback_session
-	$(HANDOFF_CHECK_ENV) $(3) OUT=$(abspath $@) $(1) -no_init -exit handoff/$(2).tcl > $@.log 2>&1 \
-	    || { grep -v 'STA-1212\|Warning 1212\|Warning 201' $@.log | tail -10; exit 1; }
+# Wrapper, constraints and switched cells of the comparison at one grade
+define readback_grade
+$(HANDOFF_CHECK)/$(1)/prepared:
+	@mkdir -p $$(@D)
+	python3 handoff/readback.py prepare --liberty $$(HANDOFF_DIR)/$$(TOP)_on_typical.lib \
+	    --sdc-stem $$(HANDOFF_DIR)/$(2) --modes $$(foreach state,$$(HANDOFF_STATES),$$(call state_mode,$$(state))) \
+	    --upf $$(HANDOFF_DIR)/$$(TOP).upf --out $$(@D)
+	@touch $$@
 endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call readback_grade,$(call grade_name,$(grade)),$(call grade_stem,$(grade)))))
 
-# Flat timing of the hand-off netlist and the wrapper's timing, each state and corner
+# Flat timing of the hand-off netlist and the wrapper's timing, each state and
+# corner at one grade
 define readback_state
-$(HANDOFF_CHECK)/flat_$(1)_$(3).txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/$(4)/flat_$(1)_$(3).txt: $(HANDOFF_CHECK)/$(4)/prepared
 	$$(call readback_session,sta,readback_flat,CORNER=$(3) NETLIST=$$(HANDOFF_DIR)/$$(TOP).v \
-	    SPEF=$$(HANDOFF_DIR)/$$(TOP).$(3).spef SDC=$$(HANDOFF_CHECK)/flat_$(2).sdc \
-	    $(if $(filter so_off,$(1)),SWITCHED=$$(HANDOFF_CHECK)/switched.tcl))
+	    SPEF=$$(HANDOFF_DIR)/$$(TOP).$(3).spef SDC=$$(@D)/flat_$(2).sdc \
+	    $(if $(filter so_off,$(1)),SWITCHED=$$(@D)/switched.tcl))
 
-$(HANDOFF_CHECK)/model_$(1)_$(3).txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/$(4)/model_$(1)_$(3).txt: $(HANDOFF_CHECK)/$(4)/prepared
 	$$(call readback_session,openroad,readback_wrapper,LEF=$$(HANDOFF_DIR)/$$(TOP).lef \
-	    LIBERTY=$$(HANDOFF_DIR)/$$(TOP)_$(1)_$(3).lib WRAPPER=$$(HANDOFF_CHECK)/wrapper.v \
-	    SDC=$$(HANDOFF_CHECK)/wrapper_$(2).sdc)
+	    LIBERTY=$$(HANDOFF_DIR)/$$(TOP)_$(1)_$(3).lib WRAPPER=$$(@D)/wrapper.v SDC=$$(@D)/wrapper_$(2).sdc)
 endef
-$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+    $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner),$(call grade_name,$(grade)))))))
 
-# Each mode's constraints as handed off, at the slow corner
-$(HANDOFF_CHECK)/sdc_%.txt: $(HANDOFF_CHECK)/prepared
+# Each grade's constraints of each mode as handed off, at the slow corner
+$(HANDOFF_CHECK)/sdc/%.txt:
+	@mkdir -p $(@D)
 	$(call readback_session,sta,readback_flat,CORNER=slow NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-	    SPEF=$(HANDOFF_DIR)/$(TOP).slow.spef SDC=$(HANDOFF_DIR)/$(TOP).$*.sdc)
+	    SPEF=$(HANDOFF_DIR)/$(TOP).slow.spef SDC=$(HANDOFF_DIR)/$*.sdc)
 
-$(HANDOFF_CHECK)/netlist_pg.txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/netlist_pg.txt:
+	@mkdir -p $(@D)
 	$(call readback_session,sta,readback_flat,CORNER=typical NETLIST=$(HANDOFF_DIR)/$(TOP).pg.v)
 
-$(HANDOFF_CHECK)/abstract.txt: $(HANDOFF_CHECK)/prepared
+$(HANDOFF_CHECK)/abstract.txt:
+	@mkdir -p $(@D)
 	$(call readback_session,openroad,readback_abstract,LEF=$(HANDOFF_DIR)/$(TOP).lef)
 
-HANDOFF_READBACK := $(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-                    $(HANDOFF_CHECK)/flat_$(call state_name,$(state))_$(corner).txt \
-                    $(HANDOFF_CHECK)/model_$(call state_name,$(state))_$(corner).txt)) \
-                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/sdc_$(mode).txt) \
+HANDOFF_READBACK := $(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
+                    $(HANDOFF_CHECK)/$(call grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt))) \
+                    $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_CHECK)/sdc/$(sdc).txt) \
                     $(HANDOFF_CHECK)/netlist_pg.txt $(HANDOFF_CHECK)/abstract.txt
 
 .PHONY: handoff-readback handoff-check
@@ -227,17 +251,24 @@ handoff-check:
 	python3 handoff/readback.py liberty --upf $(HANDOFF_DIR)/$(TOP).upf $(HANDOFF_LIBS) || failed=$$((failed + 1)); \
 	python3 handoff/readback.py power --upf $(HANDOFF_DIR)/$(TOP).upf --netlist $(HANDOFF_DIR)/$(TOP).pg.v \
 	    || failed=$$((failed + 1)); \
-	$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-	python3 handoff/readback.py compare --flat $(HANDOFF_CHECK)/flat_$(call state_name,$(state))_$(corner).txt \
-	    --model $(HANDOFF_CHECK)/model_$(call state_name,$(state))_$(corner).txt \
-	    --sdc $(HANDOFF_CHECK)/flat_$(call state_mode,$(state)).sdc --state $(call state_name,$(state)) \
-	    --corner $(corner) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
-	    || failed=$$((failed + 1)); )) \
-	for file in $(HANDOFF_CHECK)/*.summary; do \
-	    echo "readback: $$(basename $$file .txt.summary): $$(tr '\n' ' ' < $$file)"; \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
+	python3 handoff/readback.py compare \
+	    --flat $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
+	    --model $(HANDOFF_CHECK)/$(call grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt \
+	    --sdc $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_mode,$(state)).sdc \
+	    --upf $(HANDOFF_DIR)/$(TOP).upf --state $(call state_name,$(state)) --corner $(corner) \
+	    --grade $(call grade_name,$(grade)) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
+	    || failed=$$((failed + 1)); ))) \
+	for file in $$(find $(HANDOFF_CHECK) -name '*.summary' | sort); do \
+	    echo "readback: $${file#$(HANDOFF_CHECK)/}: $$(tr '\n' ' ' < $$file)"; \
 	    grep -q '^unannotated_loaded [1-9]' $$file && { echo "readback: FAIL $$file"; failed=$$((failed + 1)); }; \
 	done; \
-	cells=$$(grep -h '^cells' $(HANDOFF_CHECK)/*.summary | sort -u | wc -l); \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),\
+	awk -v period=$(call grade_period,$(grade)) '$$1 == "clk_period" { found = 1; exit ($$2 - period) ^ 2 > 1e-6 } \
+	    END { if (!found) exit 1 }' $(HANDOFF_CHECK)/sdc/$(call grade_stem,$(grade)).$(call state_mode,$(state)).txt.summary \
+	    || { echo "readback: FAIL $(call grade_stem,$(grade)).$(call state_mode,$(state)).sdc does not time clk at \
+	    $(call grade_period,$(grade)) ps"; failed=$$((failed + 1)); }; )) \
+	cells=$$(find $(HANDOFF_CHECK) -name '*.summary' -exec grep -h '^cells' {} + | sort -u | wc -l); \
 	test $$cells -eq 1 || { echo "readback: FAIL the netlists differ in cell count"; failed=$$((failed + 1)); }; \
 	grep -q '^supply_ports 3' $(HANDOFF_CHECK)/netlist_pg.txt.summary \
 	    || { echo "readback: FAIL the netlist with supplies lacks its supply ports"; failed=$$((failed + 1)); }; \
