@@ -83,7 +83,7 @@ handoff-parasitics:
 
 # The writer's models before and after their port arcs are moved
 HANDOFF_CALIBRATE := $(HANDOFF_WORK)/calibrate
-HANDOFF_JOBS      ?= 6
+HANDOFF_JOBS      ?= 4
 handoff_finished   = $(HANDOFF_WORK)/$(TOP)_$(1)_$(2).finished.lib
 
 # Port slacks of the layout in the open timer, and of a wrapper of the
