@@ -349,3 +349,46 @@ sizing case below is the plan's own wrong limit on that depth.
        restart its age.
      - test=commit, with new data in the cycle the line ages. The byte-once
        check of the L2 model in every run.
+
+4. Speed grade review
+=====================
+
+The 1000 MHz grade (Antshrike-SO Specification, section 14) and its sign-off
+limits were reviewed against the requirements before work started, for faults
+against the budgets. The three cases below changed the plan and the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The draft limits scaled the outside delays with the period (emit 375
+       ps). A path of 590 ps from an emit_ input passes inside the block, but
+       with the 400 ps that the chip really spends outside it takes 1020 ps.
+       The clamp enable kept 454 ps to the l2_ outputs where 420 ps exist.
+     - Serious
+     - The port budgets stay in picoseconds at both grades (emit 400,
+       completion 500, credits 450, L2 550, AXI4-Lite 960 each way), and the
+       clamp enable path is budgeted at 420 ps.
+     - Sign-off's sdc and slack checks under the 1000 MHz configuration. The
+       clamp paths to the l2_ outputs with their slack in runs/signoff-7.rst.
+   * - The register files' power for IR was left at the 937.5 MHz figures.
+       At 1000 MHz they are accessed 1.0667 times as often, so a computed
+       drop of 2.35% is about 2.42% in fact and passes the 2.4% bar.
+     - Serious
+     - The 1000 MHz limits take 2.134 and 1.28 mW a macro, and the workload
+       runs at the 1.0 ns period.
+     - Sign-off's power and ir checks under the 1000 MHz configuration, with
+       the workload's period in runs/signoff-7.rst.
+   * - The draft allowed a cycle of lag in counters that only software reads.
+       WRITTEN_LO read with an allocation one cycle before the read samples
+       then returns 0xFFFF_FF80 where 0x0000_0048 is due.
+     - Serious
+     - Registers that software reads keep the cycle timing of the Antshrike-SO
+       Interface Specification. Their paths are closed by restructuring and
+       placement beside the allocator, without added lag.
+     - The testbench's register tests at both grades (bench at 1.0667 and
+       1.0 ns), and runs/rtl-freeze-3.rst for each change to those paths.
