@@ -89,10 +89,12 @@ every cycle, one at the head tag and the other at the tag after it, with
 addresses taken from the head register alone. The head of the next cycle
 therefore finds its metadata whether or not the present head is released.
 
-A completion record is registered with its first tag and the ends of its two
-ranges (all tags, and the tags with data), each end taken as the first tag plus
-the count without reduction modulo 80. In the next cycle each tag is compared
-with these registers and sets its flag, also in a range that wraps past tag 79.
+A completion record is registered at the port as it arrives, with its first
+tag and its two counts, so no logic lies between the ``cmp_*`` inputs and their
+flops. In the next cycle the ends of the two ranges (all tags, and the tags
+with data) are added, each the first tag plus the count without reduction
+modulo 80, and each tag is compared with them and sets its flag, also in a
+range that wraps past tag 79.
 The head tag is released when its flag is set and, if it carries data, its
 metadata has been written. A metadata write of the head tag in the cycle of the
 head decision, or in the cycle before it, is bypassed to the release, because

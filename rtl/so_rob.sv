@@ -65,15 +65,13 @@ module so_rob
   // Completion record register
   // ---------------------------------------------------------------------------
 
-  // The record is kept as its first tag and the ends of its two ranges. An end
-  // is one past the last tag of its range and is not reduced modulo ROB_DEPTH,
-  // so it runs past the last tag when the range wraps. Adding at the port keeps
-  // the carry chains out of the flag decode of the next cycle.
-  logic             record_accept;
-  logic             record_valid;
-  logic [TAG_W-1:0] record_tag;
-  logic [END_W-1:0] range_end;
-  logic [END_W-1:0] data_end;
+  // The record is registered at the port as it arrives, so no logic lies
+  // between the inputs and their flops, whose input budget leaves little room.
+  logic               record_accept;
+  logic               record_valid;
+  logic [TAG_W-1:0]   record_tag;
+  logic [COUNT_W-1:0] record_count;
+  logic [COUNT_W-1:0] record_data_count;
 
   assign record_accept = cmp_valid & cmp_ready;
 
@@ -87,23 +85,29 @@ module so_rob
     end
   end
 
-  // These load every cycle and count only with record_valid, which keeps the
-  // adders of the input path free of an enable
+  // These load every cycle and count only with record_valid
   always_ff @(posedge clk) begin
-    record_tag <= cmp_tag;
-    range_end  <= END_W'(cmp_tag) + END_W'(cmp_count);
-    data_end   <= END_W'(cmp_tag) + END_W'(cmp_data_count);
+    record_tag        <= cmp_tag;
+    record_count      <= cmp_count;
+    record_data_count <= cmp_data_count;
   end
 
   // ---------------------------------------------------------------------------
   // Tag range of the record
   // ---------------------------------------------------------------------------
 
-  // A tag at or above the first tag is in a range when it lies below the end,
-  // and a tag below the first tag, reached after the wrap, when it lies below
-  // the end less ROB_DEPTH. Each tag compares registers with constants alone.
+  // The ends of the two ranges lie one past their last tags and are not
+  // reduced modulo ROB_DEPTH, so an end runs past the last tag when its range
+  // wraps. A tag at or above the first tag is in a range when it lies below
+  // the end, and a tag below the first tag, reached after the wrap, when it
+  // lies below the end less ROB_DEPTH. Each tag compares with constants alone.
+  logic [END_W-1:0]     range_end;
+  logic [END_W-1:0]     data_end;
   logic [ROB_DEPTH-1:0] set_complete;
   logic [ROB_DEPTH-1:0] set_has_data;
+
+  assign range_end = END_W'(record_tag) + END_W'(record_count);
+  assign data_end  = END_W'(record_tag) + END_W'(record_data_count);
 
   for (genvar t = 0; t < ROB_DEPTH - 1; t++) begin : g_range
     localparam logic [TAG_W-1:0] TAG         = TAG_W'(t);
