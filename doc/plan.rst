@@ -120,7 +120,10 @@ the dword distance between its position in the line and its destination
 address, and merges it into the open line of its stream. Bytes that pass the
 end of the open line are carried into the next one. Because bases are 64-byte
 aligned and ring sizes are multiples of 64 bytes, a wrap to the start of the
-ring does not change the rotation. The conditions under which an open line is
+ring does not change the rotation. The allocator gives the writer the address
+of the first line and the number of lines from it to the last line of the
+ring, and the writer counts that number down as it walks, so that no line
+address is compared or added beyond the increment from one line to the next. The conditions under which an open line is
 sent are given in the Antshrike-SO Interface Specification, section 6.3.
 
 The allocator decides the fit in the cycle in which the writer reads the first

@@ -38,10 +38,11 @@ module so_alloc
   output logic [LINE_W-1:0]             place_first_line,
   output logic [BYTES_W-1:0]            place_bytes,
   output logic [47:6]                   place_line,
-  output logic [47:6]                   place_next_line,
   output logic [3:0]                    place_dword,
   output logic [47:6]                   place_base_line,
-  output logic [47:6]                   place_last_line,
+  output logic                          place_at_last,
+  output logic [4:0]                    place_to_last,
+  output logic [4:0]                    place_ring_last,
 
   output logic                          alloc_idle
 );
@@ -211,14 +212,17 @@ module so_alloc
   // Placement
   // ---------------------------------------------------------------------------
 
-  // The line after the first is the base when the first is the last of the ring
+  // The writer finds the ring's end by counting lines, not by comparing line
+  // addresses: the lines from the first line to the ring's last one, and the
+  // ring's last line index, each held at 31 once it reaches that. A primitive
+  // takes at most 16 lines, so a held count never runs down to the end.
   logic [24:0] write_line;
   logic [24:0] size_last_line;
-  logic [47:6] line_after;
+  logic [24:0] lines_to_last;
 
   assign write_line     = write_dwords[28:4];
   assign size_last_line = size_line - 1'b1;
-  assign line_after     = base_line + {17'd0, write_line} + 42'd1;
+  assign lines_to_last  = size_line + ~write_line;
 
   assign place_valid      = entry_valid;
   assign place_drop       = ~fits;
@@ -226,9 +230,10 @@ module so_alloc
   assign place_first_line = entry_first_line;
   assign place_bytes      = entry_bytes;
   assign place_line       = base_line + {17'd0, write_line};
-  assign place_next_line  = (write_line == size_last_line) ? base_line : line_after;
   assign place_dword      = write_dwords[3:0];
   assign place_base_line  = base_line;
-  assign place_last_line  = base_line + {17'd0, size_last_line};
+  assign place_at_last    = write_line == size_last_line;
+  assign place_to_last    = (|lines_to_last[24:5]) ? 5'd31 : lines_to_last[4:0];
+  assign place_ring_last  = (|size_last_line[24:5]) ? 5'd31 : size_last_line[4:0];
 
 endmodule

@@ -118,10 +118,11 @@ module so_core
   logic [LINE_W-1:0]   place_first_line;
   logic [BYTES_W-1:0]  place_bytes;
   logic [47:6]         place_line;
-  logic [47:6]         place_next_line;
   logic [3:0]          place_dword;
   logic [47:6]         place_base_line;
-  logic [47:6]         place_last_line;
+  logic                place_at_last;
+  logic [4:0]          place_to_last;
+  logic [4:0]          place_ring_last;
 
   // Writer to line pool
   logic                free_we;
@@ -304,10 +305,11 @@ module so_core
     .place_first_line (place_first_line),
     .place_bytes      (place_bytes),
     .place_line       (place_line),
-    .place_next_line  (place_next_line),
     .place_dword      (place_dword),
     .place_base_line  (place_base_line),
-    .place_last_line  (place_last_line),
+    .place_at_last    (place_at_last),
+    .place_to_last    (place_to_last),
+    .place_ring_last  (place_ring_last),
     .alloc_idle       (alloc_idle)
   );
 
@@ -321,10 +323,11 @@ module so_core
     .place_first_line (place_first_line),
     .place_bytes      (place_bytes),
     .place_line       (place_line),
-    .place_next_line  (place_next_line),
     .place_dword      (place_dword),
     .place_base_line  (place_base_line),
-    .place_last_line  (place_last_line),
+    .place_at_last    (place_at_last),
+    .place_to_last    (place_to_last),
+    .place_ring_last  (place_ring_last),
     .alloc_idle       (alloc_idle),
     .stg_re           (stg_re),
     .stg_raddr        (stg_raddr),

@@ -18,10 +18,11 @@ module so_writer
   input  logic [LINE_W-1:0]        place_first_line,
   input  logic [BYTES_W-1:0]       place_bytes,
   input  logic [47:6]              place_line,
-  input  logic [47:6]              place_next_line,
   input  logic [3:0]               place_dword,
   input  logic [47:6]              place_base_line,
-  input  logic [47:6]              place_last_line,
+  input  logic                     place_at_last,
+  input  logic [4:0]               place_to_last,
+  input  logic [4:0]               place_ring_last,
   input  logic                     alloc_idle,
 
   // Staging read port
@@ -58,7 +59,8 @@ module so_writer
   // Declarations
   // ---------------------------------------------------------------------------
 
-  // Walk: the rest of a primitive whose lines are still to be read
+  // Walk: the rest of a primitive whose lines are still to be read, with the
+  // address of the line read last and its place in the ring
   logic                walk_valid;
   logic [LINE_W-1:0]   walk_line;
   logic                walk_drop;
@@ -67,7 +69,9 @@ module so_writer
   logic [BYTES_W-1:0]  walk_remaining;
   logic [3:0]          walk_dword;
   logic [41:0]         walk_base_line;
-  logic [41:0]         walk_last_line;
+  logic                walk_at_last;
+  logic [4:0]          walk_to_last;
+  logic [4:0]          walk_ring_last;
 
   // Merge: the line whose staging data arrive in this cycle
   logic                merge_valid;
@@ -76,7 +80,8 @@ module so_writer
   logic [STREAM_W-1:0] merge_stream;
   logic [STREAMS-1:0]  merge_select;
   logic [41:0]         merge_address;
-  logic [41:0]         merge_next_address;
+  logic [41:0]         merge_base_line;
+  logic                merge_at_last;
   logic [3:0]          merge_dword;
   logic [4:0]          merge_end;
   logic                merge_last;
@@ -125,32 +130,39 @@ module so_writer
   logic                next_drop;
   logic [STREAM_W-1:0] next_stream;
   logic [47:6]         next_address;
-  logic [47:6]         next_following;
   logic [BYTES_W-1:0]  next_remaining;
   logic [3:0]          next_dword;
   logic [47:6]         next_base_line;
-  logic [47:6]         next_last_line;
+  logic                next_at_last;
+  logic [4:0]          next_to_last;
+  logic [4:0]          next_ring_last;
   logic [4:0]          next_dwords_in_line;
   logic                next_more;
   logic [47:6]         walk_following;
+  logic                walk_following_at_last;
+  logic [4:0]          walk_following_to_last;
 
   assign place_ready = ~replay & ~walk_valid;
   assign take_walk   = ~replay & walk_valid;
   assign take_place  = place_ready & place_valid;
   assign take_line   = take_walk | take_place;
 
-  // The ring continues at its base after its last line
-  assign walk_following = (walk_address == walk_last_line) ? walk_base_line : walk_address + 1'b1;
+  // The ring continues at its base after its last line. The flag of the line
+  // read last picks the address, so no address compare lies in the walk.
+  assign walk_following         = walk_at_last ? walk_base_line : walk_address + 1'b1;
+  assign walk_following_at_last = walk_at_last ? (walk_ring_last == '0) : (walk_to_last == 5'd1);
+  assign walk_following_to_last = walk_at_last ? walk_ring_last : walk_to_last - 1'b1;
 
   assign next_line      = walk_valid ? walk_line : place_first_line;
   assign next_drop      = walk_valid ? walk_drop : place_drop;
   assign next_stream    = walk_valid ? walk_stream : place_stream;
-  assign next_address   = walk_valid ? walk_address : place_line;
-  assign next_following = walk_valid ? walk_following : place_next_line;
+  assign next_address   = walk_valid ? walk_following : place_line;
   assign next_remaining = walk_valid ? walk_remaining : place_bytes;
   assign next_dword     = walk_valid ? walk_dword : place_dword;
   assign next_base_line = walk_valid ? walk_base_line : place_base_line;
-  assign next_last_line = walk_valid ? walk_last_line : place_last_line;
+  assign next_at_last   = walk_valid ? walk_following_at_last : place_at_last;
+  assign next_to_last   = walk_valid ? walk_following_to_last : place_to_last;
+  assign next_ring_last = walk_valid ? walk_ring_last : place_ring_last;
 
   assign next_dwords_in_line = (|next_remaining[BYTES_W-1:6]) ? 5'd16 : {1'b0, next_remaining[5:2]};
   assign next_more           = (|next_remaining[BYTES_W-1:7]) | (next_remaining[6] & (|next_remaining[5:0]));
@@ -175,11 +187,13 @@ module so_writer
       walk_line      <= link_read_next;
       walk_drop      <= next_drop;
       walk_stream    <= next_stream;
-      walk_address   <= next_following;
+      walk_address   <= next_address;
       walk_remaining <= next_remaining - BYTES_W'(64);
       walk_dword     <= next_dword;
       walk_base_line <= next_base_line;
-      walk_last_line <= next_last_line;
+      walk_at_last   <= next_at_last;
+      walk_to_last   <= next_to_last;
+      walk_ring_last <= next_ring_last;
     end
   end
 
@@ -198,7 +212,8 @@ module so_writer
       merge_stream       <= next_stream;
       merge_select       <= STREAMS'(1) << next_stream;
       merge_address      <= next_address;
-      merge_next_address <= next_following;
+      merge_base_line    <= next_base_line;
+      merge_at_last      <= next_at_last;
       merge_dword        <= next_dword;
       merge_end          <= {1'b0, next_dword} + next_dwords_in_line;
       merge_last         <= ~next_more;
@@ -232,6 +247,7 @@ module so_writer
   logic                     open_current_commit;
   logic [29:0]              open_current_end_offset;
   logic [STREAMS-1:0]       address_match;
+  logic [41:0]              merge_next_address;
 
   // The wide selection runs from a one-hot copy of the stream, and each open
   // address is compared on its own, to keep both off the replay decision.
@@ -253,6 +269,9 @@ module so_writer
   for (genvar s = 0; s < STREAMS; s++) begin : g_match
     assign address_match[s] = open_address[s] == merge_address;
   end
+
+  // Bytes beyond the line go to the following line of the ring
+  assign merge_next_address = merge_at_last ? merge_base_line : merge_address + 1'b1;
 
   // The open line is in the way when it holds another address, or a byte that
   // the new data would write again, since each byte goes out in one request
