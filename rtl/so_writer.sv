@@ -555,7 +555,6 @@ module so_writer
   logic [L2_CREDITS-1:0] queue_commit;
   logic [STREAM_W-1:0]   queue_stream     [L2_CREDITS];
   logic [29:0]           queue_end_offset [L2_CREDITS];
-  logic [29:0]           commit_end_offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -602,12 +601,10 @@ module so_writer
 
   always_ff @(posedge clk) begin
     if (credit_return) begin
-      commit_stream     <= queue_stream[queue_read];
-      commit_end_offset <= queue_end_offset[queue_read];
+      commit_stream <= queue_stream[queue_read];
+      commit_offset <= queue_end_offset[queue_read];
     end
   end
-
-  assign commit_offset = commit_end_offset;
 
   // ---------------------------------------------------------------------------
   // Line returns and status
