@@ -460,13 +460,14 @@ module so_writer
       end
     end
 
-    // Credit cycles since the line last took new data, held at 64
+    // Credit cycles since the line last took new data, held at 64. A closed
+    // line holds its count, since the next data start it again at 0.
     always_ff @(posedge clk) begin
       if (rst) begin
         open_age[s] <= '0;
       end else if (write_here) begin
         open_age[s] <= '0;
-      end else if (credit_ok & ~open_age[s][6]) begin
+      end else if (open_valid[s] & credit_ok & ~open_age[s][6]) begin
         open_age[s] <= open_age[s] + 1'b1;
       end
     end
