@@ -166,6 +166,7 @@ module so_ao
 
   logic [STREAMS-1:0][63:0] written;
   logic [STREAMS-1:0][63:0] needed;
+  logic [STREAMS-1:0][31:2] offset_written;
   logic                     status_active;
   logic                     upd_valid;
   logic                     upd_fits;
@@ -181,7 +182,6 @@ module so_ao
     .rst_axi         (rst_axi),
     .clk             (clk),
     .rst             (rst),
-    .axi_phase       (axi_phase),
     .reg_write       (reg_write),
     .reg_write_addr  (reg_write_addr),
     .reg_write_data  (reg_write_data),
@@ -196,6 +196,7 @@ module so_ao
     .commit_stream   (commit_stream),
     .commit_offset   (commit_offset),
     .offset_write    (cfg_offset_write),
+    .offset_written  (offset_written),
     .write_offset    (cfg_write_offset),
     .written         (written),
     .needed          (needed),
@@ -218,7 +219,9 @@ module so_ao
     .upd_vertices     (upd_vertices),
     .write_offset     (cfg_write_offset),
     .written          (written),
-    .needed           (needed)
+    .needed           (needed),
+    .offset_write     (cfg_offset_write),
+    .offset_written   (offset_written)
   );
 
   // ---------------------------------------------------------------------------

@@ -26,7 +26,11 @@ module so_counters
 
   output logic [STREAMS-1:0][31:2] write_offset,
   output logic [STREAMS-1:0][63:0] written,
-  output logic [STREAMS-1:0][63:0] needed
+  output logic [STREAMS-1:0][63:0] needed,
+
+  // WRITE_OFFSET writes as they land, for COMMITTED and the writer
+  output logic [STREAMS-1:0]       offset_write,
+  output logic [STREAMS-1:0][31:2] offset_written
 );
 
   // ---------------------------------------------------------------------------
@@ -61,7 +65,6 @@ module so_counters
     logic        selected;
     logic        needed_update;
     logic        written_update;
-    logic        offset_write;
     logic        written_lo_write;
     logic        written_hi_write;
     logic        needed_lo_write;
@@ -91,7 +94,8 @@ module so_counters
     assign needed_sum[63:8]  = needed_carry ? needed_high_inc : needed[s][63:8];
 
     // Register writes
-    assign offset_write     = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
+    assign offset_write[s]   = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
+    assign offset_written[s] = (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
     assign written_lo_write = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITTEN_LO);
     assign written_hi_write = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITTEN_HI);
     assign needed_lo_write  = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_NEEDED_LO);
@@ -105,8 +109,8 @@ module so_counters
         written[s]      <= '0;
         needed[s]       <= '0;
       end else begin
-        if (offset_write) begin
-          write_offset[s] <= (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
+        if (offset_write[s]) begin
+          write_offset[s] <= offset_written[s];
         end else if (written_update) begin
           write_offset[s] <= upd_write_offset;
         end

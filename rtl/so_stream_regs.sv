@@ -13,7 +13,6 @@ module so_stream_regs
   input  logic                     rst,
 
   // Register access
-  input  logic                     axi_phase,
   input  logic                     reg_write,
   input  logic [11:2]              reg_write_addr,
   input  logic [31:0]              reg_write_data,
@@ -27,11 +26,13 @@ module so_stream_regs
   output logic [STREAMS-1:0][30:6] cfg_size,
   output logic [STREAMS-1:0][31:2] cfg_read_offset,
 
-  // Committed offsets, after their clamps
+  // Committed offsets, after their clamps, and WRITE_OFFSET writes as they
+  // land on clk
   input  logic                     commit_valid,
   input  logic [STREAM_W-1:0]      commit_stream,
   input  logic [31:2]              commit_offset,
-  output logic [STREAMS-1:0]       offset_write,
+  input  logic [STREAMS-1:0]       offset_write,
+  input  logic [STREAMS-1:0][31:2] offset_written,
 
   // clk registers and status
   input  logic [STREAMS-1:0][31:2] write_offset,
@@ -46,25 +47,6 @@ module so_stream_regs
   logic [STREAMS-1:0][29:0] committed;
 
   assign write_mask = byte_mask(reg_write_strb);
-
-  // ---------------------------------------------------------------------------
-  // Write strobe on clk
-  // ---------------------------------------------------------------------------
-
-  // The same first-half test as the write offsets, so that COMMITTED changes in
-  // the clk cycle in which WRITE_OFFSET takes the write
-  logic phase_seen;
-  logic first_half;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase_seen <= 1'b0;
-    end else begin
-      phase_seen <= axi_phase;
-    end
-  end
-
-  assign first_half = axi_phase ^ phase_seen;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
 
@@ -111,15 +93,14 @@ module so_stream_regs
     // the same cycle. The writer cancels the commits still on their way.
     logic commit_load;
 
-    assign offset_write[s] = reg_write & first_half & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
-    assign commit_load     = commit_valid & (commit_stream == STREAM_W'(s));
+    assign commit_load = commit_valid & (commit_stream == STREAM_W'(s));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         committed[s] <= '0;
       end else begin
         if (offset_write[s]) begin
-          committed[s] <= (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
+          committed[s] <= offset_written[s];
         end else if (commit_load) begin
           committed[s] <= commit_offset;
         end
