@@ -109,7 +109,10 @@ the read offset and size from the stream registers, decides in the same cycle
 whether the primitive fits, computes the new write offset with its wrap bit and
 returns it on the upd interface. The always-on block loads it at the end of
 that cycle, so the next release to the same stream sees it. Both candidate
-offsets, with and without wrap, are computed in parallel. The allocation rule
+offsets, with and without wrap, are computed in parallel. The allocator keeps
+the stream of its entry one-hot, and sends one enable of each stream for
+NEEDED and one for WRITTEN and WRITE_OFFSET, so that neither side decodes a
+stream number on the path of the fit decision. The allocation rule
 itself is given in the Antshrike-SO Interface Specification, section 9.2. Each
 primitive carries the base, size and offset that stood in the cycle of its
 allocation down the pipeline, so later register writes do not move a primitive
@@ -255,13 +258,13 @@ listed below.
 Signals                                                           Clamp  Bits
 ================================================================  =====  ====
 l2_req_valid, l2_req_addr, l2_req_data, l2_req_be                 AND    619
-upd_valid, upd_fits, upd_stream, upd_write_offset, upd_vertices   AND    42
+upd_needed, upd_written, upd_write_offset, upd_vertices           AND    46
 emit_ready, cmp_ready, cmp_tag_free, cmp_line_free                AND    4
 commit_valid, commit_stream, commit_offset                        AND    33
 mbist_done, mbist_fail                                            AND    2
 scan_out[19:0]                                                    AND    20
 so_idle                                                           OR     1
-Total                                                                    721
+Total                                                                    725
 ================================================================  =====  ====
 
 The clamp enable is held in two registers, iso_en_east at the middle of the

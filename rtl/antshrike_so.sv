@@ -92,9 +92,8 @@ module antshrike_so
   logic [47:6]                  so_l2_req_addr;
   logic [511:0]                 so_l2_req_data;
   logic [63:0]                  so_l2_req_be;
-  logic                         so_upd_valid;
-  logic                         so_upd_fits;
-  logic [STREAM_W-1:0]          so_upd_stream;
+  logic [STREAMS-1:0]           so_upd_needed;
+  logic [STREAMS-1:0]           so_upd_written;
   logic [31:2]                  so_upd_write_offset;
   logic [VERTEX_W-1:0]          so_upd_vertices;
   logic                         so_commit_valid;
@@ -138,9 +137,8 @@ module antshrike_so
     .l2_req_data      (so_l2_req_data),
     .l2_req_be        (so_l2_req_be),
     .l2_credit        (l2_credit),
-    .upd_valid        (so_upd_valid),
-    .upd_fits         (so_upd_fits),
-    .upd_stream       (so_upd_stream),
+    .upd_needed       (so_upd_needed),
+    .upd_written      (so_upd_written),
     .upd_write_offset (so_upd_write_offset),
     .upd_vertices     (so_upd_vertices),
     .commit_valid     (so_commit_valid),
@@ -210,9 +208,8 @@ module antshrike_so
     .so_l2_req_addr      (so_l2_req_addr),
     .so_l2_req_data      (so_l2_req_data),
     .so_l2_req_be        (so_l2_req_be),
-    .so_upd_valid        (so_upd_valid),
-    .so_upd_fits         (so_upd_fits),
-    .so_upd_stream       (so_upd_stream),
+    .so_upd_needed       (so_upd_needed),
+    .so_upd_written      (so_upd_written),
     .so_upd_write_offset (so_upd_write_offset),
     .so_upd_vertices     (so_upd_vertices),
     .so_commit_valid     (so_commit_valid),

@@ -23,10 +23,10 @@ module so_alloc
   input  logic [STREAMS-1:0][31:2]      cfg_write_offset,
   input  logic [STREAMS-1:0][31:2]      cfg_read_offset,
 
-  // Offset update to the always-on block
-  output logic                          upd_valid,
-  output logic                          upd_fits,
-  output logic [STREAM_W-1:0]           upd_stream,
+  // Offset update to the always-on block, with one enable of each stream for
+  // NEEDED and one for WRITTEN and WRITE_OFFSET
+  output logic [STREAMS-1:0]            upd_needed,
+  output logic [STREAMS-1:0]            upd_written,
   output logic [31:2]                   upd_write_offset,
   output logic [VERTEX_W-1:0]           upd_vertices,
 
@@ -51,13 +51,15 @@ module so_alloc
   // Release registers
   // ---------------------------------------------------------------------------
 
-  // The entry register feeds the offset loop straight from flops. A release
+  // The entry register feeds the offset loop straight from flops, with its
+  // stream one-hot so that the stream multiplexers need no decoder. A release
   // that finds the entry held lands in the skid register, which stalls the
   // reorder buffer until it has moved on.
   logic                entry_valid;
   logic [LINE_W-1:0]   entry_first_line;
   logic [BYTES_W-1:0]  entry_bytes;
   logic [VERTEX_W-1:0] entry_vertices;
+  logic [STREAMS-1:0]  entry_select;
   logic [STREAM_W-1:0] entry_stream;
   logic                skid_valid;
   logic [LINE_W-1:0]   skid_first_line;
@@ -89,7 +91,14 @@ module so_alloc
       entry_first_line <= skid_valid ? skid_first_line : rel_first_line;
       entry_bytes      <= skid_valid ? skid_bytes : rel_bytes;
       entry_vertices   <= skid_valid ? skid_vertices : rel_vertices;
-      entry_stream     <= skid_valid ? skid_stream : rel_stream;
+      entry_select     <= STREAMS'(1) << (skid_valid ? skid_stream : rel_stream);
+    end
+  end
+
+  always_comb begin
+    entry_stream = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      entry_stream = entry_stream | ({STREAM_W{entry_select[s]}} & STREAM_W'(s));
     end
   end
 
@@ -120,13 +129,24 @@ module so_alloc
   logic [28:0] read_dwords;
   logic [8:0]  length_dwords;
 
-  assign base_line     = cfg_base[entry_stream];
-  assign size_line     = cfg_size[entry_stream];
+  always_comb begin
+    base_line    = '0;
+    size_line    = '0;
+    write_wrap   = 1'b0;
+    write_dwords = '0;
+    read_wrap    = 1'b0;
+    read_dwords  = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      base_line    = base_line | ({42{entry_select[s]}} & cfg_base[s]);
+      size_line    = size_line | ({25{entry_select[s]}} & cfg_size[s]);
+      write_wrap   = write_wrap | (entry_select[s] & cfg_write_offset[s][31]);
+      write_dwords = write_dwords | ({29{entry_select[s]}} & cfg_write_offset[s][30:2]);
+      read_wrap    = read_wrap | (entry_select[s] & cfg_read_offset[s][31]);
+      read_dwords  = read_dwords | ({29{entry_select[s]}} & cfg_read_offset[s][30:2]);
+    end
+  end
+
   assign size_dwords   = {size_line, 4'b0000};
-  assign write_wrap    = cfg_write_offset[entry_stream][31];
-  assign write_dwords  = cfg_write_offset[entry_stream][30:2];
-  assign read_wrap     = cfg_read_offset[entry_stream][31];
-  assign read_dwords   = cfg_read_offset[entry_stream][30:2];
   assign length_dwords = entry_bytes[BYTES_W-1:2];
 
   // ---------------------------------------------------------------------------
@@ -202,9 +222,8 @@ module so_alloc
   assign wrapped       = wrap_sum + wrap_carry;
   assign wrap          = ~wrapped[29];
 
-  assign upd_valid        = entry_valid & place_ready;
-  assign upd_fits         = fits;
-  assign upd_stream       = entry_stream;
+  assign upd_needed       = {STREAMS{entry_valid & place_ready}} & entry_select;
+  assign upd_written      = {STREAMS{fits}} & upd_needed;
   assign upd_write_offset = wrap ? {~write_wrap, wrapped[28:0]} : {write_wrap, unwrapped};
   assign upd_vertices     = entry_vertices;
 

@@ -68,9 +68,8 @@ module so_ao
   input  logic [47:6]               so_l2_req_addr,
   input  logic [511:0]              so_l2_req_data,
   input  logic [63:0]               so_l2_req_be,
-  input  logic                      so_upd_valid,
-  input  logic                      so_upd_fits,
-  input  logic [STREAM_W-1:0]       so_upd_stream,
+  input  logic [STREAMS-1:0]        so_upd_needed,
+  input  logic [STREAMS-1:0]        so_upd_written,
   input  logic [31:2]               so_upd_write_offset,
   input  logic [VERTEX_W-1:0]       so_upd_vertices,
   input  logic                      so_commit_valid,
@@ -168,9 +167,8 @@ module so_ao
   logic [STREAMS-1:0][63:0] needed;
   logic [STREAMS-1:0][31:2] offset_written;
   logic                     status_active;
-  logic                     upd_valid;
-  logic                     upd_fits;
-  logic [STREAM_W-1:0]      upd_stream;
+  logic [STREAMS-1:0]       upd_needed;
+  logic [STREAMS-1:0]       upd_written;
   logic [31:2]              upd_write_offset;
   logic [VERTEX_W-1:0]      upd_vertices;
   logic                     commit_valid;
@@ -212,9 +210,8 @@ module so_ao
     .reg_write_addr   (reg_write_addr),
     .reg_write_data   (reg_write_data),
     .reg_write_strb   (reg_write_strb),
-    .upd_valid        (upd_valid),
-    .upd_fits         (upd_fits),
-    .upd_stream       (upd_stream),
+    .upd_needed       (upd_needed),
+    .upd_written      (upd_written),
     .upd_write_offset (upd_write_offset),
     .upd_vertices     (upd_vertices),
     .write_offset     (cfg_write_offset),
@@ -273,9 +270,8 @@ module so_ao
     .so_l2_req_addr      (so_l2_req_addr),
     .so_l2_req_data      (so_l2_req_data),
     .so_l2_req_be        (so_l2_req_be),
-    .so_upd_valid        (so_upd_valid),
-    .so_upd_fits         (so_upd_fits),
-    .so_upd_stream       (so_upd_stream),
+    .so_upd_needed       (so_upd_needed),
+    .so_upd_written      (so_upd_written),
     .so_upd_write_offset (so_upd_write_offset),
     .so_upd_vertices     (so_upd_vertices),
     .so_commit_valid     (so_commit_valid),
@@ -293,9 +289,8 @@ module so_ao
     .l2_req_addr         (l2_req_addr),
     .l2_req_data         (l2_req_data),
     .l2_req_be           (l2_req_be),
-    .upd_valid           (upd_valid),
-    .upd_fits            (upd_fits),
-    .upd_stream          (upd_stream),
+    .upd_needed          (upd_needed),
+    .upd_written         (upd_written),
     .upd_write_offset    (upd_write_offset),
     .upd_vertices        (upd_vertices),
     .commit_valid        (commit_valid),

@@ -19,9 +19,8 @@ module so_clamps
   input  logic [47:6]               so_l2_req_addr,
   input  logic [511:0]              so_l2_req_data,
   input  logic [63:0]               so_l2_req_be,
-  input  logic                      so_upd_valid,
-  input  logic                      so_upd_fits,
-  input  logic [STREAM_W-1:0]       so_upd_stream,
+  input  logic [STREAMS-1:0]        so_upd_needed,
+  input  logic [STREAMS-1:0]        so_upd_written,
   input  logic [31:2]               so_upd_write_offset,
   input  logic [VERTEX_W-1:0]       so_upd_vertices,
   input  logic                      so_commit_valid,
@@ -41,9 +40,8 @@ module so_clamps
   output logic [47:6]               l2_req_addr,
   output logic [511:0]              l2_req_data,
   output logic [63:0]               l2_req_be,
-  output logic                      upd_valid,
-  output logic                      upd_fits,
-  output logic [STREAM_W-1:0]       upd_stream,
+  output logic [STREAMS-1:0]        upd_needed,
+  output logic [STREAMS-1:0]        upd_written,
   output logic [31:2]               upd_write_offset,
   output logic [VERTEX_W-1:0]       upd_vertices,
   output logic                      commit_valid,
@@ -57,7 +55,7 @@ module so_clamps
 
   localparam int WEST_W   = 4;
   localparam int L2_W     = 1 + 42 + 512 + 64;
-  localparam int UPD_W    = 2 + STREAM_W + 30 + VERTEX_W;
+  localparam int UPD_W    = 2 * STREAMS + 30 + VERTEX_W;
   localparam int COMMIT_W = 1 + STREAM_W + 30;
   localparam int STATUS_W = 2 + SO_SCAN_CHAINS;
 
@@ -90,13 +88,13 @@ module so_clamps
 
   assign west_in   = {so_emit_ready, so_cmp_ready, so_cmp_tag_free, so_cmp_line_free};
   assign l2_in     = {so_l2_req_valid, so_l2_req_addr, so_l2_req_data, so_l2_req_be};
-  assign upd_in    = {so_upd_valid, so_upd_fits, so_upd_stream, so_upd_write_offset, so_upd_vertices};
+  assign upd_in    = {so_upd_needed, so_upd_written, so_upd_write_offset, so_upd_vertices};
   assign commit_in = {so_commit_valid, so_commit_stream, so_commit_offset};
   assign status_in = {so_mbist_done, so_mbist_fail, so_scan_out};
 
   assign {emit_ready, cmp_ready, cmp_tag_free, cmp_line_free}                = west_out;
   assign {l2_req_valid, l2_req_addr, l2_req_data, l2_req_be}                 = l2_out;
-  assign {upd_valid, upd_fits, upd_stream, upd_write_offset, upd_vertices}   = upd_out;
+  assign {upd_needed, upd_written, upd_write_offset, upd_vertices}           = upd_out;
   assign {commit_valid, commit_stream, commit_offset}                        = commit_out;
   assign {mbist_done, mbist_fail, scan_out}                                  = status_out;
 

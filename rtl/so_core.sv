@@ -44,9 +44,8 @@ module so_core
   input  logic                      l2_credit,
 
   // Offset update to the always-on block
-  output logic                      upd_valid,
-  output logic                      upd_fits,
-  output logic [STREAM_W-1:0]       upd_stream,
+  output logic [STREAMS-1:0]        upd_needed,
+  output logic [STREAMS-1:0]        upd_written,
   output logic [31:2]               upd_write_offset,
   output logic [VERTEX_W-1:0]       upd_vertices,
 
@@ -293,9 +292,8 @@ module so_core
     .cfg_size         (cfg_size),
     .cfg_write_offset (cfg_write_offset),
     .cfg_read_offset  (cfg_read_offset),
-    .upd_valid        (upd_valid),
-    .upd_fits         (upd_fits),
-    .upd_stream       (upd_stream),
+    .upd_needed       (upd_needed),
+    .upd_written      (upd_written),
     .upd_write_offset (upd_write_offset),
     .upd_vertices     (upd_vertices),
     .place_valid      (place_valid),

@@ -18,9 +18,8 @@ module so_counters
   input  logic [3:0]               reg_write_strb,
 
   // Allocator updates, after their clamps
-  input  logic                     upd_valid,
-  input  logic                     upd_fits,
-  input  logic [STREAM_W-1:0]      upd_stream,
+  input  logic [STREAMS-1:0]       upd_needed,
+  input  logic [STREAMS-1:0]       upd_written,
   input  logic [31:2]              upd_write_offset,
   input  logic [VERTEX_W-1:0]      upd_vertices,
 
@@ -62,7 +61,6 @@ module so_counters
   // ---------------------------------------------------------------------------
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    logic        selected;
     logic        needed_update;
     logic        written_update;
     logic        written_lo_write;
@@ -77,9 +75,8 @@ module so_counters
     logic [63:0] needed_sum;
 
     // Allocator
-    assign selected       = upd_valid & (upd_stream == STREAM_W'(s));
-    assign needed_update  = selected;
-    assign written_update = selected & upd_fits;
+    assign needed_update  = upd_needed[s];
+    assign written_update = upd_written[s];
 
     // The vertex count arrives late through its clamp, so it only meets an
     // 8-bit adder; its carry picks the high bits or their increment, which
