@@ -67,10 +67,12 @@ module so_counters
     logic        written_hi_write;
     logic        needed_lo_write;
     logic        needed_hi_write;
+    logic [31:0] written_lo_written;
+    logic [31:0] needed_lo_written;
     logic        written_carry;
     logic        needed_carry;
-    logic [63:8] written_high_inc;
-    logic [63:8] needed_high_inc;
+    logic        written_middle_full;
+    logic        needed_middle_full;
     logic [63:0] written_sum;
     logic [63:0] needed_sum;
 
@@ -79,24 +81,27 @@ module so_counters
     assign written_update = upd_written[s];
 
     // The vertex count arrives late through its clamp, so it only meets an
-    // 8-bit adder; its carry picks the high bits or their increment, which
-    // is computed from the registers alone.
+    // 8-bit adder. Its carry picks bits 31:8 or their increment, and with a
+    // flag that bits 31:8 are all ones, bits 63:32 or theirs. The increments
+    // come from the registers alone, and the flag keeps the carry out of
+    // bits 31:8 off the high half's path.
     assign {written_carry, written_sum[7:0]} = {1'b0, written[s][7:0]} + {1'b0, upd_vertices};
     assign {needed_carry, needed_sum[7:0]}   = {1'b0, needed[s][7:0]} + {1'b0, upd_vertices};
 
-    assign written_high_inc = written[s][63:8] + 1'b1;
-    assign needed_high_inc  = needed[s][63:8] + 1'b1;
-
-    assign written_sum[63:8] = written_carry ? written_high_inc : written[s][63:8];
-    assign needed_sum[63:8]  = needed_carry ? needed_high_inc : needed[s][63:8];
+    assign written_sum[31:8]  = written_carry ? written[s][31:8] + 1'b1 : written[s][31:8];
+    assign needed_sum[31:8]   = needed_carry ? needed[s][31:8] + 1'b1 : needed[s][31:8];
+    assign written_sum[63:32] = (written_carry & written_middle_full) ? written[s][63:32] + 1'b1 : written[s][63:32];
+    assign needed_sum[63:32]  = (needed_carry & needed_middle_full) ? needed[s][63:32] + 1'b1 : needed[s][63:32];
 
     // Register writes
-    assign offset_write[s]   = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
-    assign offset_written[s] = (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
-    assign written_lo_write = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITTEN_LO);
-    assign written_hi_write = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITTEN_HI);
-    assign needed_lo_write  = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_NEEDED_LO);
-    assign needed_hi_write  = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_NEEDED_HI);
+    assign offset_write[s]    = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITE_OFFSET);
+    assign offset_written[s]  = (write_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
+    assign written_lo_write   = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITTEN_LO);
+    assign written_hi_write   = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_WRITTEN_HI);
+    assign needed_lo_write    = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_NEEDED_LO);
+    assign needed_hi_write    = axi_write & is_stream_reg(reg_write_addr, 2'(s), REG_NEEDED_HI);
+    assign written_lo_written = (written[s][31:0] & ~write_mask) | (reg_write_data & write_mask);
+    assign needed_lo_written  = (needed[s][31:0] & ~write_mask) | (reg_write_data & write_mask);
 
     // A register write wins over an allocator update in the same cycle. The
     // other half of a counter still takes the update.
@@ -113,7 +118,7 @@ module so_counters
         end
 
         if (written_lo_write) begin
-          written[s][31:0] <= (written[s][31:0] & ~write_mask) | (reg_write_data & write_mask);
+          written[s][31:0] <= written_lo_written;
         end else if (written_update) begin
           written[s][31:0] <= written_sum[31:0];
         end
@@ -125,7 +130,7 @@ module so_counters
         end
 
         if (needed_lo_write) begin
-          needed[s][31:0] <= (needed[s][31:0] & ~write_mask) | (reg_write_data & write_mask);
+          needed[s][31:0] <= needed_lo_written;
         end else if (needed_update) begin
           needed[s][31:0] <= needed_sum[31:0];
         end
@@ -134,6 +139,27 @@ module so_counters
           needed[s][63:32] <= (needed[s][63:32] & ~write_mask) | (reg_write_data & write_mask);
         end else if (needed_update) begin
           needed[s][63:32] <= needed_sum[63:32];
+        end
+      end
+    end
+
+    // Bits 31:8 all ones, kept with every change of them: an increment makes
+    // them all ones from 24'hFF_FFFE alone
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        written_middle_full <= 1'b0;
+        needed_middle_full  <= 1'b0;
+      end else begin
+        if (written_lo_write) begin
+          written_middle_full <= &written_lo_written[31:8];
+        end else if (written_update & written_carry) begin
+          written_middle_full <= written[s][31:8] == 24'hFF_FFFE;
+        end
+
+        if (needed_lo_write) begin
+          needed_middle_full <= &needed_lo_written[31:8];
+        end else if (needed_update & needed_carry) begin
+          needed_middle_full <= needed[s][31:8] == 24'hFF_FFFE;
         end
       end
     end
