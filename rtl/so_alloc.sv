@@ -235,13 +235,30 @@ module so_alloc
   // addresses: the lines from the first line to the ring's last one, and the
   // ring's last line index, each held at 31 once it reaches that. A primitive
   // takes at most 16 lines, so a held count never runs down to the end.
+  //
+  // Both counts are size - 1 - line taken apart at bit 5: a 5-bit difference
+  // below, and above it two equality tests, for a high difference of 0 or,
+  // after a borrow, of 1, which need no carry chain. A write line beyond the
+  // ring makes the primitive overflow, so its counts are never used.
   logic [24:0] write_line;
-  logic [24:0] size_last_line;
-  logic [24:0] lines_to_last;
+  logic [19:0] size_high;
+  logic [19:0] line_high;
+  logic        lines_no_borrow;
+  logic [4:0]  lines_low;
+  logic        lines_near;
+  logic        ring_no_borrow;
+  logic [4:0]  ring_low;
+  logic        ring_near;
 
-  assign write_line     = write_dwords[28:4];
-  assign size_last_line = size_line - 1'b1;
-  assign lines_to_last  = size_line + ~write_line;
+  assign write_line = write_dwords[28:4];
+  assign size_high  = size_line[24:5];
+  assign line_high  = write_line[24:5];
+
+  assign {lines_no_borrow, lines_low} = {1'b0, size_line[4:0]} + {1'b0, ~write_line[4:0]};
+  assign lines_near                   = lines_no_borrow ? (size_high == line_high) : is_next(size_high, line_high);
+
+  assign {ring_no_borrow, ring_low} = {1'b0, size_line[4:0]} + 6'h1F;
+  assign ring_near                  = ring_no_borrow ? (size_high == '0) : (size_high == 20'd1);
 
   assign place_valid      = entry_valid;
   assign place_drop       = ~fits;
@@ -251,8 +268,19 @@ module so_alloc
   assign place_line       = base_line + {17'd0, write_line};
   assign place_dword      = write_dwords[3:0];
   assign place_base_line  = base_line;
-  assign place_at_last    = write_line == size_last_line;
-  assign place_to_last    = (|lines_to_last[24:5]) ? 5'd31 : lines_to_last[4:0];
-  assign place_ring_last  = (|size_last_line[24:5]) ? 5'd31 : size_last_line[4:0];
+  assign place_at_last    = lines_near & (lines_low == '0);
+  assign place_to_last    = lines_near ? lines_low : 5'd31;
+  assign place_ring_last  = ring_near ? ring_low : 5'd31;
+
+  // Whether high equals low + 1, from the sum high + ~low, which is zero when
+  // its bit 0 is 0 and each bit's carry out, high | ~low, is the next bit's
+  // half sum
+  function automatic logic is_next(logic [19:0] high, logic [19:0] low);
+    logic [19:0] half_sum;
+    logic [18:0] carry_out;
+    half_sum  = high ^ ~low;
+    carry_out = high[18:0] | ~low[18:0];
+    return ~half_sum[0] & (half_sum[19:1] == carry_out[18:0]);
+  endfunction
 
 endmodule
