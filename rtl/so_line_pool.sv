@@ -34,8 +34,11 @@ module so_line_pool
 
   // One flag for each line that is free and not the head. The head register
   // holds the line that the next pop hands out, straight from a flop, and is
-  // refilled with the lowest free line.
+  // refilled with the lowest free line. That line is found as a one-hot mask,
+  // which clears its flag without a decoder and is encoded for the head.
   logic [LINES-1:0]  free_flags;
+  logic [LINES-1:0]  flagged_below;
+  logic [LINES-1:0]  lowest_mask;
   logic [LINE_W-1:0] head;
   logic [LINE_W:0]   count;
   logic [LINE_W:0]   count_up;
@@ -52,12 +55,18 @@ module so_line_pool
   assign count_up    = count + 1'b1;
   assign count_down  = count - 1'b1;
 
+  assign flagged_below[0] = 1'b0;
+
+  for (genvar line = 1; line < LINES; line++) begin : g_below
+    assign flagged_below[line] = |free_flags[line-1:0];
+  end
+
+  assign lowest_mask = free_flags & ~flagged_below;
+
   always_comb begin
     lowest = '0;
-    for (int line = LINES - 1; line >= 0; line--) begin
-      if (free_flags[line]) begin
-        lowest = LINE_W'(line);
-      end
+    for (int line = 0; line < LINES; line++) begin
+      lowest = lowest | ({LINE_W{lowest_mask[line]}} & LINE_W'(line));
     end
   end
 
@@ -74,7 +83,7 @@ module so_line_pool
       for (int line = 0; line < LINES; line++) begin
         if (keep_pushed && free_line == LINE_W'(line)) begin
           free_flags[line] <= 1'b1;
-        end else if (take_lowest && lowest == LINE_W'(line)) begin
+        end else if (take_lowest && lowest_mask[line]) begin
           free_flags[line] <= 1'b0;
         end
       end
