@@ -113,7 +113,9 @@ no primitive. cmp_ready is driven from a register, which is loaded at every clk
 rising edge with 1 when the power controller is in operation and memory BIST is
 not running. It is therefore low in reset, from the power-down request until the
 unit is back in operation (section 10), and while memory BIST runs (section 12),
-and it does not depend on the number of records in flight.
+and it does not depend on the number of records in flight. cmp_tag, cmp_count
+and cmp_data_count go straight to flops at the port, with no logic in front of
+them, and the record's tags are compared with its range in the next cycle.
 
 cmp_tag_free pulses once for each released tag, in tag order, at most once per
 cycle. A tag is released whether it carried data or not, and whether its
