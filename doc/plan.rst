@@ -726,7 +726,9 @@ ROB_DEPTH     Cells     Registers   Area (um2)   Source
 The committed offsets and the open-line age bound then added about 2,400
 cells, and the free list of the line pool, rebuilt as one flag a line, saved
 about 2,100, so the design synthesizes to 34,820 cells (7,917 registers,
-7,668.0 um2) in run synth-3. Even at depth 80 the block stays far from the
+7,668.0 um2) in run synth-3. The RTL of the third freeze, synthesized at 1000
+MHz, takes 34,622 cells (7,894 registers, 7,639.8 um2) in run rtl-freeze-3.
+Even at depth 80 the block stays far from the
 original 50,000 cells, so the planned size is corrected to about 40,000 cells
 after layout, the figure of the final layout being given in the README. Neither
 the macros are changed nor logic is added to reach the original figure.

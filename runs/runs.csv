@@ -44,3 +44,5 @@ signoff-6,2026-12-20,2501b76,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,signoff run 
 release-1.0-rc1,2026-12-20,f9a3a33,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone (made at fa42a68) with 8 threads: signoff run --release SIGNOFF PASS 31 checks at fa42a68 and again at f9a3a33; own checks 7 of 7 at f9a3a33 after two script faults
 handoff-models-1,2026-12-20,7753ec6,handoff,,,,,,,,timing models moved to the layout port timing where the writer reads less (up to 16.84 ps at SS); handoff-check passes
 release-1.0,2026-12-20,4d658a3,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks; own checks 7 of 7; handoff-check passes; mutants 100/90%
+rtl-freeze-3-base,2026-12-20,2eb7829,cts,0.0061,0.0,0.0250,,,6282.3,44359,released RTL synthesized and placed at 1000 MHz with four threads (make synth place layout-timing cts); placed WNS func +25.3 ps with ideal clocks; baseline of the third RTL freeze
+rtl-freeze-3,2026-12-20,40c20b8,cts,0.0189,0.0,0.0250,,,6306.4,44667,RTL of the third freeze built the same way; placed WNS func +30.4 ps; 34622 cells synthesized (34922 before)
