@@ -136,6 +136,13 @@ outside the repository). Both placed with positive slack. The released RTL took
 35,511 cells and 7,799.9 um2 for it, 121.3 um2 more than at 1000 ps, and the new
 RTL 35,048 cells and 7,699.7 um2, 59.9 um2 more.
 
+The same two RTLs were also synthesized aimed at 95% of the period, which
+the synthesis estimate gave as met with 54 and 50 ps to spare (runs
+rtl-freeze-3-base-aim and rtl-freeze-3-aim, with a copy of the synthesis script
+outside the repository). They placed at +16.0 and +29.8 ps and reached +4.1 and
++4.7 ps after the clock tree, so the layout's repair to no margin, not the
+synthesis target, sets the figures after the tree.
+
 4. Checks
 ---------
 
