@@ -120,8 +120,8 @@ written <- written                                -1.6      25.3, 55.1       53.
 
 Synthesis builds every path to the 1000 ps clock with no margin by its own
 estimate, and placement repairs to no margin, so a path whose logic got
-shorter mostly comes out smaller rather than faster. Unchanged paths moved by
-up to 40 ps between the two builds. The changes that moved logic across a
+shorter mostly comes out smaller rather than faster. Paths whose logic did
+not change moved by up to 40 ps from one build to the next during this work. The changes that moved logic across a
 register or removed a decoder or a carry chain show through that spread: the
 completion inputs, the walk counts, needed <- entry_vertices after the tree,
 the counters' own increments and the line pool. The writer's first line
@@ -160,8 +160,8 @@ Mutants (mutants)                              100% of all, 90% of control (18 o
 Four-state tests (`make power-sim-rtl`)        6 of 6 pass
 Equivalence of the synthesized netlist         EQUIVALENT, exit 0
 (`make synth equiv`)
-Floorplan check of the placed layout           0 failed
-Early sign-off at 1000 MHz on the placed DEF   lock, placement, exceptions, constrained, sdc pass
+Floorplan check of rtl-freeze-3's layout      0 failed
+Early sign-off at 1000 MHz of that layout      lock, placement, exceptions, constrained, sdc pass
 =============================================  =====================================================
 
 The two control mutants that survive are the BIST flush state, as at release
@@ -175,10 +175,10 @@ commit 304a670. The design was not changed to remove it.
 
 No layout was routed and no sign-off timing was run on these netlists, so the
 placed and clock-tree figures above are the flow's own estimates. The
-layout-dependent classes of the released layout (needed <- phase_seen, the
-staging read address, needed <- merge_address) kept their logic. They placed
-with more than 130 ps of slack in both runs, and their misses at SS came with
-the layout's clock skew and hold buffers, which belong to placement and the
-clock tree. The always-on bar holds 1,116.7 um2 of cells against 1,125.7 um2,
+classes needed <- phase_seen and the staging read address kept their logic,
+and needed <- merge_address changed only by the enables of commit a15dd3c. All
+three placed with more than 130 ps of slack in both runs, so their misses at SS
+came with the released layout's clock skew and hold buffers, which belong to
+placement and the clock tree. The always-on bar holds 1,116.7 um2 of cells against 1,125.7 um2,
 at which the floorplan stage raises the bar by two rows and moves the bump
 rows with it.
