@@ -160,7 +160,7 @@ Mutants (mutants)                              100% of all, 90% of control (18 o
 Four-state tests (`make power-sim-rtl`)        6 of 6 pass
 Equivalence of the synthesized netlist         EQUIVALENT, exit 0
 (`make synth equiv`)
-Floorplan check of rtl-freeze-3's layout      0 failed
+Floorplan check of rtl-freeze-3's layout       0 failed
 Early sign-off at 1000 MHz of that layout      lock, placement, exceptions, constrained, sdc pass
 =============================================  =====================================================
 
