@@ -89,10 +89,12 @@ every cycle, one at the head tag and the other at the tag after it, with
 addresses taken from the head register alone. The head of the next cycle
 therefore finds its metadata whether or not the present head is released.
 
-A completion record is registered with its first tag and the ends of its two
-ranges (all tags, and the tags with data), each end taken as the first tag plus
-the count without reduction modulo 80. In the next cycle each tag is compared
-with these registers and sets its flag, also in a range that wraps past tag 79.
+A completion record is registered at the port as it arrives, with its first
+tag and its two counts, so no logic lies between the ``cmp_*`` inputs and their
+flops. In the next cycle the ends of the two ranges (all tags, and the tags
+with data) are added, each the first tag plus the count without reduction
+modulo 80, and each tag is compared with them and sets its flag, also in a
+range that wraps past tag 79.
 The head tag is released when its flag is set and, if it carries data, its
 metadata has been written. A metadata write of the head tag in the cycle of the
 head decision, or in the cycle before it, is bypassed to the release, because
@@ -107,7 +109,10 @@ the read offset and size from the stream registers, decides in the same cycle
 whether the primitive fits, computes the new write offset with its wrap bit and
 returns it on the upd interface. The always-on block loads it at the end of
 that cycle, so the next release to the same stream sees it. Both candidate
-offsets, with and without wrap, are computed in parallel. The allocation rule
+offsets, with and without wrap, are computed in parallel. The allocator keeps
+the stream of its entry one-hot, and sends one enable of each stream for
+NEEDED and one for WRITTEN and WRITE_OFFSET, so that neither side decodes a
+stream number on the path of the fit decision. The allocation rule
 itself is given in the Antshrike-SO Interface Specification, section 9.2. Each
 primitive carries the base, size and offset that stood in the cycle of its
 allocation down the pipeline, so later register writes do not move a primitive
@@ -118,7 +123,10 @@ the dword distance between its position in the line and its destination
 address, and merges it into the open line of its stream. Bytes that pass the
 end of the open line are carried into the next one. Because bases are 64-byte
 aligned and ring sizes are multiples of 64 bytes, a wrap to the start of the
-ring does not change the rotation. The conditions under which an open line is
+ring does not change the rotation. The allocator gives the writer the address
+of the first line and the number of lines from it to the last line of the
+ring, and the writer counts that number down as it walks, so that no line
+address is compared or added beyond the increment from one line to the next. The conditions under which an open line is
 sent are given in the Antshrike-SO Interface Specification, section 6.3.
 
 The allocator decides the fit in the cycle in which the writer reads the first
@@ -250,13 +258,13 @@ listed below.
 Signals                                                           Clamp  Bits
 ================================================================  =====  ====
 l2_req_valid, l2_req_addr, l2_req_data, l2_req_be                 AND    619
-upd_valid, upd_fits, upd_stream, upd_write_offset, upd_vertices   AND    42
+upd_needed, upd_written, upd_write_offset, upd_vertices           AND    46
 emit_ready, cmp_ready, cmp_tag_free, cmp_line_free                AND    4
 commit_valid, commit_stream, commit_offset                        AND    33
 mbist_done, mbist_fail                                            AND    2
 scan_out[19:0]                                                    AND    20
 so_idle                                                           OR     1
-Total                                                                    721
+Total                                                                    725
 ================================================================  =====  ====
 
 The clamp enable is held in two registers, iso_en_east at the middle of the
@@ -718,7 +726,9 @@ ROB_DEPTH     Cells     Registers   Area (um2)   Source
 The committed offsets and the open-line age bound then added about 2,400
 cells, and the free list of the line pool, rebuilt as one flag a line, saved
 about 2,100, so the design synthesizes to 34,820 cells (7,917 registers,
-7,668.0 um2) in run synth-3. Even at depth 80 the block stays far from the
+7,668.0 um2) in run synth-3. The RTL of the third freeze, synthesized at 1000
+MHz, takes 34,622 cells (7,894 registers, 7,639.8 um2) in run rtl-freeze-3.
+Even at depth 80 the block stays far from the
 original 50,000 cells, so the planned size is corrected to about 40,000 cells
 after layout, the figure of the final layout being given in the README. Neither
 the macros are changed nor logic is added to reach the original figure.

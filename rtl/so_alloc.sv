@@ -23,10 +23,10 @@ module so_alloc
   input  logic [STREAMS-1:0][31:2]      cfg_write_offset,
   input  logic [STREAMS-1:0][31:2]      cfg_read_offset,
 
-  // Offset update to the always-on block
-  output logic                          upd_valid,
-  output logic                          upd_fits,
-  output logic [STREAM_W-1:0]           upd_stream,
+  // Offset update to the always-on block, with one enable of each stream for
+  // NEEDED and one for WRITTEN and WRITE_OFFSET
+  output logic [STREAMS-1:0]            upd_needed,
+  output logic [STREAMS-1:0]            upd_written,
   output logic [31:2]                   upd_write_offset,
   output logic [VERTEX_W-1:0]           upd_vertices,
 
@@ -38,10 +38,11 @@ module so_alloc
   output logic [LINE_W-1:0]             place_first_line,
   output logic [BYTES_W-1:0]            place_bytes,
   output logic [47:6]                   place_line,
-  output logic [47:6]                   place_next_line,
   output logic [3:0]                    place_dword,
   output logic [47:6]                   place_base_line,
-  output logic [47:6]                   place_last_line,
+  output logic                          place_at_last,
+  output logic [4:0]                    place_to_last,
+  output logic [4:0]                    place_ring_last,
 
   output logic                          alloc_idle
 );
@@ -50,13 +51,15 @@ module so_alloc
   // Release registers
   // ---------------------------------------------------------------------------
 
-  // The entry register feeds the offset loop straight from flops. A release
+  // The entry register feeds the offset loop straight from flops, with its
+  // stream one-hot so that the stream multiplexers need no decoder. A release
   // that finds the entry held lands in the skid register, which stalls the
   // reorder buffer until it has moved on.
   logic                entry_valid;
   logic [LINE_W-1:0]   entry_first_line;
   logic [BYTES_W-1:0]  entry_bytes;
   logic [VERTEX_W-1:0] entry_vertices;
+  logic [STREAMS-1:0]  entry_select;
   logic [STREAM_W-1:0] entry_stream;
   logic                skid_valid;
   logic [LINE_W-1:0]   skid_first_line;
@@ -88,7 +91,14 @@ module so_alloc
       entry_first_line <= skid_valid ? skid_first_line : rel_first_line;
       entry_bytes      <= skid_valid ? skid_bytes : rel_bytes;
       entry_vertices   <= skid_valid ? skid_vertices : rel_vertices;
-      entry_stream     <= skid_valid ? skid_stream : rel_stream;
+      entry_select     <= STREAMS'(1) << (skid_valid ? skid_stream : rel_stream);
+    end
+  end
+
+  always_comb begin
+    entry_stream = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      entry_stream = entry_stream | ({STREAM_W{entry_select[s]}} & STREAM_W'(s));
     end
   end
 
@@ -119,13 +129,24 @@ module so_alloc
   logic [28:0] read_dwords;
   logic [8:0]  length_dwords;
 
-  assign base_line     = cfg_base[entry_stream];
-  assign size_line     = cfg_size[entry_stream];
+  always_comb begin
+    base_line    = '0;
+    size_line    = '0;
+    write_wrap   = 1'b0;
+    write_dwords = '0;
+    read_wrap    = 1'b0;
+    read_dwords  = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      base_line    = base_line | ({42{entry_select[s]}} & cfg_base[s]);
+      size_line    = size_line | ({25{entry_select[s]}} & cfg_size[s]);
+      write_wrap   = write_wrap | (entry_select[s] & cfg_write_offset[s][31]);
+      write_dwords = write_dwords | ({29{entry_select[s]}} & cfg_write_offset[s][30:2]);
+      read_wrap    = read_wrap | (entry_select[s] & cfg_read_offset[s][31]);
+      read_dwords  = read_dwords | ({29{entry_select[s]}} & cfg_read_offset[s][30:2]);
+    end
+  end
+
   assign size_dwords   = {size_line, 4'b0000};
-  assign write_wrap    = cfg_write_offset[entry_stream][31];
-  assign write_dwords  = cfg_write_offset[entry_stream][30:2];
-  assign read_wrap     = cfg_read_offset[entry_stream][31];
-  assign read_dwords   = cfg_read_offset[entry_stream][30:2];
   assign length_dwords = entry_bytes[BYTES_W-1:2];
 
   // ---------------------------------------------------------------------------
@@ -201,9 +222,8 @@ module so_alloc
   assign wrapped       = wrap_sum + wrap_carry;
   assign wrap          = ~wrapped[29];
 
-  assign upd_valid        = entry_valid & place_ready;
-  assign upd_fits         = fits;
-  assign upd_stream       = entry_stream;
+  assign upd_needed       = {STREAMS{entry_valid & place_ready}} & entry_select;
+  assign upd_written      = {STREAMS{fits}} & upd_needed;
   assign upd_write_offset = wrap ? {~write_wrap, wrapped[28:0]} : {write_wrap, unwrapped};
   assign upd_vertices     = entry_vertices;
 
@@ -211,14 +231,34 @@ module so_alloc
   // Placement
   // ---------------------------------------------------------------------------
 
-  // The line after the first is the base when the first is the last of the ring
+  // The writer finds the ring's end by counting lines, not by comparing line
+  // addresses: the lines from the first line to the ring's last one, and the
+  // ring's last line index, each held at 31 once it reaches that. A primitive
+  // takes at most 16 lines, so a held count never runs down to the end.
+  //
+  // Both counts are size - 1 - line taken apart at bit 5: a 5-bit difference
+  // below, and above it two equality tests, for a high difference of 0 or,
+  // after a borrow, of 1, which need no carry chain. A write line beyond the
+  // ring makes the primitive overflow, so its counts are never used.
   logic [24:0] write_line;
-  logic [24:0] size_last_line;
-  logic [47:6] line_after;
+  logic [19:0] size_high;
+  logic [19:0] line_high;
+  logic        lines_no_borrow;
+  logic [4:0]  lines_low;
+  logic        lines_near;
+  logic        ring_no_borrow;
+  logic [4:0]  ring_low;
+  logic        ring_near;
 
-  assign write_line     = write_dwords[28:4];
-  assign size_last_line = size_line - 1'b1;
-  assign line_after     = base_line + {17'd0, write_line} + 42'd1;
+  assign write_line = write_dwords[28:4];
+  assign size_high  = size_line[24:5];
+  assign line_high  = write_line[24:5];
+
+  assign {lines_no_borrow, lines_low} = {1'b0, size_line[4:0]} + {1'b0, ~write_line[4:0]};
+  assign lines_near                   = lines_no_borrow ? (size_high == line_high) : is_next(size_high, line_high);
+
+  assign {ring_no_borrow, ring_low} = {1'b0, size_line[4:0]} + 6'h1F;
+  assign ring_near                  = ring_no_borrow ? (size_high == '0) : (size_high == 20'd1);
 
   assign place_valid      = entry_valid;
   assign place_drop       = ~fits;
@@ -226,9 +266,21 @@ module so_alloc
   assign place_first_line = entry_first_line;
   assign place_bytes      = entry_bytes;
   assign place_line       = base_line + {17'd0, write_line};
-  assign place_next_line  = (write_line == size_last_line) ? base_line : line_after;
   assign place_dword      = write_dwords[3:0];
   assign place_base_line  = base_line;
-  assign place_last_line  = base_line + {17'd0, size_last_line};
+  assign place_at_last    = lines_near & (lines_low == '0);
+  assign place_to_last    = lines_near ? lines_low : 5'd31;
+  assign place_ring_last  = ring_near ? ring_low : 5'd31;
+
+  // Whether high equals low + 1, from the sum high + ~low, which is zero when
+  // its bit 0 is 0 and each bit's carry out, high | ~low, is the next bit's
+  // half sum
+  function automatic logic is_next(logic [19:0] high, logic [19:0] low);
+    logic [19:0] half_sum;
+    logic [18:0] carry_out;
+    half_sum  = high ^ ~low;
+    carry_out = high[18:0] | ~low[18:0];
+    return ~half_sum[0] & (half_sum[19:1] == carry_out[18:0]);
+  endfunction
 
 endmodule

@@ -44,9 +44,8 @@ module so_core
   input  logic                      l2_credit,
 
   // Offset update to the always-on block
-  output logic                      upd_valid,
-  output logic                      upd_fits,
-  output logic [STREAM_W-1:0]       upd_stream,
+  output logic [STREAMS-1:0]        upd_needed,
+  output logic [STREAMS-1:0]        upd_written,
   output logic [31:2]               upd_write_offset,
   output logic [VERTEX_W-1:0]       upd_vertices,
 
@@ -118,10 +117,11 @@ module so_core
   logic [LINE_W-1:0]   place_first_line;
   logic [BYTES_W-1:0]  place_bytes;
   logic [47:6]         place_line;
-  logic [47:6]         place_next_line;
   logic [3:0]          place_dword;
   logic [47:6]         place_base_line;
-  logic [47:6]         place_last_line;
+  logic                place_at_last;
+  logic [4:0]          place_to_last;
+  logic [4:0]          place_ring_last;
 
   // Writer to line pool
   logic                free_we;
@@ -292,9 +292,8 @@ module so_core
     .cfg_size         (cfg_size),
     .cfg_write_offset (cfg_write_offset),
     .cfg_read_offset  (cfg_read_offset),
-    .upd_valid        (upd_valid),
-    .upd_fits         (upd_fits),
-    .upd_stream       (upd_stream),
+    .upd_needed       (upd_needed),
+    .upd_written      (upd_written),
     .upd_write_offset (upd_write_offset),
     .upd_vertices     (upd_vertices),
     .place_valid      (place_valid),
@@ -304,10 +303,11 @@ module so_core
     .place_first_line (place_first_line),
     .place_bytes      (place_bytes),
     .place_line       (place_line),
-    .place_next_line  (place_next_line),
     .place_dword      (place_dword),
     .place_base_line  (place_base_line),
-    .place_last_line  (place_last_line),
+    .place_at_last    (place_at_last),
+    .place_to_last    (place_to_last),
+    .place_ring_last  (place_ring_last),
     .alloc_idle       (alloc_idle)
   );
 
@@ -321,10 +321,11 @@ module so_core
     .place_first_line (place_first_line),
     .place_bytes      (place_bytes),
     .place_line       (place_line),
-    .place_next_line  (place_next_line),
     .place_dword      (place_dword),
     .place_base_line  (place_base_line),
-    .place_last_line  (place_last_line),
+    .place_at_last    (place_at_last),
+    .place_to_last    (place_to_last),
+    .place_ring_last  (place_ring_last),
     .alloc_idle       (alloc_idle),
     .stg_re           (stg_re),
     .stg_raddr        (stg_raddr),

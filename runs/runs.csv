@@ -49,3 +49,5 @@ speed-1,2026-12-20,2eb7829,place,0.0253,0.0,,,,,,released RTL with the flow at 1
 speed-1,2026-12-20,2eb7829,route,0.0167,0.0,0.0158,0,0,6383.6,45920,sign-off slack at 1000 MHz on the routed layout
 speed-1,2026-12-20,2eb7829,eco,0.0201,0.0,0.0249,0,0,6452.9,47108,sign-off slack at 1000 MHz (937.5 MHz: +86.7 ps); slack and electrical pass at both grades
 handoff-models-2,2026-12-20,8d8b140,handoff,,,,,,,,asynchronous ports compared with their bounds counting the clock latency (model -0.78 to +0.02 ps of flat) and left uncalibrated; hand-off SDC per mode at 937.5 and 1000 MHz; handoff-check passes at both grades; committed views unchanged
+rtl-freeze-3-base,2026-12-20,2eb7829,cts,0.0061,0.0,0.0250,,,6282.3,44359,released RTL synthesized and placed at 1000 MHz with four threads (make synth place layout-timing cts); placed WNS func +25.3 ps with ideal clocks; baseline of the third RTL freeze
+rtl-freeze-3,2026-12-20,40c20b8,cts,0.0189,0.0,0.0250,,,6306.4,44667,RTL of the third freeze built the same way; placed WNS func +30.4 ps; 34622 cells synthesized (34922 before)
