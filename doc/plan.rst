@@ -177,7 +177,8 @@ Scan       clk and clk_axi   100 MHz      10 ns       Every scan flop, in shift 
 =========  ================  ===========  ==========  ================================================
 
 The core frequency is the 30 Gb/s GDDR7 pin rate divided by 32, so the L2 write
-rate follows the memory channel. clk_axi is divided by two from clk outside the
+rate follows the memory channel. The same layout also serves a 1000 MHz grade
+for 32 Gb/s parts, with clk_axi at 500 MHz, as section 14 describes. clk_axi is divided by two from clk outside the
 block, and its rising edges fall on clk rising edges at the ports. Which clk
 edge carries a clk_axi edge is not known to the block. clk_axi is therefore
 timed as a clock generated from clk, every transfer between the two is a
@@ -877,3 +878,47 @@ netlist.
 The RTL is frozen at the commit named in the README. A later change to it needs
 a reason from a sign-off or test report, a design review case or a failing
 test, and is recorded with that reason in the run records.
+
+14. Speed grades
+================
+
+GDDR7 parts also come at 32 Gb/s per pin, and a chip built with them runs the
+core clock at that rate divided by 32. The block serves both grades with one
+netlist, one layout and one set of hand-off views, signed off once under each
+grade's configuration.
+
+=======  =========  ==========  ===========  ==========
+Grade    clk        Period      clk_axi      Period
+=======  =========  ==========  ===========  ==========
+937.5    937.5 MHz  1.0667 ns   468.75 MHz   2.1333 ns
+1000     1000 MHz   1.0 ns      500 MHz      2.0 ns
+=======  =========  ==========  ===========  ==========
+
+Only the clocks differ. Function, modes, domains, outline, pins, throughput of
+32 bytes per core cycle and the latency of 8 core cycles are those of the
+sections above at both grades. The port budgets are outside delays in
+picoseconds, which a faster clock does not shorten, so they stay as section 11
+gives them, and the time left inside the block is 66.7 ps shorter at 1000 MHz.
+
+=======================  ========  ==============  ==============
+Path                     Budget    Left at 937.5   Left at 1000
+=======================  ========  ==============  ==============
+``emit_*``               400 ps    636.7 ps        570 ps
+``cmp_*``                500 ps    536.7 ps        470 ps
+l2_credit                450 ps    586.7 ps        520 ps
+``l2_req_*``, clamp      550 ps    486.7 ps        420 ps
+``axi_*``                960 ps    1,143.3 ps      1,010 ps
+=======================  ========  ==============  ==============
+
+Uncertainty, on-chip variation and the register files' derates are the same at
+both grades. The constraints take the core period from one variable,
+CORE_PERIOD_PS, which each sign-off configuration sets for the functional
+modes. Synthesis and layout close at 1000 MHz, so the 937.5 MHz grade keeps the
+difference of 66.7 ps as margin.
+
+For static IR drop the register files are accessed 1000/937.5 times as often at
+the faster grade, so their power is taken as 2.134 mW for each 128x64 macro and
+1.28 mW for each 64x64 macro, and the workload that gives the standard cells'
+activity runs at the 1.0 ns period. The limit stays 2.4% at the workload's own
+power.
+
