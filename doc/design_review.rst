@@ -366,15 +366,15 @@ against the budgets. The three cases below changed the plan and the limits.
      - Fix or reason for none
      - Covered by
    * - The draft limits scaled the outside delays with the period (emit 375
-       ps). A path of 590 ps from an emit_ input passes inside the block, but
+       ps). A path of 590 ps from an ``emit_`` input passes inside the block, but
        with the 400 ps that the chip really spends outside it takes 1020 ps.
-       The clamp enable kept 454 ps to the l2_ outputs where 420 ps exist.
+       The clamp enable kept 454 ps to the ``l2_`` outputs where 420 ps exist.
      - Serious
      - The port budgets stay in picoseconds at both grades (emit 400,
        completion 500, credits 450, L2 550, AXI4-Lite 960 each way), and the
        clamp enable path is budgeted at 420 ps.
      - Sign-off's sdc and slack checks under the 1000 MHz configuration. The
-       clamp paths to the l2_ outputs with their slack in runs/signoff-7.rst.
+       clamp paths to the ``l2_`` outputs with their slack in runs/signoff-7.rst.
    * - The register files' power for IR was left at the 937.5 MHz figures.
        At 1000 MHz they are accessed 1.0667 times as often, so a computed
        drop of 2.35% is about 2.42% in fact and passes the 2.4% bar.
