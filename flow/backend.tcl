@@ -16,7 +16,10 @@ set cts(max_skew)          30
 # Sign-off's extraction read the scan inputs' hold up to 20 ps below the flow's
 # own, so repair keeps 25 ps; 35 ps added enough buffers to overflow routing.
 set cts(hold_margin)       25
-set cts(setup_margin)      0
+
+# Repair to zero margin left +12.9 ps after global routing at 1000 MHz, within
+# the spread between the flow's extraction and sign-off's, so setup keeps 25 ps.
+set cts(setup_margin)      25
 
 # Routing
 set route(bottom_layer)      M2
@@ -36,7 +39,7 @@ set finish(fill_cells)     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP
 # =============================================================================
 
 # The slow corner gives setup and the fast one hold. The register files have a
-# typical view only, so both corners read it; the SDC derates it by 10%.
+# typical view only, so both corners read it, and the SDC derates it.
 proc read_corner_views {} {
   read_kit_lefs
   define_corners slow fast
