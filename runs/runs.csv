@@ -51,3 +51,6 @@ speed-1,2026-12-20,2eb7829,eco,0.0201,0.0,0.0249,0,0,6452.9,47108,sign-off slack
 handoff-models-2,2026-12-20,8d8b140,handoff,,,,,,,,asynchronous ports compared with their bounds counting the clock latency (model -0.78 to +0.02 ps of flat) and left uncalibrated; hand-off SDC per mode at 937.5 and 1000 MHz; handoff-check passes at both grades; committed views unchanged
 rtl-freeze-3-base,2026-12-20,2eb7829,cts,0.0061,0.0,0.0250,,,6282.3,44359,released RTL synthesized and placed at 1000 MHz with four threads (make synth place layout-timing cts); placed WNS func +25.3 ps with ideal clocks; baseline of the third RTL freeze
 rtl-freeze-3,2026-12-20,40c20b8,cts,0.0189,0.0,0.0250,,,6306.4,44667,RTL of the third freeze built the same way; placed WNS func +30.4 ps; 34622 cells synthesized (34922 before)
+speed-2a,2026-12-20,485316f,eco,0.0232,0.0,0.0250,0,0,6454.8,47081,third RTL freeze with margin 0: sign-off slack at 1000 MHz (937.5 MHz: +89.9 ps)
+speed-2b,2026-12-20,881f6ec,route,0.0251,0.0,0.0248,0,0,6391.1,46095,setup repair margin 25 ps; flow's figure after global route and repair
+speed-2b,2026-12-20,881f6ec,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,sign-off slack at 1000 MHz; worst needed <- needed; clamp enable to l2_ +103.1 ps
