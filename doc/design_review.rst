@@ -392,3 +392,36 @@ against the budgets. The three cases below changed the plan and the limits.
        placement beside the allocator, without added lag.
      - The testbench's register tests at both grades (bench at 1.0667 and
        1.0 ns), and runs/rtl-freeze-3.rst for each change to those paths.
+
+5. Review of the third RTL freeze
+=================================
+
+The RTL changes of the third freeze (per-stream update enables across the
+clamps, the completion record registered at the port, the writer's line counts,
+the counters' carry flag, the line pool's one-hot search, and one WRITE_OFFSET
+strobe for the always-on block) were reviewed against the requirements and the
+specifications by working cases through them. No failing case was found. The
+cases below were worked, each against the RTL of release 1.0 as a reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - How it was worked
+   * - WRITE_OFFSET, WRITTEN and NEEDED writes in the cycle of an update, one
+       cycle before and one after; counters about to carry into bits 63:32
+     - Formal comparison of the old and new stream registers and counters,
+       every input free in every cycle, to a depth of 10 cycles after reset
+       (the next depth was stopped at its time limit)
+   * - Rings of one to three lines, a primitive that ends on the ring's last
+       line, bases near 2^48, WRITE_OFFSET writes and credit stalls
+     - Allocator and writer of both RTLs in lockstep for 1.2 million random
+       cycles over three seeds, compared at every output in every cycle,
+       with no mismatch. Two planted faults in the line counts were caught.
+   * - Lines taken and freed in any order, the pool full and empty
+     - Line pools of both RTLs in lockstep for 300,000 random cycles
+   * - Power-down with an update in flight, a completion range that wraps
+       past tag 79, the age of a closed line, COMMITTED's offset register
+     - Worked by hand through the RTL. The reorder buffer, the clamps and
+       the resets alone in traffic were read, not simulated.
