@@ -216,5 +216,23 @@ signoff:
 	signoff run $(SIGNOFF_CFG) -D layout=final --only parasitics --out $(PRE_ECO_SIGNOFF)
 	$(MAKE) eco ECO_SIGNOFF=$(PRE_ECO_SIGNOFF)
 	$(MAKE) handoff
-	-signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-grades
+
+# Both speed grades are judged on the same layout, one run after the other,
+# and the own checks run whatever the verdicts. A FAIL or ERROR of either run
+# is noted and fails the target only once the own checks have run; OPEN and
+# PARTIAL exit 0 and pass.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+.PHONY: signoff-grades own-checks
+signoff-grades:
+	@mkdir -p $(dir $(SIGNOFF_FAILED))
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/antshrike_so.toml $(SIGNOFF_FLAGS) || echo "antshrike_so: exit $$?" >> $(SIGNOFF_FAILED)
+	signoff run signoff/antshrike_so_1000.toml $(SIGNOFF_FLAGS) || echo "antshrike_so_1000: exit $$?" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks || echo "own checks: failed" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then sed 's/^/signoff: FAIL /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: no grade failed, own checks passed"
+
+own-checks:
 	$(call run_steps,own checks,$(SIGNOFF_SCRIPTS))

@@ -128,8 +128,13 @@ the reference model's tests, the four-state simulations on the RTL, synthesis, t
 through placement, equivalence of the placed netlist with the RTL, the early
 sign-off of the placed layout and the floorplan check, in about 15 minutes. `make
 signoff` rebuilds every stage from a clean checkout to GDS, the ECO and the
-hand-off views included, runs the whole sign-off and then the project's own checks (scan shift, domains, clock trees, threshold
-mix, flat timing, power-cycle simulations, floorplan). `make handoff` writes the
+hand-off views included. It then runs the whole sign-off at 937.5 MHz
+(signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
+after the other on the same layout, and the project's own checks (scan shift,
+domains, clock trees, threshold mix, flat timing, power-cycle simulations,
+floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
+own check fails, but only after all of them have run; `make signoff-grades` runs
+that part alone on the layout in build/. `make handoff` writes the
 integrator's views (GDS, LEF, Liberty for each power state, UPF, netlists, SPEF,
 SDC) to build/handoff/, and `make handoff-check` reads them back. `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
