@@ -17,9 +17,39 @@ VIEW_DEF         ?= $(VIEW_DIR)/$(TOP).def
 VIEW_GDS         ?= $(VIEW_DIR)/$(TOP).gds
 VIEW_SPEF        ?= $(VIEW_DIR)/$(TOP).spef
 
+# =============================================================================
+# Speed grades
+# =============================================================================
+
+# Each grade has its own sign-off configuration, whose [vars] give its core
+# period, and its own sign-off folder. GRADE=... points the clock-dependent
+# checks at one grade; the default is the 937.5 MHz grade.
+SIGNOFF_GRADES   := antshrike_so antshrike_so_1000
+GRADE            ?= antshrike_so
+grade_period      = $(shell sed -n 's/^core_period_ps *= *"\([0-9.]*\)".*/\1/p' signoff/$(1).toml)
+GRADE_PERIOD_PS  := $(call grade_period,$(GRADE))
+SIGNOFF_OUT      ?= $(BUILD)/signoff/$(GRADE)
+
+# The clock-tree and flat-timing checks once a grade, each with a target of its own
+define grade_checks
+.PHONY: check-clock-tree-$(1) check-flat-$(1)
+check-clock-tree-$(1):
+	$$(MAKE) --no-print-directory check-clock-tree GRADE=$(1)
+
+check-flat-$(1):
+	$$(MAKE) --no-print-directory check-flat GRADE=$(1)
+endef
+$(foreach grade,$(SIGNOFF_GRADES),$(eval $(call grade_checks,$(grade))))
+
+# Fails with a message when the grade has no core period
+define need_grade
+	@test -n "$(GRADE_PERIOD_PS)" || { echo "$(1): no core_period_ps in signoff/$(GRADE).toml"; exit 1; }
+endef
+
 # The checks that signoff/scripts.mk defines, with the threshold check of the
 # Makefile and the power simulations of tests/power
-OWN_CHECKS       := check-scan check-domains check-clock-tree check-vt check-flat power-sim
+OWN_CHECKS       := check-scan check-domains $(addprefix check-clock-tree-,$(SIGNOFF_GRADES)) check-vt \
+                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim
 
 # Fails with a message when a file is missing
 define need_file
@@ -74,30 +104,36 @@ check-domains:
 # Clock trees and utilization
 # =============================================================================
 
-SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
 TREE_CORNERS     := slow fast
+TREE_LOG         := $(OWN_DIR)/clock_tree_$(GRADE)
 
 # Sign-off's extraction of a corner where it exists, else the flow's. Sign-off
 # names its files by process corner (corner_process, in handoff/handoff.mk).
 corner_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(call corner_process,$(1)).spef) $(VIEW_SPEF))
 
+# The grade's period comes after the flow's environment, which holds the
+# period that layout closed at.
 .PHONY: check-clock-tree
 check-clock-tree:
 	$(call need_file,$(VIEW_DEF),check-clock-tree)
+	$(call need_grade,check-clock-tree)
 	@mkdir -p $(OWN_DIR)
-	@rm -f $(OWN_DIR)/clock_tree.log
+	@rm -f $(TREE_LOG).log
 	@$(foreach corner,$(TREE_CORNERS), \
 	    test -s $(call corner_spef,$(corner)) || { echo "check-clock-tree: no parasitics for $(corner)"; exit 1; }; \
-	    echo "check-clock-tree: $(corner) corner with $(call corner_spef,$(corner))"; \
-	    $(LAYOUT_ENV) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) PROJECT=$(CURDIR) CORNER=$(corner) VIEW_DEF=$(abspath $(VIEW_DEF)) \
-	    VIEW_SPEF=$(abspath $(call corner_spef,$(corner))) \
-	    $(PNR) -exit tests/timing/clock_tree.tcl > $(OWN_DIR)/clock_tree_$(corner).log 2>&1 \
-	        || { grep -v STA-1212 $(OWN_DIR)/clock_tree_$(corner).log | tail -10; exit 1; }; \
-	    grep -E '^(Clock tree|Utilization)' $(OWN_DIR)/clock_tree_$(corner).log >> $(OWN_DIR)/clock_tree.log;)
-	@cat $(OWN_DIR)/clock_tree.log
-	@test $$(grep -c '^Clock tree .* registers' $(OWN_DIR)/clock_tree.log) -eq $$((3 * $(words $(TREE_CORNERS)))) \
-	    && test $$(grep -c '^Utilization' $(OWN_DIR)/clock_tree.log) -eq 2 \
+	    echo "check-clock-tree: $(GRADE) at $(GRADE_PERIOD_PS) ps, $(corner) corner with $(call corner_spef,$(corner))"; \
+	    $(LAYOUT_ENV) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) PROJECT=$(CURDIR) \
+	    CORNER=$(corner) VIEW_DEF=$(abspath $(VIEW_DEF)) VIEW_SPEF=$(abspath $(call corner_spef,$(corner))) \
+	    $(PNR) -exit tests/timing/clock_tree.tcl > $(TREE_LOG)_$(corner).log 2>&1 \
+	        || { grep -v STA-1212 $(TREE_LOG)_$(corner).log | tail -10; exit 1; }; \
+	    grep -E '^(Clock period|Clock tree|Utilization)' $(TREE_LOG)_$(corner).log >> $(TREE_LOG).log;)
+	@cat $(TREE_LOG).log
+	@test $$(grep -c '^Clock tree .* registers' $(TREE_LOG).log) -eq $$((3 * $(words $(TREE_CORNERS)))) \
+	    && test $$(grep -c '^Utilization' $(TREE_LOG).log) -eq 2 \
 	    || { echo "check-clock-tree: FAIL, a figure is missing"; exit 1; }
+	@awk '/^Clock period clk / { seen++; if ($$4 != $(GRADE_PERIOD_PS)) wrong++ } \
+	    END { exit !(seen == $(words $(TREE_CORNERS)) && !wrong) }' $(TREE_LOG).log \
+	    || { echo "check-clock-tree: FAIL, clk was not timed at $(GRADE_PERIOD_PS) ps"; exit 1; }
 
 # =============================================================================
 # Flat timing
@@ -109,4 +145,8 @@ check-clock-tree:
 .PHONY: check-flat
 check-flat:
 	$(call need_file,$(VIEW_NETLIST),check-flat)
-	python3 tests/timing/check_flat.py --netlist $(VIEW_NETLIST)
+	$(call need_grade,check-flat)
+	@mkdir -p $(OWN_DIR)
+	@echo "check-flat: $(GRADE) at $(GRADE_PERIOD_PS) ps"
+	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) python3 tests/timing/check_flat.py --netlist $(VIEW_NETLIST) \
+	    | tee $(OWN_DIR)/flat_$(GRADE).log

@@ -11,6 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/func.sdc
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
+puts [format "Clock period clk %.2f ps, clk_axi %.2f ps" \
+        [get_property [get_clocks clk] period] [get_property [get_clocks clk_axi] period]]
 
 # The figures are the trees' own, so the OCV derates of the constraints are
 # taken off.
