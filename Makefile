@@ -169,7 +169,27 @@ macro-views: $(MACRO_VIEWS)
 # The integrator's views of the signed-off layout
 include handoff/handoff.mk
 
-.PHONY: bench early ci ci-bench ci-model ci-equiv signoff
+# The 1000 MHz grade's design file is design.json with that grade's clock
+# periods. It is generated and committed, since sign-off reads it by name, and
+# CI fails when the committed copy is not what the generator writes.
+GRADE_DESIGN       := signoff/antshrike_so_1000.design.json
+GRADE_DESIGN_CHECK := $(BUILD)/signoff/grade_design.json
+GRADE_DESIGN_NS    := $(shell awk 'BEGIN { print $(call grade_period,antshrike_so_1000) / 1000 }')
+
+$(GRADE_DESIGN): design.json signoff/grade_design.py signoff/antshrike_so_1000.toml
+	python3 signoff/grade_design.py --design design.json --core-period-ns $(GRADE_DESIGN_NS) --out $@
+
+.PHONY: grade-design check-grade-design
+grade-design: $(GRADE_DESIGN)
+
+check-grade-design:
+	@mkdir -p $(dir $(GRADE_DESIGN_CHECK))
+	python3 signoff/grade_design.py --design design.json --core-period-ns $(GRADE_DESIGN_NS) --out $(GRADE_DESIGN_CHECK)
+	@diff $(GRADE_DESIGN) $(GRADE_DESIGN_CHECK) \
+	    || { echo "check-grade-design: FAIL, $(GRADE_DESIGN) is stale (make grade-design)"; exit 1; }
+	@echo "check-grade-design: $(GRADE_DESIGN) is current"
+
+.PHONY: bench early ci ci-bench ci-bench-1000 ci-model ci-equiv signoff
 
 bench: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CFG) --only design,bench --out $(BUILD)/signoff/bench
@@ -180,13 +200,19 @@ early: $(PLACED_DEF) $(MACRO_VIEWS)
 ci-bench: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CFG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci
 
+# The bench at the 1000 MHz grade's 1 ns clock
+ci-bench-1000: $(GRADE_DESIGN) $(MACRO_VIEWS)
+	signoff run signoff/antshrike_so_1000.toml --only design,bench --out $(BUILD)/signoff/ci_1000
+
 ci-model:
 	python3 -m pytest -q tests/model
 
 ci-equiv:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
-CI_STEPS ?= ci-bench ci-model power-sim-rtl synth place ci-equiv early check-floorplan
+# The design file is compared before ci-bench-1000 can write it again.
+CI_STEPS ?= check-grade-design ci-bench ci-bench-1000 ci-model power-sim-rtl synth place ci-equiv early \
+            check-floorplan
 
 # Runs every target of a list, so one failure does not hide the next, and
 # counts them: $(call run_steps,LABEL,TARGETS)
@@ -225,7 +251,7 @@ signoff:
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
 .PHONY: signoff-grades own-checks
-signoff-grades:
+signoff-grades: $(GRADE_DESIGN)
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/antshrike_so.toml $(SIGNOFF_FLAGS) || echo "antshrike_so: exit $$?" >> $(SIGNOFF_FAILED)

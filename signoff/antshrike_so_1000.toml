@@ -5,8 +5,10 @@
 
 include = ["signoff/antshrike_so_1000.limits.toml", "signoff/antshrike_so.common.toml"]
 
-# The design file differs from design.json only in the clock periods, so the
+# The design file is generated from design.json by signoff/grade_design.py
+# (make grade-design) and differs from it only in the clock periods, so the
 # bench runs, and the workload's power for IR, are those of the 1 ns clock.
+# Changes go into design.json, and the generated file is written again.
 design  = "signoff/antshrike_so_1000.design.json"
 
 # The same layout as the 937.5 MHz grade

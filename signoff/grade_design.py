@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # grade_design.py
-# Design file of a speed grade from design.json
+# Writes the generated design file of a speed grade
 # -----------------------------------------------------------------------------
 
 import argparse

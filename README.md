@@ -123,10 +123,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks,
+It checks that the generated design file of the 1000 MHz grade
+(signoff/antshrike_so_1000.design.json, written from design.json by `make
+grade-design`) is current, and runs the sign-off command's lock, design, bench,
+coverage and mutants checks, its design and bench checks at the 1000 MHz grade,
 the reference model's tests, the four-state simulations on the RTL, synthesis, the layout flow
 through placement, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout and the floorplan check, in about 15 minutes. `make
+sign-off of the placed layout and the floorplan check, in about 17 minutes. `make
 signoff` rebuilds every stage from a clean checkout to GDS, the ECO and the
 hand-off views included. It then runs the whole sign-off at 937.5 MHz
 (signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
