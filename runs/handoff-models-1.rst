@@ -74,8 +74,8 @@ it passes::
              (axi_wdata[20] hold fall) to +0.00 ps (none) of flat
    handoff-check: 0 failed
 
-The renewed views were committed. The checkout of release candidate 1.0-rc1,
-moved to commit cce5895 with its build kept, wrote LEF and Liberty equal to
+The renewed views were committed. The checkout of release candidate 1.0-rc1
+(commit f9a3a33, run release-1.0-rc1), moved to commit cce5895 with its build kept, wrote LEF and Liberty equal to
 them with `make handoff`, and its `make handoff-check` passed.
 
 4. Not checked

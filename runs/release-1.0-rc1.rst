@@ -1,9 +1,11 @@
 Release candidate 1.0-rc1
 =========================
 
-This candidate, commit f9a3a33, was withdrawn because its timing models failed
-the hand-off readback (section 3). Release 1.0 was made again once the models
-were mended (run records handoff-models-1 and release-1.0).
+Release candidate 1.0-rc1 is commit f9a3a33 of the main branch, and this record,
+run release-1.0-rc1, is its release run. It was withdrawn because its timing
+models failed the hand-off readback (section 3). Release 1.0, commit 4d658a3,
+was made once the models were mended (run records handoff-models-1 and
+release-1.0).
 
 1. Run
 ------

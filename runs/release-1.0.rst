@@ -1,6 +1,10 @@
 Release 1.0
 ===========
 
+Release 1.0 is commit 4d658a3 of the main branch, and this record, run
+release-1.0, is its release run. The repository keeps no release tag, so the
+release is found by that commit.
+
 1. Run
 ------
 

@@ -8,7 +8,8 @@ signoff-6 ran `signoff run signoff/antshrike_so.toml --record` at commit 2501b76
 on the layout that the ECO wrote after its slew repair (commit 4c88e7a), with
 the hand-off views rebuilt from it and committed. The stages had been built with
 eight threads for synthesis and layout. The own checks were left to the release
-run, which rebuilt the same layout from a clean checkout.
+run of release 1.0 (commit 4d658a3, run release-1.0), which rebuilt the same
+layout from a clean checkout.
 
 2. Results
 ----------

@@ -44,17 +44,27 @@ table in runs/runs.csv.
 | About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,810 synthesized, 47,782 placed (planned size corrected to about 40,000) | sign-off size |
 | Coverage and mutants | lines 98.5%, branches 98.7%, mutants 100% and 90.0% | sign-off coverage, mutants |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4d658a3 (tag v1.0). In a clean checkout, `make signoff
-SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release` rebuilt every stage to GDS
-with the ECO and the hand-off views, and its `signoff run
+A release is named by its commit on the main branch and by the run record of its
+release run. The repository keeps no release tags, so a release is rebuilt from a
+checkout of its commit. The releases are listed below.
+
+| Release | Commit | Run record | Grades signed off |
+|---|---|---|---|
+| 1.0-rc1, withdrawn | f9a3a33 | release-1.0-rc1 | 937.5 MHz, before its timing models failed the readback |
+| 1.0 | 4d658a3 | release-1.0 | 937.5 MHz |
+
+For release 1.0, `make signoff SYNTH_THREADS=8 PNR_THREADS=8
+SIGNOFF_FLAGS=--release` in a clean checkout of commit 4d658a3 rebuilt every
+stage to GDS with the ECO and the hand-off views, and its `signoff run
 signoff/antshrike_so.toml --release` gave SIGNOFF PASS with 31 checks. The own
-checks passed 7 of 7 and `make handoff-check` passed (run release-1.0,
-runs/release-1.0.rst). An earlier candidate, commit f9a3a33 (tag v1.0-rc1), was
-withdrawn because its timing models failed the readback (runs/release-1.0-rc1.rst).
-Later commits change only documents, run records and the test inputs, where an
-unused copy of the register-file model was removed.
+checks passed 7 of 7 and `make handoff-check` passed (runs/release-1.0.rst).
+Candidate 1.0-rc1 was withdrawn because its timing models failed the readback
+(runs/release-1.0-rc1.rst). The commits from ec7337c to d4e84db change only
+documents, run records and the test inputs, where an unused copy of the
+register-file model was removed.
+
 `make handoff` writes the views below
 into build/handoff/. The LEF and the Liberty models are also committed in
 handoff/views/, and sign-off compares them with the rebuilt ones. The integration
