@@ -150,3 +150,18 @@ check-flat:
 	@echo "check-flat: $(GRADE) at $(GRADE_PERIOD_PS) ps"
 	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) python3 tests/timing/check_flat.py --netlist $(VIEW_NETLIST) \
 	    | tee $(OWN_DIR)/flat_$(GRADE).log
+
+# =============================================================================
+# Standby power
+# =============================================================================
+
+# Power drawn on VDD_AO with VDD_SO off, at SS, TT and FF and at each grade.
+# A report, not one of the own checks, since the specification sets no limit.
+STANDBY_DIR      := $(OWN_DIR)/standby
+
+.PHONY: standby-power
+standby-power:
+	$(LAYOUT_ENV) PROJECT=$(CURDIR) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) \
+	    python3 tests/standby/standby_power.py --def $(VIEW_DEF) --spef $(VIEW_SPEF) \
+	    --macro-views $(MACRO_VIEW_DIR) --periods $(foreach grade,$(SIGNOFF_GRADES),$(call grade_period,$(grade))) \
+	    --out $(STANDBY_DIR)
