@@ -549,3 +549,46 @@ The views have the following limits, which the integrator must allow for.
 - Sign-off ran design-rule and layout-versus-schematic checks on the signed-off
   layout, not on the hand-off GDS with its added supply pins. The register
   files are empty cells in the GDS (section 2.2).
+
+11. Standby power
+=================
+
+While VDD_SO is off, the block draws power only on VDD_AO, and nearly all of it
+is the power of the two clocks in the always-on domain. The figures are for one
+instance. They come from ``make standby-power`` on the ECO layout of release 1.0
+with the flow's extraction of it (run standby-1), under the following
+conditions.
+
+- clk runs at the grade's core clock and clk_axi at half of it. Both clock
+  trees on VDD_AO toggle up to the always-on registers, 1,487 clock pins.
+- The clock gate of the switched domain is closed, so nothing behind it
+  toggles. The clock gate of the AXI read-data register is closed as well,
+  because no read is under way.
+- No AXI transfer and no power request is in progress, so every data input and
+  every register output on VDD_AO is constant. Each cell's leakage is taken
+  with its inputs at 0 and 1 with equal probability.
+- The switched cells and the register files draw nothing. Their inputs count
+  only as load on the always-on nets that reach them. The clock input nets are
+  charged by the chip's clock drivers and are not counted.
+- Leakage and internal power are the kit's Liberty figures of the corner, and
+  switching power uses the capacitance of the extracted layout.
+
+The power at each corner and grade is given in the following table, in
+microwatts. The corners are those of section 2.1.
+
+=======  ==================  =======  ========  =========  =======
+Corner   Core / AXI clock    Leakage  Internal  Switching  Total
+=======  ==================  =======  ========  =========  =======
+SS       937.5 / 468.75 MHz  32.5     1,118.6   322.6      1,473.7
+SS       1000 / 500 MHz      32.5     1,193.2   344.1      1,569.7
+TT       937.5 / 468.75 MHz  3.8      1,407.0   414.9      1,825.7
+TT       1000 / 500 MHz      3.8      1,500.8   442.6      1,947.1
+FF       937.5 / 468.75 MHz  2.4      1,821.2   532.8      2,356.4
+FF       1000 / 500 MHz      2.4      1,942.6   568.3      2,513.3
+=======  ==================  =======  ========  =========  =======
+
+The clock power grows with the clock frequency, by 1000 / 937.5 from one grade
+to the other, and leakage does not depend on the grade. Leakage is highest at
+SS because its Liberty is at 100 C, while the FF Liberty is at 0 C. The kit has
+no fast corner at a high temperature, so the leakage of a fast die when hot is
+not given here.

@@ -151,7 +151,9 @@ that part alone on the layout in build/. The clock-tree and flat-timing checks r
 once for each grade, with its core period and the parasitics of its own sign-off
 run (`make check-clock-tree GRADE=antshrike_so_1000`). `make handoff` writes the
 integrator's views (GDS, LEF, Liberty for each power state, UPF, netlists, SPEF,
-SDC) to build/handoff/, and `make handoff-check` reads them back. `make model`
+SDC) to build/handoff/, and `make handoff-check` reads them back. `make
+standby-power` reports the power drawn on VDD_AO while VDD_SO is off, at each
+corner and grade (doc/integration.rst, section 11). `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
@@ -173,7 +175,7 @@ repository.
 | flow/ | Layout stages: floorplan, pins, grid, scan, placement, clock tree, routing, finish, ECO |
 | upf/ | Power intent of the two domains |
 | signoff/ | Sign-off configuration, locked limits, the own checks' make fragment and the pending list |
-| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, and their own test inputs in tests/cases/ |
+| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, standby power, and their own test inputs in tests/cases/ |
 | handoff/ | Scripts that write and read back the integrator's views, and the committed LEF and Liberty in handoff/views/ |
 | tools/ | Everything that names the team's tools |
 | doc/ | Specification, interface specification, integration notes, design review, protocol models |
