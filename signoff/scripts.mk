@@ -141,15 +141,15 @@ check-clock-tree:
 
 # Flat timing across a hierarchy has nothing to join in a one-level block; the
 # target says so, and fails if the netlist holds any block beyond the ten
-# register files.
+# register files. That test reads no clock, so the runs of the two grades
+# differ only in their logs.
 .PHONY: check-flat
 check-flat:
 	$(call need_file,$(VIEW_NETLIST),check-flat)
 	$(call need_grade,check-flat)
 	@mkdir -p $(OWN_DIR)
 	@echo "check-flat: $(GRADE) at $(GRADE_PERIOD_PS) ps"
-	CORE_PERIOD_PS=$(GRADE_PERIOD_PS) python3 tests/timing/check_flat.py --netlist $(VIEW_NETLIST) \
-	    | tee $(OWN_DIR)/flat_$(GRADE).log
+	python3 tests/timing/check_flat.py --netlist $(VIEW_NETLIST) | tee $(OWN_DIR)/flat_$(GRADE).log
 
 # =============================================================================
 # Standby power
