@@ -45,3 +45,4 @@ release-1.0-rc1,2026-12-20,f9a3a33,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean 
 handoff-models-1,2026-12-20,7753ec6,handoff,,,,,,,,timing models moved to the layout port timing where the writer reads less (up to 16.84 ps at SS); handoff-check passes
 release-1.0,2026-12-20,4d658a3,eco,0.0088,0.0,0.0250,0,0,6506.6,47782,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks; own checks 7 of 7; handoff-check passes; mutants 100/90%
 standby-1,2026-12-20,fd4399b,eco,,,,,,,,power on VDD_AO (11116 cells) with VDD_SO off at 937.5 / 1000 MHz: SS 1473.7 / 1569.7 uW (leakage 32.5); TT 1825.7 / 1947.1; FF 2356.4 / 2513.3
+make-signoff-1,2026-12-20,17385fe,eco,,,,,,,,scratch copy with the 1000 MHz grade at 1066.65 ps; make signoff-grades with --only parasitics,sdc: 937.5 MHz PARTIAL exit 0; 1000 MHz FAIL on sdc periods; own checks 9 of 9; target failed after them
