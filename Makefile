@@ -246,7 +246,7 @@ signoff:
 
 # Both speed grades are judged on the same layout, one run after the other,
 # and the own checks run whatever the verdicts. A FAIL or ERROR of either run
-# is noted and fails the target only once the own checks have run; OPEN and
+# is noted and fails the target only once the own checks have run. OPEN and
 # PARTIAL exit 0 and pass.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 

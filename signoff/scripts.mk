@@ -23,7 +23,7 @@ VIEW_SPEF        ?= $(VIEW_DIR)/$(TOP).spef
 
 # Each grade has its own sign-off configuration, whose [vars] give its core
 # period, and its own sign-off folder. GRADE=... points the clock-dependent
-# checks at one grade; the default is the 937.5 MHz grade.
+# checks at one grade, by default the 937.5 MHz grade.
 SIGNOFF_GRADES   := antshrike_so antshrike_so_1000
 GRADE            ?= antshrike_so
 grade_period      = $(shell sed -n 's/^core_period_ps *= *"\([0-9.]*\)".*/\1/p' signoff/$(1).toml)

@@ -15,7 +15,7 @@ read_spef $::env(VIEW_SPEF)
 # =============================================================================
 
 # Every cell whose power pin the layout connects to VDD_AO. Fill and tap cells
-# have no devices and no Liberty view; any other cell without one stops the run.
+# have no devices and no Liberty view. Any other cell without one stops the run.
 set always_on {}
 set physical  0
 foreach cell [get_cells *] {
@@ -74,7 +74,7 @@ if {[llength $closed] == 0} {
 }
 puts "standby: corner=$corner closed_gates=[join $closed ,]"
 
-# Every data input and register output is idle; only clk and clk_axi toggle.
+# Every data input and register output is idle, and only the clocks toggle.
 set_power_activity -global -density 0
 set_power_activity -input -density 0
 

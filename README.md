@@ -146,7 +146,7 @@ hand-off views included. It then runs the whole sign-off at 937.5 MHz
 after the other on the same layout, and the project's own checks (scan shift,
 domains, clock trees, threshold mix, flat timing, power-cycle simulations,
 floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
-own check fails, but only after all of them have run; `make signoff-grades` runs
+own check fails, but only after all of them have run. `make signoff-grades` runs
 that part alone on the layout in build/, where check-floorplan first rebuilds the
 placement if its inputs have changed (run make-signoff-1). The clock-tree and flat-timing checks run
 once for each grade, with its core period and the parasitics of its own sign-off
