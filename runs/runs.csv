@@ -54,3 +54,5 @@ rtl-freeze-3,2026-12-20,40c20b8,cts,0.0189,0.0,0.0250,,,6306.4,44667,RTL of the 
 speed-2a,2026-12-20,485316f,eco,0.0232,0.0,0.0250,0,0,6454.8,47081,third RTL freeze with margin 0: sign-off slack at 1000 MHz (937.5 MHz: +89.9 ps)
 speed-2b,2026-12-20,881f6ec,route,0.0251,0.0,0.0248,0,0,6391.1,46095,setup repair margin 25 ps; flow's figure after global route and repair
 speed-2b,2026-12-20,881f6ec,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,sign-off slack at 1000 MHz; worst needed <- needed; clamp enable to l2_ +103.1 ps
+standby-1,2026-12-20,fd4399b,eco,,,,,,,,power on VDD_AO (11116 cells) with VDD_SO off at 937.5 / 1000 MHz: SS 1473.7 / 1569.7 uW (leakage 32.5); TT 1825.7 / 1947.1; FF 2356.4 / 2513.3
+make-signoff-1,2026-12-20,17385fe,eco,,,,,,,,scratch copy with the 1000 MHz grade at 1066.65 ps; make signoff-grades with --only parasitics,sdc: 937.5 MHz PARTIAL exit 0; 1000 MHz FAIL on sdc periods; own checks 9 of 9; target failed after them

@@ -44,17 +44,27 @@ table in runs/runs.csv.
 | About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,810 synthesized, 47,782 placed (planned size corrected to about 40,000) | sign-off size |
 | Coverage and mutants | lines 98.5%, branches 98.7%, mutants 100% and 90.0% | sign-off coverage, mutants |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4d658a3 (tag v1.0). In a clean checkout, `make signoff
-SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release` rebuilt every stage to GDS
-with the ECO and the hand-off views, and its `signoff run
+A release is named by its commit on the main branch and by the run record of its
+release run. The repository keeps no release tags, so a release is rebuilt from a
+checkout of its commit. The releases are listed below.
+
+| Release | Commit | Run record | Grades signed off |
+|---|---|---|---|
+| 1.0-rc1, withdrawn | f9a3a33 | release-1.0-rc1 | 937.5 MHz, before its timing models failed the readback |
+| 1.0 | 4d658a3 | release-1.0 | 937.5 MHz |
+
+For release 1.0, `make signoff SYNTH_THREADS=8 PNR_THREADS=8
+SIGNOFF_FLAGS=--release` in a clean checkout of commit 4d658a3 rebuilt every
+stage to GDS with the ECO and the hand-off views, and its `signoff run
 signoff/antshrike_so.toml --release` gave SIGNOFF PASS with 31 checks. The own
-checks passed 7 of 7 and `make handoff-check` passed (run release-1.0,
-runs/release-1.0.rst). An earlier candidate, commit f9a3a33 (tag v1.0-rc1), was
-withdrawn because its timing models failed the readback (runs/release-1.0-rc1.rst).
-Later commits change only documents, run records and the test inputs, where an
-unused copy of the register-file model was removed.
+checks passed 7 of 7 and `make handoff-check` passed (runs/release-1.0.rst).
+Candidate 1.0-rc1 was withdrawn because its timing models failed the readback
+(runs/release-1.0-rc1.rst). The commits from ec7337c to d4e84db change only
+documents, run records and the test inputs, where an unused copy of the
+register-file model was removed.
+
 `make handoff` writes the views below
 into build/handoff/. The LEF and the Liberty models are also committed in
 handoff/views/, and sign-off compares them with the rebuilt ones. The integration
@@ -124,15 +134,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks,
+It checks that the generated design file of the 1000 MHz grade
+(signoff/antshrike_so_1000.design.json, written from design.json by `make
+grade-design`) is current, and runs the sign-off command's lock, design, bench,
+coverage and mutants checks, its design and bench checks at the 1000 MHz grade,
 the reference model's tests, the four-state simulations on the RTL, synthesis, the layout flow
 through placement, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout and the floorplan check, in about 15 minutes. `make
+sign-off of the placed layout and the floorplan check, in about 17 minutes. `make
 signoff` rebuilds every stage from a clean checkout to GDS, the ECO and the
-hand-off views included, runs the whole sign-off and then the project's own checks (scan shift, domains, clock trees, threshold
-mix, flat timing, power-cycle simulations, floorplan). `make handoff` writes the
+hand-off views included. It then runs the whole sign-off at 937.5 MHz
+(signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
+after the other on the same layout, and the project's own checks (scan shift,
+domains, clock trees, threshold mix, flat timing, power-cycle simulations,
+floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
+own check fails, but only after all of them have run. `make signoff-grades` runs
+that part alone on the layout in build/, where check-floorplan first rebuilds the
+placement if its inputs have changed (run make-signoff-1). The clock-tree and flat-timing checks run
+once for each grade, with its core period and the parasitics of its own sign-off
+run (`make check-clock-tree GRADE=antshrike_so_1000`). `make handoff` writes the
 integrator's views (GDS, LEF, Liberty for each power state, UPF, netlists, SPEF,
-SDC) to build/handoff/, and `make handoff-check` reads them back. `make model`
+SDC) to build/handoff/, and `make handoff-check` reads them back. `make
+standby-power` reports the power drawn on VDD_AO while VDD_SO is off, at each
+corner and grade (Antshrike-SO Integration Notes, section 12). `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
@@ -154,7 +177,7 @@ repository.
 | flow/ | Layout stages: floorplan, pins, grid, scan, placement, clock tree, routing, finish, ECO |
 | upf/ | Power intent of the two domains |
 | signoff/ | Sign-off configuration, locked limits, the own checks' make fragment and the pending list |
-| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, and their own test inputs in tests/cases/ |
+| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, standby power, and their own test inputs in tests/cases/ |
 | handoff/ | Scripts that write and read back the integrator's views, and the committed LEF and Liberty in handoff/views/ |
 | tools/ | Everything that names the team's tools |
 | doc/ | Specification, interface specification, integration notes, design review, protocol models |
