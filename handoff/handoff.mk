@@ -17,16 +17,17 @@ HANDOFF_STATES    := on:func so_off:so_off
 state_name         = $(word 1,$(subst :, ,$(1)))
 state_mode         = $(word 2,$(subst :, ,$(1)))
 
-# Speed grades: core clock (MHz), core period of the constraints (ps) and the
-# name of the grade's hand-off SDC files. The released grade keeps the names
-# without a suffix.
-HANDOFF_GRADES    := 937.5:1066.65:$(TOP) 1000:1000:$(TOP)_1000
-grade_name         = $(word 1,$(subst :, ,$(1)))
-grade_period       = $(word 2,$(subst :, ,$(1)))
-grade_stem         = $(word 3,$(subst :, ,$(1)))
+# Speed grades: core clock (MHz), core period of the constraints (ps), taken
+# from each grade's sign-off configuration by grade_period of
+# signoff/scripts.mk, and the name of the grade's hand-off SDC files. The
+# released grade keeps the names without a suffix.
+HANDOFF_GRADES    := 937.5:$(call grade_period,$(TOP)):$(TOP) 1000:$(call grade_period,$(TOP)_1000):$(TOP)_1000
+handoff_grade_name   = $(word 1,$(subst :, ,$(1)))
+handoff_grade_period = $(word 2,$(subst :, ,$(1)))
+handoff_grade_stem   = $(word 3,$(subst :, ,$(1)))
 HANDOFF_RELEASED  := $(firstword $(HANDOFF_GRADES))
 HANDOFF_SDCS      := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
-                     $(call grade_stem,$(grade)).$(mode)))
+                     $(call handoff_grade_stem,$(grade)).$(mode)))
 
 # Sign-off's parasitics of the signed-off layout, one file a process corner
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/parasitics
@@ -44,7 +45,7 @@ HANDOFF_SOURCE    := $(shell git log -1 --format=%h -- $(HANDOFF_INPUTS) 2>/dev/
 # The views are written at the released grade's period instead: their arcs do
 # not depend on it, and only the models' minimum period moves in the fifth
 # decimal, so they stay equal to the committed ones.
-HANDOFF_ENV        = $(LAYOUT_ENV) CORE_PERIOD_PS=$(call grade_period,$(HANDOFF_RELEASED)) \
+HANDOFF_ENV        = $(LAYOUT_ENV) CORE_PERIOD_PS=$(call handoff_grade_period,$(HANDOFF_RELEASED)) \
                      PROJECT=$(CURDIR) VIEW_DEF=$(abspath $(VIEW_DEF)) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR))
 
 # Runs one view's session; the log's tail shows on failure
@@ -139,9 +140,9 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 
 	# Constraints by mode for each speed grade
 	$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
-	    $(call handoff_session,sdc,$(call grade_stem,$(grade)).$(mode).sdc,MODE=$(mode) \
-	    CORE_PERIOD_PS=$(call grade_period,$(grade)) \
-	    OUT_SDC=$(abspath $(HANDOFF_DIR))/$(call grade_stem,$(grade)).$(mode).sdc)$(newline)))
+	    $(call handoff_session,sdc,$(call handoff_grade_stem,$(grade)).$(mode).sdc,MODE=$(mode) \
+	    CORE_PERIOD_PS=$(call handoff_grade_period,$(grade)) \
+	    OUT_SDC=$(abspath $(HANDOFF_DIR))/$(call handoff_grade_stem,$(grade)).$(mode).sdc)$(newline)))
 
 	# Timing models, a session each, from constraints without their driving cells
 	cp constraints/*.sdc $(HANDOFF_WORK)/constraints/
@@ -163,7 +164,7 @@ handoff: handoff-parasitics $(MACRO_VIEWS)
 
 	# Timing models moved to the layout's port timing
 	python3 handoff/readback.py prepare --liberty $(call handoff_finished,on,typical) \
-	    --sdc-stem $(HANDOFF_DIR)/$(call grade_stem,$(HANDOFF_RELEASED)) \
+	    --sdc-stem $(HANDOFF_DIR)/$(call handoff_grade_stem,$(HANDOFF_RELEASED)) \
 	    --modes $(foreach state,$(HANDOFF_STATES),$(call state_mode,$(state))) --upf $(HANDOFF_DIR)/$(TOP).upf \
 	    --out $(HANDOFF_CALIBRATE)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-calibration
@@ -196,7 +197,7 @@ $(HANDOFF_CHECK)/$(1)/prepared:
 	    --upf $$(HANDOFF_DIR)/$$(TOP).upf --out $$(@D)
 	@touch $$@
 endef
-$(foreach grade,$(HANDOFF_GRADES),$(eval $(call readback_grade,$(call grade_name,$(grade)),$(call grade_stem,$(grade)))))
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call readback_grade,$(call handoff_grade_name,$(grade)),$(call handoff_grade_stem,$(grade)))))
 
 # Flat timing of the hand-off netlist and the wrapper's timing, each state and
 # corner at one grade
@@ -211,7 +212,7 @@ $(HANDOFF_CHECK)/$(4)/model_$(1)_$(3).txt: $(HANDOFF_CHECK)/$(4)/prepared
 	    LIBERTY=$$(HANDOFF_DIR)/$$(TOP)_$(1)_$(3).lib WRAPPER=$$(@D)/wrapper.v SDC=$$(@D)/wrapper_$(2).sdc)
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
-    $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner),$(call grade_name,$(grade)))))))
+    $(call readback_state,$(call state_name,$(state)),$(call state_mode,$(state)),$(corner),$(call handoff_grade_name,$(grade)))))))
 
 # Each grade's constraints of each mode as handed off, at the slow corner
 $(HANDOFF_CHECK)/sdc/%.txt:
@@ -228,8 +229,8 @@ $(HANDOFF_CHECK)/abstract.txt:
 	$(call readback_session,openroad,readback_abstract,LEF=$(HANDOFF_DIR)/$(TOP).lef)
 
 HANDOFF_READBACK := $(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
-                    $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
-                    $(HANDOFF_CHECK)/$(call grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt))) \
+                    $(HANDOFF_CHECK)/$(call handoff_grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
+                    $(HANDOFF_CHECK)/$(call handoff_grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt))) \
                     $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_CHECK)/sdc/$(sdc).txt) \
                     $(HANDOFF_CHECK)/netlist_pg.txt $(HANDOFF_CHECK)/abstract.txt
 
@@ -253,21 +254,21 @@ handoff-check:
 	    || failed=$$((failed + 1)); \
 	$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),$(foreach corner,$(HANDOFF_CORNERS),\
 	python3 handoff/readback.py compare \
-	    --flat $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
-	    --model $(HANDOFF_CHECK)/$(call grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt \
-	    --sdc $(HANDOFF_CHECK)/$(call grade_name,$(grade))/flat_$(call state_mode,$(state)).sdc \
+	    --flat $(HANDOFF_CHECK)/$(call handoff_grade_name,$(grade))/flat_$(call state_name,$(state))_$(corner).txt \
+	    --model $(HANDOFF_CHECK)/$(call handoff_grade_name,$(grade))/model_$(call state_name,$(state))_$(corner).txt \
+	    --sdc $(HANDOFF_CHECK)/$(call handoff_grade_name,$(grade))/flat_$(call state_mode,$(state)).sdc \
 	    --upf $(HANDOFF_DIR)/$(TOP).upf --state $(call state_name,$(state)) --corner $(corner) \
-	    --grade $(call grade_name,$(grade)) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
+	    --grade $(call handoff_grade_name,$(grade)) --optimistic $(MODEL_OPTIMISTIC_PS) --pessimistic $(MODEL_PESSIMISTIC_PS) \
 	    || failed=$$((failed + 1)); ))) \
 	for file in $$(find $(HANDOFF_CHECK) -name '*.summary' | sort); do \
 	    echo "readback: $${file#$(HANDOFF_CHECK)/}: $$(tr '\n' ' ' < $$file)"; \
 	    grep -q '^unannotated_loaded [1-9]' $$file && { echo "readback: FAIL $$file"; failed=$$((failed + 1)); }; \
 	done; \
 	$(foreach grade,$(HANDOFF_GRADES),$(foreach state,$(HANDOFF_STATES),\
-	awk -v period=$(call grade_period,$(grade)) '$$1 == "clk_period" { found = 1; exit ($$2 - period) ^ 2 > 1e-6 } \
-	    END { if (!found) exit 1 }' $(HANDOFF_CHECK)/sdc/$(call grade_stem,$(grade)).$(call state_mode,$(state)).txt.summary \
-	    || { echo "readback: FAIL $(call grade_stem,$(grade)).$(call state_mode,$(state)).sdc does not time clk at \
-	    $(call grade_period,$(grade)) ps"; failed=$$((failed + 1)); }; )) \
+	awk -v period=$(call handoff_grade_period,$(grade)) '$$1 == "clk_period" { found = 1; exit ($$2 - period) ^ 2 > 1e-6 } \
+	    END { if (!found) exit 1 }' $(HANDOFF_CHECK)/sdc/$(call handoff_grade_stem,$(grade)).$(call state_mode,$(state)).txt.summary \
+	    || { echo "readback: FAIL $(call handoff_grade_stem,$(grade)).$(call state_mode,$(state)).sdc does not time clk at \
+	    $(call handoff_grade_period,$(grade)) ps"; failed=$$((failed + 1)); }; )) \
 	cells=$$(find $(HANDOFF_CHECK) -name '*.summary' -exec grep -h '^cells' {} + | sort -u | wc -l); \
 	test $$cells -eq 1 || { echo "readback: FAIL the netlists differ in cell count"; failed=$$((failed + 1)); }; \
 	grep -q '^supply_ports 3' $(HANDOFF_CHECK)/netlist_pg.txt.summary \
