@@ -601,12 +601,12 @@ files keep the names of release 1.0.
 
 While VDD_SO is off, the block draws power only on VDD_AO, and nearly all of it
 is the power of the two clocks in the always-on domain. The figures are for one
-instance. They come from ``make standby-power`` on the ECO layout of release 1.0
-with the flow's extraction of it (run standby-1), under the following
+instance. They come from ``make standby-power`` on the ECO layout of release 1.1
+with the flow's extraction of it (run standby-2), under the following
 conditions.
 
 - clk runs at the grade's core clock and clk_axi at half of it. Both clock
-  trees on VDD_AO toggle up to the always-on registers, 1,487 clock pins.
+  trees on VDD_AO toggle up to the always-on registers, 1,494 clock pins.
 - The clock gate of the switched domain is closed, so nothing behind it
   toggles. The clock gate of the AXI read-data register is closed as well,
   because no read is under way.
@@ -625,12 +625,12 @@ microwatts. The corners are those of section 2.1.
 =======  ==================  =======  ========  =========  =======
 Corner   Core / AXI clock    Leakage  Internal  Switching  Total
 =======  ==================  =======  ========  =========  =======
-SS       937.5 / 468.75 MHz  32.5     1,118.6   322.6      1,473.7
-SS       1000 / 500 MHz      32.5     1,193.2   344.1      1,569.7
-TT       937.5 / 468.75 MHz  3.8      1,407.0   414.9      1,825.7
-TT       1000 / 500 MHz      3.8      1,500.8   442.6      1,947.1
-FF       937.5 / 468.75 MHz  2.4      1,821.2   532.8      2,356.4
-FF       1000 / 500 MHz      2.4      1,942.6   568.3      2,513.3
+SS       937.5 / 468.75 MHz  53.7     1,128.3   327.1      1,509.1
+SS       1000 / 500 MHz      53.7     1,203.6   348.9      1,606.1
+TT       937.5 / 468.75 MHz  6.8      1,420.7   420.6      1,848.1
+TT       1000 / 500 MHz      6.8      1,515.4   448.6      1,970.8
+FF       937.5 / 468.75 MHz  4.3      1,837.5   539.9      2,381.6
+FF       1000 / 500 MHz      4.3      1,959.9   575.9      2,540.1
 =======  ==================  =======  ========  =========  =======
 
 The clock power grows with the clock frequency, by 1000 / 937.5 from one grade

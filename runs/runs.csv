@@ -56,3 +56,4 @@ speed-2b,2026-12-20,881f6ec,route,0.0251,0.0,0.0248,0,0,6391.1,46095,setup repai
 speed-2b,2026-12-20,881f6ec,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,sign-off slack at 1000 MHz; worst needed <- needed; clamp enable to l2_ +103.1 ps
 standby-1,2026-12-20,fd4399b,eco,,,,,,,,power on VDD_AO (11116 cells) with VDD_SO off at 937.5 / 1000 MHz: SS 1473.7 / 1569.7 uW (leakage 32.5); TT 1825.7 / 1947.1; FF 2356.4 / 2513.3
 make-signoff-1,2026-12-20,17385fe,eco,,,,,,,,scratch copy with the 1000 MHz grade at 1066.65 ps; make signoff-grades with --only parasitics,sdc: 937.5 MHz PARTIAL exit 0; 1000 MHz FAIL on sdc periods; own checks 9 of 9; target failed after them
+standby-2,2026-12-20,2b5d099,standby,,,,,,,,VDD_AO power with VDD_SO off on the release 1.1 layout: 1.51 / 1.61 mW at SS and 1.85 / 1.97 mW at TT (937.5 / 1000 MHz); leakage 53.7 uW at SS
