@@ -57,3 +57,5 @@ speed-2b,2026-12-20,881f6ec,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,sign-off slac
 standby-1,2026-12-20,fd4399b,eco,,,,,,,,power on VDD_AO (11116 cells) with VDD_SO off at 937.5 / 1000 MHz: SS 1473.7 / 1569.7 uW (leakage 32.5); TT 1825.7 / 1947.1; FF 2356.4 / 2513.3
 make-signoff-1,2026-12-20,17385fe,eco,,,,,,,,scratch copy with the 1000 MHz grade at 1066.65 ps; make signoff-grades with --only parasitics,sdc: 937.5 MHz PARTIAL exit 0; 1000 MHz FAIL on sdc periods; own checks 9 of 9; target failed after them
 standby-2,2026-12-20,2b5d099,standby,,,,,,,,VDD_AO power with VDD_SO off on the release 1.1 layout: 1.51 / 1.61 mW at SS and 1.85 / 1.97 mW at TT (937.5 / 1000 MHz); leakage 53.7 uW at SS
+signoff-7,2026-12-20,7723936,eco,0.1081,0.0,0.0250,0,0,6457.1,47226,make signoff-grades --record at 937.5 MHz: SIGNOFF PASS 30 checks; IR 1.27/1.24/1.21%; own checks 9 of 9 at both grades
+signoff-7-1000,2026-12-20,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,the same layout at 1000 MHz: SIGNOFF PASS 30 checks; IR 1.35/1.32/1.29% at 37.09 mW; clamp enable to l2_ +103.1 ps
