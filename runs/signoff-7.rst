@@ -33,20 +33,21 @@ Figure                             937.5 MHz              1000 MHz
 =================================  =====================  =====================
 Setup slack, SS, func / so_off     +108.1 / +108.1 ps     +41.4 / +41.4 ps
 Setup slack, SS, shift             +678.3 ps              +678.3 ps
-Hold slack, FF / TT / SS           +25.0 / +38.5 / +55.2 ps
-Clock latency, skew (clk)          326.8 ps, 21.4 ps; port skew 14.3 ps
+Hold slack, FF / TT / SS           +25.0 / +38.5 /        +25.0 / +38.5 /
+                                   +55.2 ps               +55.2 ps
+Clock latency, skew (clk)          326.8 ps, 21.4 ps      326.8 ps, 21.4 ps
+Port skew                          14.3 ps                14.3 ps
 Clamp enable to ``l2_`` outputs    +169.8 ps              +103.1 ps
-Synthesized, placed cells          34,612, 47,226
-Cell area                          6,457.1 um2
-Power (workload, TT)               34.76 mW, macros       37.09 mW, macros
-                                   18.80 mW, at 1.0667    20.06 mW, at 1.0 ns
-                                   ns
+Synthesized, placed cells          34,612, 47,226         34,612, 47,226
+Cell area                          6,457.1 um2            6,457.1 um2
+Workload period                    1.0667 ns              1.0 ns
+Power (workload, TT), macros       34.76 mW, 18.80 mW     37.09 mW, 20.06 mW
 IR drop VDD_SO / VSS / VDD_AO      1.27 / 1.24 / 1.21%    1.35 / 1.32 / 1.29%
-DRC, LVS                           0 markers beyond the stock rules, 0 opens of
-                                   48,399 nets, 0 shorts
-Coverage lines / branches          98.6% / 98.7%
-Mutants all / control              100% / 90% (18 of 20)
-SLVT share                         4.6% (2,159 of 47,226 cells)
+DRC markers beyond stock rules     0                      0
+LVS opens, shorts                  0 of 48,399 nets, 0    0 of 48,399 nets, 0
+Coverage lines / branches          98.6% / 98.7%          98.6% / 98.7%
+Mutants all / control              100% / 90%             100% / 90%
+SLVT share                         4.6% of 47,226 cells   4.6% of 47,226 cells
 =================================  =====================  =====================
 
 The worst setup path at 1000 MHz runs within the always-on counters, from one
