@@ -838,6 +838,10 @@ signoff-3  Grid of section 7.5, register files at the      35.0 mW  1.07%   1.13
            specification's power
 signoff-6  As signoff-3 at depth 80, south bump row at     34.8 mW  1.27%   1.34%  1.21%
            y = 18.48 um
+signoff-7  As signoff-6, layout of release 1.1 at 937.5    34.8 mW  1.27%   1.24%  1.21%
+           MHz
+signoff-7  The same layout at 1000 MHz, register files at  37.1 mW  1.35%   1.32%  1.29%
+           2.134 and 1.28 mW (section 14)
 =========  ==============================================  =======  ======  =====  ======
 
 Runs signoff-1 and ir-grid-5 still count the kit's placeholder macro power on
