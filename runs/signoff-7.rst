@@ -13,6 +13,9 @@ routed layout, and the hand-off views, which were renewed from it and committed
 signoff/antshrike_so_1000.toml --record` one after the other on the same GDS,
 and the own checks at both grades, in 86 minutes. The recorded figures are
 commit 7723936. `make handoff-check` read the views back at both grades.
+When the views were written, the calibration moved the arcs of 1,370 port
+checks of the SS model with both rails on, by at most 2.76 ps (l2_req_valid
+setup rise).
 
 2. Results
 ----------

@@ -98,8 +98,9 @@ Integration Notes describe each view and what it rests on.
 The model writer follows no arc from one cell output to another and takes no
 slew from inputs held by case analysis, so `make handoff` moves each port
 check's arcs to the layout's port timing in the open timer where the writer
-reads more slack (up to 16.8 ps at the completion inputs at SS, run
-handoff-models-1). `make handoff-check` reads every view back in fresh sessions
+reads more slack (up to 16.8 ps at the completion inputs at SS on the layout
+of release 1.0, run handoff-models-1, and up to 2.8 ps at l2_req_valid on that
+of release 1.1, run signoff-7). `make handoff-check` reads every view back in fresh sessions
 of the open tools: a wrapper that instantiates the block from its LEF and
 Liberty is linked and timed in both power states, and its setup and hold slack
 for each transition at each port must lie within 2 ps above and 25 ps below the
