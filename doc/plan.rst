@@ -926,3 +926,188 @@ the faster grade, so their power is taken as 2.134 mW for each 128x64 macro and
 activity runs at the 1.0 ns period. The limit stays 2.4% at the workload's own
 power.
 
+
+15. Clock gating and standby power
+==================================
+
+15.1 Standby
+------------
+
+VDD_SO is off most of the time in current titles, so the block's common state
+is standby. In standby VDD_SO is off, the clamps are enabled, clk and clk_axi
+keep running and the driver polls a few registers. Release 1.1 clocked every
+always-on register in that state although nearly all of them hold, and drew
+1.85 mW on VDD_AO at TT and 937.5 MHz. Release 1.2 gates the always-on register
+banks, gates the rarely loaded register banks of the switched domain and puts
+always-on cells back to RVT where timing allows. Function, ports, outline,
+macros and both grades are unchanged.
+
+The targets of release 1.2 are given in the following table.
+
+==============================================================  ===========  ===========
+Figure                                                          937.5 MHz    1000 MHz
+==============================================================  ===========  ===========
+Standby power on VDD_AO, TT, simulated standby                  0.30 mW      0.32 mW
+Standby leakage on VDD_AO, SS, 100 C                            40 uW        40 uW
+Workload power, TT, the sign-off power check                    33.0 mW      35.2 mW
+==============================================================  ===========  ===========
+
+Standby is simulated on the final netlist as follows. A full-rate workload runs
+first and the block is then powered down through the handshake of section 4.3.
+The standby window that follows lasts at least 20,000 clk cycles. In it pwr_req
+stays high, VDD_SO outputs are unknown, and the driver reads STATUS, COMMITTED
+and the WRITTEN_LO and WRITTEN_HI pair of each stream once every 1,024 clk_axi
+cycles and writes WRITE_OFFSET of one stream once. No other transfer is made.
+The power of the window is taken from its simulated activity, clock pins
+included, on the VDD_AO cells of the final layout with extracted parasitics, at
+SS, TT and FF and at the period of each grade. An activity file that is missing
+or does not cover the window, or that leaves a VDD_AO cell pin unannotated,
+fails the check.
+
+15.2 Always-on clock gates
+--------------------------
+
+Each always-on register bank is clocked through its own clock gate, an
+so_clock_gate whose test enable is scan_en. The registers keep their own load
+conditions behind the gate, so a gate only removes clock edges in which no
+register of its bank would change. The banks and their gate enables are given
+in the following table.
+
+==================================  =======  =====  ==========================================================
+Bank                                Clock    Flops  Gate enable
+==================================  =======  =====  ==========================================================
+Stream s BASE, SIZE, READ_OFFSET    clk_axi  97     reg_write to a configuration register of stream s, or
+                                                    rst_axi
+Stream s counter shadows            clk_axi  64     reg_read of WRITTEN_LO or NEEDED_LO of stream s, or
+                                                    rst_axi
+Read data and read response         clk_axi  33     The read-issue term reg_read, which loads them, or rst_axi
+Write address                       clk_axi  10     axi_awvalid, or rst_axi
+Write data and strobes              clk_axi  36     axi_wvalid, or rst_axi
+Read address                        clk_axi  10     axi_arvalid, or rst_axi
+Stream s WRITE_OFFSET, WRITTEN,     clk      190    so_updates_open, or the one-cycle write strobe to a clk
+NEEDED, COMMITTED                                   register of stream s, or rst
+==================================  =======  =====  ==========================================================
+
+The flop counts are for one stream where the bank is per stream. The gated
+banks hold 1,493 of the 1,526 always-on flops. rst_axi is the synchronized
+clk_axi reset and rst is the delayed copy of the synchronized rst_n that the
+clk registers use (section 3). A gate is therefore open for every cycle of the
+reset that its own registers see. A gate enabled by the synchronized rst_n
+before its delay would pass the two edges after it and block the two edges on
+which the clk banks actually reset.
+
+so_updates_open is a register of the power controller. It is high in every
+state but STOP and OFF. It rises with the entry into RESTORE, before so_rst and
+the clamps are released, and falls with the entry into STOP, one clk cycle
+after the clamps have been enabled in CLAMP. Every allocator update, writer
+commit and WRITE_OFFSET request that crosses the clamps therefore lands with
+the gate open, the last COMMITTED update of the drain included. Between STOP
+and RESTORE the clamps hold every update input at 0, so the clk banks change
+only on a register write or a reset, which open their gate.
+
+The write strobe is the one that loads the clk registers today. reg_write is
+held for one clk_axi cycle, and the strobe is taken in the first clk cycle of
+it, where axi_phase differs from its clk sample phase_seen (section 2). The
+strobe for stream s is high for a write to any of its WRITE_OFFSET, WRITTEN_LO,
+WRITTEN_HI, NEEDED_LO and NEEDED_HI registers, and COMMITTED follows a
+WRITE_OFFSET write in the same edge.
+
+The read data registers are gated by reg_read, the term that loads them. A gate
+on the read channel's valid would miss the cycle in which the data load,
+because arvalid has fallen by then and rvalid has not yet risen. The address and
+data registers of the channels keep their load conditions (the transfer taken,
+or held while the response is pending) behind a gate that opens on the
+channel's valid, so an address that leads its data still waits in its register.
+
+15.3 Free-running registers
+---------------------------
+
+A register whose value opens a gate or forms a strobe that opens one is never
+behind a gate, since a gate would freeze the value that should open it. The
+following registers therefore stay on the free-running clocks.
+
+==========================================  =======  ============================================================
+Registers                                   Clock    Reason
+==========================================  =======  ============================================================
+Power controller, so_updates_open included  clk      Forms so_updates_open, the clamp enables and the SO gate
+Reset synchronizers and the rst delay       both     Form the resets that open every gate
+pwr_req synchronizer                        clk      Feeds the power controller
+phase_seen                                  clk      Forms the write strobe with axi_phase
+axi_phase                                   clk_axi  Forms the write strobe
+AXI4-Lite handshake state                   clk_axi  reg_write, reg_read, readies, valids and error flags form
+                                                     the enables and must follow every channel
+==========================================  =======  ============================================================
+
+STATUS is formed from the power controller and needs no register of its own.
+Inside the switched domain the mbist_en synchronizer and the BIST engine's
+start state stay free-running for the same reason, so BIST starts from a gated
+idle state.
+
+Every gate enable is formed from register outputs by a few gates, or for the
+channel registers from a valid input port inside its 960 ps budget. The gate
+latches its enable before the clock's rising edge at the gate, which is earlier
+than at the bank's flops by the subtree below the gate. An enable's budget is
+therefore the register-to-register budget less that subtree's latency, and it
+is timed as a clock-gating check at both grades.
+
+In shift every gate is open through scan_en. In capture the gates follow their
+functional enables. Scan chains keep to one domain and one clock as before.
+
+15.4 Switched-domain clock gates
+--------------------------------
+
+The workload's power is reduced by gating the banks of the switched domain
+whose enables are rare at the full-rate workload, chosen by clock pin power from
+the instance report of the sign-off power check (run power-1). Synthesis already
+infers gates for enables of 32 bits or more. The line link table, 896 flops in
+128 entries of 7 bits that are written at most once a cycle, is the largest bank
+left ungated and draws about 1 mW at the workload. It is gated in groups of
+entries, each group's gate opened by a link write into the group, and each entry
+keeps its own write enable behind the gate. Further banks follow in the order of
+the report. A bank whose enable arrives late at the 1000 MHz slow corner keeps
+its enable multiplexer and gets no gate. No pipeline stage of the data path is
+added or moved, so latency, throughput and every cycle at the ports stay as
+sections 8 and 9 give them.
+
+15.5 Clock trees and placement
+------------------------------
+
+Each always-on gate is placed in the always-on region beside the bank that it
+clocks, and each switched-domain gate next to its bank. The clock trees balance
+gated and free sinks, so the skew across the offset loop and the clamps, on clk
+and on clk_axi, stays within that of release 1.1, which the project's
+clock-tree check holds.
+
+15.6 Leakage
+------------
+
+Standby leakage on VDD_AO at SS rose from 32.5 uW in release 1.0 to 53.7 uW in
+release 1.1. The rise is traced by cell type and threshold voltage over the
+always-on cells in run power-1. In the ECO stage every always-on cell that is
+not RVT is put back to RVT where the slow corner at 1000 MHz keeps the 25 ps
+repair margin on every path through it, and hold stays met at the fast corner.
+The RVT, LVT and SLVT cells of ASAP7 share one footprint, so the swap needs no
+routing change.
+
+15.7 Verification
+-----------------
+
+The gates are verified by the locked testbench on the RTL and the netlists, and
+by the project's own tests on the RTL and the final netlist listed below.
+
+=============================================  ==================================================================
+Test                                           Checks
+=============================================  ==================================================================
+Standby polling                                Polling reads during standby equal the model, with reads and
+                                               writes back to back and a write address that leads its data
+WRITE_OFFSET in standby                        A write in either clk_axi phase relative to the closing of the
+                                               stream's gate lands in WRITE_OFFSET and COMMITTED
+rst_n alone, minimum width                     In standby and in mid-traffic, every always-on register takes
+                                               its reset value
+rst_axi_n alone                                In standby, every clk_axi register takes its reset value and the
+                                               clk registers keep theirs
+Restore after standby                          Output after restore equals the model from the kept offsets
+BIST from standby                              Memory BIST passes on all ten macros started from a gated idle
+                                               state
+Simulated standby                              The standby power figures of section 15.1
+=============================================  ==================================================================
