@@ -425,3 +425,131 @@ cases below were worked, each against the RTL of release 1.0 as a reference.
        past tag 79, the age of a closed line, COMMITTED's offset register
      - Worked by hand through the RTL. The reorder buffer, the clamps and
        the resets alone in traffic were read, not simulated.
+
+6. Clock-gating review
+======================
+
+The clock gating and standby plan of release 1.2 (Antshrike-SO Specification,
+section 15) was reviewed twice before its RTL. The first review, of the plan,
+found the three cases PR-1 to PR-3, which shaped the bank table. The second had
+only the requirements and the specification with its section 15, and worked
+cases through the gates edge by edge, through so_updates_open against the power
+sequence, the enable timing at 1000 MHz, the line link table gates and the
+clamp interface of release 1.1 with its one update enable for each stream. It
+found the nine faults that follow the first three rows. It found no fault in
+the clamp interface, in so_updates_open against the drain and the restore, or
+in the enable budgets that the specification gives, and it could not check the
+library delays or the clock trunk's power, which the specification does not
+give. The specification was changed as each row says before the RTL was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - PR-1. A read gated on arvalid loads its data one clk_axi edge after the
+       address is taken, when arvalid has fallen and rvalid has not risen, so a
+       poll of STATUS returns the previous read's word. A gate on awvalid alone
+       lets a second address overwrite the first while its data are awaited.
+     - Serious
+     - Read data and response are gated by reg_read, the term that loads them.
+       The address and data registers keep their load conditions behind a gate
+       that opens on the channel's valid (section 15.2).
+     - The locked bench's register tests on RTL and netlists, the standby
+       polling test of the gating tests and the polling checks of the
+       simulated standby.
+   * - PR-2. phase_seen frozen behind the stream's gate: a WRITE_OFFSET write
+       whose axi_phase equals the frozen value forms no strobe and is lost
+       with an OKAY response. A BIST engine gated as a whole never clocks its
+       mbist_en synchronizer.
+     - Serious
+     - Registers that form a strobe or open a gate stay on the free-running
+       clocks (section 15.3).
+     - The WRITE_OFFSET test of the gating tests in both clk_axi phases, and
+       BIST from a gated idle state on the final netlist.
+   * - PR-3. rst_n held low for three clk cycles in standby: a gate opened by
+       the synchronized reset passes the two edges after it, but the clk banks
+       reset on the delayed copy two edges later, so WRITE_OFFSET, WRITTEN,
+       NEEDED and COMMITTED keep old values.
+     - Serious
+     - Each gate is opened by the reset that its own registers use, for the
+       whole of that reset (section 15.2).
+     - The rst_n test at minimum width in standby and mid-traffic, checking
+       every always-on register, on RTL and the final netlist.
+   * - The switched-domain gates have no enable during the 16 cycles of
+       so_rst, so after a restore the link table and the BIST flags keep the
+       unknown values of the unpowered domain, mbist_done reaches its port
+       unknown and a flag that so_idle reads could stop the next drain.
+     - Serious
+     - Every switched-domain gate is also open while so_rst is asserted
+       (section 15.4).
+     - The restore test of the gating tests, which checks mbist_done,
+       mbist_fail and the link table after a restore in four-state
+       simulation, and the power-cycle test on the final netlist.
+   * - mbist_done and mbist_fail behind a BIST gate opened by the
+       synchronized mbist_en stay high after mbist_en falls, and the front end
+       then sends nothing.
+     - Serious
+     - mbist_done and mbist_fail stay on the free-running clock (section
+       15.3).
+     - BIST from a gated idle state, which checks that mbist_done falls on
+       the third or fourth edge and runs BIST a second time.
+   * - The rule that no register forming a gate enable is gated contradicts
+       the gated write and read address registers, which feed the decodes of
+       the bank enables.
+     - Minor
+     - The rule is restated: such a register may be gated if its own gate is
+       open at every edge at which it loads, as the address registers'
+       channel gates are (section 15.3).
+     - The standby polling test's address-before-data writes and
+       back-to-back transfers.
+   * - The test list expected every always-on register to reset under rst_n
+       alone, where the clk_axi registers keep their values, named a BIST run
+       in standby, which needs VDD_SO, and left out each reset in mid-traffic
+       and the first access after each reset.
+     - Minor
+     - The list of section 15.7 expects each reset to act on its own clock's
+       registers only, runs BIST from a gated idle state with both rails on,
+       and adds the mid-traffic and first-access cases.
+     - The reset and first-access tests of the gating tests.
+   * - Synthesis infers gates for enables of 32 bits or more. In the
+       always-on block one would stand in series with a hand-instantiated gate,
+       and the release 1.1 baseline already had one there.
+     - Minor
+     - Synthesis infers gates in the switched domain only, and the always-on
+       block has its instantiated gates alone (section 15.3).
+     - The synthesis report of runs/rtl-freeze-4.rst, which counts the gates
+       in each domain.
+   * - One gate for each stream's clk registers must clock WRITE_OFFSET in
+       the east strip and the counters in the south bar, so its subtree crosses
+       the corner and sets the offset loop's capture clock.
+     - Minor
+     - Each stream has two gates with one enable, one in each arm (section
+       15.2).
+     - The gate placement of the layout and the project's clock-tree check.
+   * - The write strobe's registers axi_phase and phase_seen were not defined,
+       and two flops of each clk bank had no stated load condition.
+     - Minor
+     - Section 2 defines both registers with their resets, and section 15.2
+       names the two all-ones flags and when they load.
+     - The WRITE_OFFSET test of the gating tests and the locked bench's counter
+       tests.
+   * - The RVT swap, which keeps the setup margin on data paths, would swap
+       every clock buffer and gate, which lie on no data path, and move the
+       skew that the plan holds.
+     - Minor
+     - Clock buffers and clock gates are left out of the swap (section 15.6).
+     - The swap's report in the ECO stage and the clock-tree check after it.
+   * - The standby stimulus (reads in a poll, start of the window) and the
+       treatment of the unknown clamp inputs were left open, and the release
+       1.1 figure named no run under the same definition.
+     - Minor
+     - The window starts at the first clk edge after pwr_ack rises, a poll
+       reads 13 registers, and VDD_SO outputs count as 0 without toggles for
+       power (section 15.1). Release 1.1 is measured again under it.
+     - The simulated standby, with the release 1.1 baseline in
+       runs/standby-3.rst.

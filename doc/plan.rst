@@ -183,7 +183,12 @@ block, and its rising edges fall on clk rising edges at the ports. Which clk
 edge carries a clk_axi edge is not known to the block. clk_axi is therefore
 timed as a clock generated from clk, every transfer between the two is a
 single-cycle synchronous path, and a register write from the AXI side reaches a
-clk register through a strobe that lasts exactly one clk cycle.
+clk register through a strobe that lasts exactly one clk cycle. The strobe is
+formed by two registers. axi_phase is a clk_axi register that toggles every
+clk_axi cycle and is reset by rst_axi. phase_seen is its sample on clk, reset by
+rst. The strobe is high in the clk cycle in which the two differ, which is the
+first clk cycle of each clk_axi cycle, and reg_write is held for exactly one
+clk_axi cycle, so each register write lands once.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Sign-off
 applies 5% on-chip variation on top.
@@ -954,10 +959,13 @@ Workload power, TT, the sign-off power check                    33.0 mW      35.
 
 Standby is simulated on the final netlist as follows. A full-rate workload runs
 first and the block is then powered down through the handshake of section 4.3.
-The standby window that follows lasts at least 20,000 clk cycles. In it pwr_req
-stays high, VDD_SO outputs are unknown, and the driver reads STATUS, COMMITTED
-and the WRITTEN_LO and WRITTEN_HI pair of each stream once every 1,024 clk_axi
-cycles and writes WRITE_OFFSET of one stream once. No other transfer is made.
+The standby window starts at the first clk edge after pwr_ack rises and lasts at
+least 20,000 clk cycles. In it pwr_req stays high and the driver makes one poll
+every 1,024 clk_axi cycles, which reads STATUS and then COMMITTED, WRITTEN_LO
+and WRITTEN_HI of each stream, 13 reads in all. It writes WRITE_OFFSET of one
+stream once, and makes no other transfer. VDD_SO outputs are unknown in the
+window for the functional checks. For power they are taken at 0 without toggles,
+as an unpowered driver leaves them.
 The power of the window is taken from its simulated activity, clock pins
 included, on the VDD_AO cells of the final layout with extracted parasitics, at
 SS, TT and FF and at the period of each grade. An activity file that is missing
@@ -984,17 +992,26 @@ Read data and read response         clk_axi  33     The read-issue term reg_read
 Write address                       clk_axi  10     axi_awvalid, or rst_axi
 Write data and strobes              clk_axi  36     axi_wvalid, or rst_axi
 Read address                        clk_axi  10     axi_arvalid, or rst_axi
-Stream s WRITE_OFFSET, WRITTEN,     clk      190    so_updates_open, or the one-cycle write strobe to a clk
-NEEDED, COMMITTED                                   register of stream s, or rst
+Stream s WRITE_OFFSET               clk      30     so_updates_open, or the one-cycle write strobe to a clk
+                                                    register of stream s, or rst
+Stream s WRITTEN, NEEDED,           clk      160    The same as WRITE_OFFSET
+COMMITTED
 ==================================  =======  =====  ==========================================================
 
-The flop counts are for one stream where the bank is per stream. The gated
-banks hold 1,493 of the 1,526 always-on flops. rst_axi is the synchronized
-clk_axi reset and rst is the delayed copy of the synchronized rst_n that the
-clk registers use (section 3). A gate is therefore open for every cycle of the
-reset that its own registers see. A gate enabled by the synchronized rst_n
-before its delay would pass the two edges after it and block the two edges on
-which the clk banks actually reset.
+The flop counts are for one stream where the bank is per stream. The gated banks
+hold 1,493 of the 1,526 always-on flops behind 20 gates. The write offsets lie
+in the east strip and the counters in the south bar (section 7.2), so each
+stream's clk registers have two gates with one enable, each beside its own part.
+The WRITTEN and NEEDED bank also holds two flags that mark bits 31:8 of each
+counter as all ones. A flag loads with a write of the counter's low half or with
+an update that carries into bit 8, so it changes only on edges that load its
+counter.
+
+rst_axi is the synchronized clk_axi reset and rst is the delayed copy of the
+synchronized rst_n that the clk registers use (section 3). A gate is therefore
+open for every cycle of the reset that its own registers see. A gate enabled by
+the synchronized rst_n before its delay would pass the two edges after it and
+block the two edges on which the clk banks actually reset.
 
 so_updates_open is a register of the power controller. It is high in every
 state but STOP and OFF. It rises with the entry into RESTORE, before so_rst and
@@ -1022,9 +1039,12 @@ channel's valid, so an address that leads its data still waits in its register.
 15.3 Free-running registers
 ---------------------------
 
-A register whose value opens a gate or forms a strobe that opens one is never
-behind a gate, since a gate would freeze the value that should open it. The
-following registers therefore stay on the free-running clocks.
+A register whose value opens a gate or forms a strobe that opens one is behind a
+gate only if that gate is open at every edge at which the register loads, since
+a gate would otherwise freeze the value that should open it. The write and read
+address registers are such cases. They load only on a channel handshake, which
+needs the channel's valid and so opens their own gate. The following registers
+stay on the free-running clocks.
 
 ==========================================  =======  ============================================================
 Registers                                   Clock    Reason
@@ -1039,9 +1059,11 @@ AXI4-Lite handshake state                   clk_axi  reg_write, reg_read, readie
 ==========================================  =======  ============================================================
 
 STATUS is formed from the power controller and needs no register of its own.
-Inside the switched domain the mbist_en synchronizer and the BIST engine's
-start state stay free-running for the same reason, so BIST starts from a gated
-idle state.
+Inside the switched domain the mbist_en synchronizer, the BIST engine's start
+state and the mbist_done and mbist_fail registers stay free-running. BIST then
+starts from a gated idle state, and mbist_done and mbist_fail fall on the third
+or fourth clk edge after mbist_en falls, which a gate opened by the synchronized
+mbist_en alone would block.
 
 Every gate enable is formed from register outputs by a few gates, or for the
 channel registers from a valid input port inside its 960 ps budget. The gate
@@ -1053,6 +1075,12 @@ is timed as a clock-gating check at both grades.
 In shift every gate is open through scan_en. In capture the gates follow their
 functional enables. Scan chains keep to one domain and one clock as before.
 
+Synthesis infers gates only in the switched domain, for enables of 32 bits or
+more, with the same ICG cell as so_clock_gate and scan_en joined to its test
+enable in layout. The always-on block has its hand-instantiated gates only, so
+no inferred gate stands in series with them. Release 1.1 had one inferred gate
+there, on the 32 read data flops, which the figures of section 15.1 include.
+
 15.4 Switched-domain clock gates
 --------------------------------
 
@@ -1063,7 +1091,11 @@ infers gates for enables of 32 bits or more. The line link table, 896 flops in
 128 entries of 7 bits that are written at most once a cycle, is the largest bank
 left ungated and draws about 1 mW at the workload. It is gated in groups of
 entries, each group's gate opened by a link write into the group, and each entry
-keeps its own write enable behind the gate. Further banks follow in the order of
+keeps its own write enable behind the gate. Every switched-domain gate is also
+open while so_rst is asserted, so each bank takes its reset values in the 16
+reset cycles of RESTORE and after rst_n. A gate closed through the restore would
+leave its bank unknown after VDD_SO returns, and a flag that so_idle reads could
+then stop the next drain. Further banks follow in the order of
 the report. A bank whose enable arrives late at the 1000 MHz slow corner keeps
 its enable multiplexer and gets no gate. No pipeline stage of the data path is
 added or moved, so latency, throughput and every cycle at the ports stay as
@@ -1083,9 +1115,11 @@ clock-tree check holds.
 
 Standby leakage on VDD_AO at SS rose from 32.5 uW in release 1.0 to 53.7 uW in
 release 1.1. The rise is traced by cell type and threshold voltage over the
-always-on cells in run power-1. In the ECO stage every always-on cell that is
-not RVT is put back to RVT where the slow corner at 1000 MHz keeps the 25 ps
+always-on cells in run power-1. In the ECO stage every always-on logic cell that
+is not RVT is put back to RVT where the slow corner at 1000 MHz keeps the 25 ps
 repair margin on every path through it, and hold stays met at the fast corner.
+Clock buffers and clock gates lie on no data path and are left as the tree built
+them, so the skew of section 15.5 is unchanged by the swap.
 The RVT, LVT and SLVT cells of ASAP7 share one footprint, so the swap needs no
 routing change.
 
@@ -1102,12 +1136,16 @@ Standby polling                                Polling reads during standby equa
                                                writes back to back and a write address that leads its data
 WRITE_OFFSET in standby                        A write in either clk_axi phase relative to the closing of the
                                                stream's gate lands in WRITE_OFFSET and COMMITTED
-rst_n alone, minimum width                     In standby and in mid-traffic, every always-on register takes
-                                               its reset value
-rst_axi_n alone                                In standby, every clk_axi register takes its reset value and the
-                                               clk registers keep theirs
-Restore after standby                          Output after restore equals the model from the kept offsets
-BIST from standby                              Memory BIST passes on all ten macros started from a gated idle
-                                               state
+rst_n alone, minimum width                     In standby and in mid-traffic, every clk register of u_ao takes
+                                               its reset value and every clk_axi register keeps its value
+rst_axi_n alone, minimum width                 In standby and in mid-traffic, every clk_axi register takes its
+                                               reset value and every clk register keeps its value
+First access after each reset                  A read and a write of a clk register and of a clk_axi register
+                                               in the first cycle after each reset ends
+Restore after standby                          Output after restore equals the model from the kept offsets, and
+                                               mbist_done, mbist_fail and the link table are known
+BIST from a gated idle state                   With both rails on and the gates closed, memory BIST passes on all
+                                               ten macros, mbist_done falls on the third or fourth clk edge
+                                               after mbist_en falls, and a second run passes
 Simulated standby                              The standby power figures of section 15.1
 =============================================  ==================================================================
