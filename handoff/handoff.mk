@@ -17,11 +17,12 @@ HANDOFF_STATES    := on:func so_off:so_off
 state_name         = $(word 1,$(subst :, ,$(1)))
 state_mode         = $(word 2,$(subst :, ,$(1)))
 
-# Speed grades: core clock (MHz), core period of the constraints (ps), taken
-# from each grade's sign-off configuration by grade_period of
-# signoff/scripts.mk, and the name of the grade's hand-off SDC files. The
-# released grade keeps the names without a suffix.
-HANDOFF_GRADES    := 937.5:$(call grade_period,$(TOP)):$(TOP) 1000:$(call grade_period,$(TOP)_1000):$(TOP)_1000
+# Speed grades as label (core clock in MHz, to 0.1 MHz), core period (ps) and
+# sign-off configuration, whose name the grade's hand-off SDC files take. The
+# first grade of sign-off is the released one.
+handoff_grade        = $(if $(1),$(shell awk 'BEGIN { printf "%g:$(1):$(2)", int(1e7 / $(1) + 0.5) / 10 }'),\
+                       $(error handoff: no core_period_ps in signoff/$(2).toml))
+HANDOFF_GRADES    := $(foreach grade,$(SIGNOFF_GRADES),$(call handoff_grade,$(call grade_period,$(grade)),$(grade)))
 handoff_grade_name   = $(word 1,$(subst :, ,$(1)))
 handoff_grade_period = $(word 2,$(subst :, ,$(1)))
 handoff_grade_stem   = $(word 3,$(subst :, ,$(1)))
