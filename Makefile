@@ -231,7 +231,8 @@ ci:
 
 # The ECO reads sign-off's own parasitics of the routed layout, then sign-off
 # judges the layout that the ECO wrote. The hand-off views come first, since
-# sign-off compares them with the committed ones.
+# sign-off compares them with the committed ones. The routed DEF's sha256 is
+# kept with the parasitics, and the ECO refuses them for any other DEF.
 PRE_ECO_SIGNOFF := $(BUILD)/signoff/pre_eco
 
 signoff:
@@ -240,6 +241,7 @@ signoff:
 	$(MAKE) macro-views
 	rm -rf $(PRE_ECO_SIGNOFF)
 	signoff run $(SIGNOFF_CFG) -D layout=final --only parasitics --out $(PRE_ECO_SIGNOFF)
+	sha256sum $(FINAL_DEF) > $(PRE_ECO_SIGNOFF)/layout.sha256
 	$(MAKE) eco ECO_SIGNOFF=$(PRE_ECO_SIGNOFF)
 	$(MAKE) handoff
 	$(MAKE) --no-print-directory signoff-grades
