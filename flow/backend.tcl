@@ -17,8 +17,10 @@ set cts(max_skew)          30
 # own, so repair keeps 25 ps; 35 ps added enough buffers to overflow routing.
 set cts(hold_margin)       25
 
-# Repair to zero margin left +12.9 ps after global routing at 1000 MHz, within
-# the spread between the flow's extraction and sign-off's, so setup keeps 25 ps.
+# Repair to zero margin left +12.9 ps after global routing at 1000 MHz (run
+# speed-2a), within the spread between the flow's extraction and sign-off's, so
+# setup keeps 25 ps. Sign-off then read +41.4 ps at 1000 MHz (run speed-2b), and
+# +108.1 ps at 937.5 MHz on that layout rebuilt for the release (run signoff-7).
 set cts(setup_margin)      25
 
 # Routing
