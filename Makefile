@@ -231,8 +231,8 @@ ci:
 
 # The ECO reads sign-off's own parasitics of the routed layout, then sign-off
 # judges the layout that the ECO wrote. The hand-off views come first, since
-# sign-off compares them with the committed ones. The routed DEF's sha256 is
-# kept with the parasitics, and the ECO refuses them for any other DEF.
+# sign-off compares them with the committed ones. The parasitics keep the
+# routed DEF's sha256, which the ECO checks.
 PRE_ECO_SIGNOFF := $(BUILD)/signoff/pre_eco
 
 signoff:

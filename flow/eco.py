@@ -52,12 +52,12 @@ def check_layout(signoff_dir, layout):
     record = pathlib.Path(signoff_dir) / "layout.sha256"
     if not record.is_file():
         sys.exit(f"eco: {record} is missing, so the layout of the parasitics is unknown")
-    recorded = record.read_text().split()[:1]
+    recorded = (record.read_text().split() or ["no hash"])[0]
     with open(layout, "rb") as stream:
         current = hashlib.file_digest(stream, "sha256").hexdigest()
-    if recorded != [current]:
-        sys.exit(f"eco: the parasitics in {signoff_dir} are not of {layout}: {record} gives "
-                 f"{' '.join(recorded) or 'no hash'}, the layout has {current}")
+    if recorded != current:
+        sys.exit(f"eco: the parasitics in {signoff_dir} are not of {layout}: {record} gives {recorded}, "
+                 f"the layout has {current}")
     print(f"eco: the parasitics are of {layout}, sha256 {current}")
 
 
