@@ -69,14 +69,16 @@ endef
 # Parasitics
 # =============================================================================
 
-# Extracted afresh where a corner's file is missing or older than the layout.
-# The layout is a file here, not a target, so the views never rebuild it.
+# Extracted afresh where a corner's file is missing or the layout's sha256 is
+# not the one recorded at the last extraction. The layout is a file here, not a
+# target, so the views never rebuild it.
 .PHONY: handoff-parasitics
 handoff-parasitics:
 	$(call need_file,$(VIEW_DEF),handoff)
-	@fresh=1; for spef in $(HANDOFF_SPEFS); do test $$spef -nt $(VIEW_DEF) || fresh=0; done; \
-	if [ $$fresh = 1 ]; then echo "handoff: parasitics in $(HANDOFF_SIGNOFF) are newer than the layout"; \
-	else rm -rf $(HANDOFF_SIGNOFF) && signoff run $(SIGNOFF_CFG) --only parasitics --out $(HANDOFF_SIGNOFF); fi
+	@if ls $(HANDOFF_SPEFS) > /dev/null 2>&1 && sha256sum --check --status $(HANDOFF_SIGNOFF)/layout.sha256 2> /dev/null; then \
+	    echo "handoff: parasitics in $(HANDOFF_SIGNOFF) match the layout"; \
+	else rm -rf $(HANDOFF_SIGNOFF) && signoff run $(SIGNOFF_CFG) --only parasitics --out $(HANDOFF_SIGNOFF) && \
+	    sha256sum $(VIEW_DEF) > $(HANDOFF_SIGNOFF)/layout.sha256; fi
 	$(foreach spef,$(HANDOFF_SPEFS),$(call need_file,$(spef),handoff)$(newline))
 
 # =============================================================================
