@@ -480,16 +480,18 @@ written.
        whole of that reset (section 15.2).
      - The rst_n test at minimum width in standby and mid-traffic, checking
        every always-on register, on RTL and the final netlist.
-   * - The switched-domain gates have no enable during the 16 cycles of
-       so_rst, so after a restore the link table and the BIST flags keep the
-       unknown values of the unpowered domain, mbist_done reaches its port
-       unknown and a flag that so_idle reads could stop the next drain.
+      * - The switched-domain gates have no enable during the 16 cycles of
+       so_rst, so after a restore the BIST flags keep the unknown values of
+       the unpowered domain, mbist_done reaches its port unknown and a flag
+       that so_idle reads could stop the next drain. The case also named the
+       link table, which has no reset and needs none, since each entry is
+       written before it is read.
      - Serious
      - Every switched-domain gate is also open while so_rst is asserted
        (section 15.4).
-     - The restore test of the gating tests, which checks mbist_done,
-       mbist_fail and the link table after a restore in four-state
-       simulation, and the power-cycle test on the final netlist.
+          - The restore test of the gating tests, which checks every switched
+       register that has a reset after a restore in four-state simulation,
+       and the power-cycle test on the final netlist.
    * - mbist_done and mbist_fail behind a BIST gate opened by the
        synchronized mbist_en stay high after mbist_en falls, and the front end
        then sends nothing.

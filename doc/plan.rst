@@ -1091,11 +1091,12 @@ infers gates for enables of 32 bits or more. The line link table, 896 flops in
 128 entries of 7 bits that are written at most once a cycle, is the largest bank
 left ungated and draws about 1 mW at the workload. It is gated in groups of
 entries, each group's gate opened by a link write into the group, and each entry
-keeps its own write enable behind the gate. Every switched-domain gate is also
-open while so_rst is asserted, so each bank takes its reset values in the 16
-reset cycles of RESTORE and after rst_n. A gate closed through the restore would
-leave its bank unknown after VDD_SO returns, and a flag that so_idle reads could
-then stop the next drain. Further banks follow in the order of
+keeps its own write enable behind the gate. Every switched-domain gate is also open while so_rst is asserted, so each bank
+that has a reset takes its reset values in the 16 reset cycles of RESTORE and
+after rst_n. A gate closed through the restore would leave such a bank unknown
+after VDD_SO returns, and a flag that so_idle reads could then stop the next
+drain. The link table has no reset, as in release 1.1, because each entry is
+written when its line is chained and before it is read. Further banks follow in the order of
 the report. A bank whose enable arrives late at the 1000 MHz slow corner keeps
 its enable multiplexer and gets no gate. No pipeline stage of the data path is
 added or moved, so latency, throughput and every cycle at the ports stay as
@@ -1143,7 +1144,7 @@ rst_axi_n alone, minimum width                 In standby and in mid-traffic, ev
 First access after each reset                  A read and a write of a clk register and of a clk_axi register
                                                in the first cycle after each reset ends
 Restore after standby                          Output after restore equals the model from the kept offsets, and
-                                               mbist_done, mbist_fail and the link table are known
+                                               every switched register that has a reset is known
 BIST from a gated idle state                   With both rails on and the gates closed, memory BIST passes on all
                                                ten macros, mbist_done falls on the third or fourth clk edge
                                                after mbist_en falls, and a second run passes
