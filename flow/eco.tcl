@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Timing ECO on the routed database with incremental routing
+# Timing ECO, incremental routing and threshold recovery
 # -----------------------------------------------------------------------------
 
 source $::env(LAYOUT_FLOW)/load.tcl
@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 
 # Sign-off's own extraction where it is given, else the router's, one file a
 # corner.
+define_process_corner -ext_model_index 0 X
 if {$eco(spef,slow) eq "" || $eco(spef,fast) eq ""} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
   write_spef $layout_dir/8_eco_before.spef
   foreach corner {slow fast} {
@@ -123,10 +123,109 @@ lassign [route_violations $layout_dir/8_eco_drc.rpt] violations fixed_violations
 puts "ECO route: $violations violations, $fixed_violations of them between supply straps or macros alone;\
       $antenna_count antenna violations"
 
-estimate_parasitics -global_routing
-report_stage 8_eco [list drc $violations fixed_drc $fixed_violations antenna $antenna_count touched $touched]
+# =============================================================================
+# Threshold recovery
+# =============================================================================
+
+# The kit's threshold flavours of a cell share their pin shapes, so the swap
+# runs on the routed wires, extracted as the finish stage does.
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $layout_dir/8_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout_dir/8_eco_routed.spef
+}
+
+# Worst setup and hold slack of the paths through a cell, through the nets that
+# drive it and through its loads, since a slower output slew also reaches the
+# paths from its loads' other inputs.
+proc threshold_slacks {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    lappend pins [sta::db_to_sta_pin $iterm]
+    foreach other [$net getITerms] {
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        lappend pins [sta::db_to_sta_pin $other]
+      } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        foreach load_pin [[$other getInst] getITerms] {
+          if {[$load_pin isOutputSignal] && [$load_pin getNet] ne "NULL"} {
+            lappend pins [sta::db_to_sta_pin $load_pin]
+          }
+        }
+      }
+    }
+  }
+  set setup 1e30
+  set hold  1e30
+  foreach pin $pins {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold  [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  list $setup $hold
+}
+
+# Always-on LVT and SLVT cells outside the clock tree, largest leakage first
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![is_always_on $inst] || ![regexp {^(.+)_(L|SL)$} [[$inst getMaster] getName] -> base]} {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  set regular [[ord::get_db] findMaster ${base}_R]
+  if {$clock_cell || $regular eq "NULL"} {
+    continue
+  }
+  set leakage [lindex [sta::instance_power [sta::db_inst_to_sta $inst] [sta::cmd_scene]] 2]
+  lappend candidates [list $inst $regular $leakage]
+}
+
+set setup_before [worst_slack -max -corner slow]
+set hold_before  [worst_slack -min -corner fast]
+set slew_before  [sta::max_slew_violation_count]
+set cap_before   [sta::max_capacitance_violation_count]
+
+# One pass: a cell stays RVT only if every path through it keeps the setup
+# margin and its hold slack stays above the hold margin, or where it was.
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+  lassign $candidate inst regular
+  set flavour [$inst getMaster]
+  set hold_floor [expr {min([lindex [threshold_slacks $inst] 1], $cts(hold_margin))}]
+  $inst swapMaster $regular
+  lassign [threshold_slacks $inst] setup hold
+  if {$setup < $cts(setup_margin) || $hold < $hold_floor} {
+    $inst swapMaster $flavour
+  } else {
+    incr swapped
+  }
+}
+
+# Timing check
+set setup_after [worst_slack -max -corner slow]
+set hold_after  [worst_slack -min -corner fast]
+set slew_after  [sta::max_slew_violation_count]
+set cap_after   [sta::max_capacitance_violation_count]
+puts [format "Threshold recovery: %d of %d always-on cells to RVT, setup %.1f to %.1f ps, hold %.1f to %.1f ps,\
+              slew violations %d to %d, capacitance violations %d to %d" $swapped [llength $candidates] \
+        $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after $cap_before $cap_after]
+set timing_failed [expr {$setup_after < min($setup_before, $cts(setup_margin)) || $hold_after < min($hold_before, 0.0) ||
+                         $slew_after > $slew_before || $cap_after > $cap_before}]
+
+report_stage 8_eco [list drc $violations fixed_drc $fixed_violations antenna $antenna_count touched $touched \
+                      swapped $swapped]
 save_stage 8_eco
 
 if {$violations > 0 || $antenna_count > 0} {
   error "the ECO's route left $violations violations and $antenna_count antenna violations (see 8_eco_drc.rpt)"
+}
+if {$timing_failed} {
+  error "threshold recovery left worse timing or electrical figures (see the line above)"
 }
