@@ -165,3 +165,19 @@ standby-power:
 	    python3 tests/standby/standby_power.py --def $(VIEW_DEF) --spef $(VIEW_SPEF) \
 	    --macro-views $(MACRO_VIEW_DIR) --periods $(foreach grade,$(SIGNOFF_GRADES),$(call grade_period,$(grade))) \
 	    --out $(STANDBY_DIR)
+
+# =============================================================================
+# Power breakdown
+# =============================================================================
+
+# The workload power of each grade's sign-off run by group, module and register
+# bank, and the always-on leakage at SS of each layout that POWER_LAYOUTS names
+# as LABEL:DEF:SYNTHESIZED_NETLIST. A report, not one of the own checks.
+POWER_DIR        := $(OWN_DIR)/power
+POWER_LAYOUTS    ?= layout:$(VIEW_DEF):$(SYNTH_NETLIST)
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(LAYOUT_ENV) PROJECT=$(CURDIR) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) \
+	    python3 tests/power/power_breakdown.py --signoff $(addprefix $(BUILD)/signoff/,$(SIGNOFF_GRADES)) \
+	    $(foreach layout,$(POWER_LAYOUTS),--layout $(subst :, ,$(layout))) --out $(POWER_DIR)
