@@ -60,3 +60,5 @@ standby-2,2026-12-20,2b5d099,standby,,,,,,,,VDD_AO power with VDD_SO off on the 
 signoff-7,2026-12-20,7723936,eco,0.1081,0.0,0.0250,0,0,6457.1,47226,make signoff-grades --record at 937.5 MHz: SIGNOFF PASS 30 checks; IR 1.27/1.24/1.21%; own checks 9 of 9 at both grades
 signoff-7-1000,2026-12-20,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,the same layout at 1000 MHz: SIGNOFF PASS 30 checks; IR 1.35/1.32/1.29% at 37.09 mW; clamp enable to l2_ +103.1 ps
 release-1.1,2026-12-21,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks at 937.5 MHz (+108.1 ps) and at 1000 MHz (+41.4 ps); own checks 9 of 9; handoff-check passes at both grades
+leakage-1,2026-12-21,0aa1caa,eco,0.0987,0.0,0.0245,,0,6457.1,47226,ECO threshold recovery on the release 1.1 database: 1006 of 1519 always-on LVT and SLVT cells to RVT; standby leakage at SS 53.68 to 24.44 uW; signoff --only slack and electrical pass at 937.5 MHz
+leakage-1-1000,2026-12-21,0aa1caa,eco,0.0320,0.0,0.0245,,0,6457.1,47226,the same layout at 1000 MHz: slack and electrical pass (+32.0 ps against +41.4 ps); flow's extraction +25.1 ps
