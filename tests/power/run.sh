@@ -22,41 +22,10 @@ failed=0
 # File lists
 # =============================================================================
 
-# The kit models its regular threshold cells only; the netlist also uses the
-# others, whose models are made under the output folder. The routed netlist
-# also holds filler and tap cells, whose empty models are in empty.v.
-if [ -n "$NETLIST" ]; then
-  python3 tests/power/cell_variants.py "$OUT/cells" "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v"
-  python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/forces.log" || exit 1
-else
-  python3 tests/power/core_forces.py rtl/so_core.sv "$OUT/core_forces.svh" > "$OUT/forces.log" || exit 1
-fi
+source tests/sim_files.sh
+prepare_design || exit 1
 
-# The bench imports the size package, so it is read with a netlist too
-file_list() {
-  local macro_128=$1
-  sim_include_dir "$OUT"
-  if [ -n "$NETLIST" ]; then
-    sim_define SO_NETLIST
-    echo rtl/so_pkg.sv
-    echo "$NETLIST"
-    for cells in "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v" "$OUT"/cells/*.v; do
-      sim_library_line "$cells"
-    done
-    echo rtl/macros/fakeregfile_64x64.v
-    echo "$macro_128"
-  else
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
-      sed "s#^rtl/macros/fakeregfile_128x64.v\$#$macro_128#"
-    sim_library_line "$CELLS/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    sim_library_line "$CELLS/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-  fi
-  echo tb/so_tb_pkg.sv
-  echo tb/antshrike_so_tb.sv
-  echo tests/power/so_power_x_tb.sv
-}
-
-file_list rtl/macros/fakeregfile_128x64.v > "$OUT/design.f"
+design_files rtl/macros/fakeregfile_128x64.v tests/power/so_power_x_tb.sv > "$OUT/design.f"
 
 # Staging macro model with bit 37 of word 127 stuck at one. The fault sits in
 # the last line because the line pool hands out the lowest free line first, so
@@ -69,7 +38,7 @@ if [ "$(grep -c -F "$stuck_read" "$OUT/fakeregfile_128x64_stuck.v")" -ne 1 ]; th
   echo "no read port to fault in rtl/macros/fakeregfile_128x64.v"
   exit 1
 fi
-file_list "$OUT/fakeregfile_128x64_stuck.v" > "$OUT/stuck.f"
+design_files "$OUT/fakeregfile_128x64_stuck.v" tests/power/so_power_x_tb.sv > "$OUT/stuck.f"
 
 # =============================================================================
 # Checks
