@@ -29,9 +29,9 @@ design_files rtl/macros/fakeregfile_128x64.v tests/gating/so_gating_tb.sv > "$OU
 # their Liberty files when the register list is taken from the RTL
 LIBERTY=${LIBERTY:-$FLOW_HOME/platforms/asap7/lib/NLDM}
 if [ -n "$NETLIST" ]; then
-  python3 tests/gating/ao_registers.py "$OUT/ao_registers.svh" --netlist "$NETLIST" > "$OUT/registers.log" 2>&1
+  python3 tests/gating/register_probes.py "$OUT/register_probes.svh" --netlist "$NETLIST" > "$OUT/registers.log" 2>&1
 else
-  python3 tests/gating/ao_registers.py "$OUT/ao_registers.svh" \
+  python3 tests/gating/register_probes.py "$OUT/register_probes.svh" \
     --liberty "$LIBERTY"/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib "$LIBERTY"/asap7sc7p5t_SIMPLE_RVT_TT_nldm_*.lib* \
     > "$OUT/registers.log" 2>&1
 fi

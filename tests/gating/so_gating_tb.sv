@@ -21,7 +21,7 @@ module so_gating_tb;
 `else
   `include "core_forces.svh"
 `endif
-  `include "ao_registers.svh"
+  `include "register_probes.svh"
 
   // ===========================================================================
   // Register map
@@ -63,7 +63,7 @@ module so_gating_tb;
   // Expected register values
   // ===========================================================================
 
-  // The bench's model holds the registers; this bench adds STATUS and the
+  // The bench's model holds the registers. This bench adds STATUS and the
   // counter shadows, which a read of a low half loads.
   string       test;
   bit          powered_down;
@@ -551,8 +551,10 @@ module so_gating_tb;
 
   // While VDD_SO may be absent, every output of the switched domain is forced
   // unknown from ten cycles after pwr_ack until pwr_req falls, as in the
-  // power-cycle test.
+  // power-cycle test. The restore test also makes the link table and the
+  // BIST flags unknown then, which the restore must set again.
   int windows;
+  bit switched_lost;
 
   initial begin
     windows = 0;
@@ -561,6 +563,8 @@ module so_gating_tb;
       repeat (10) @(posedge tb.clk);
       if (tb.pwr_req === 1'b1) begin
         force_outputs();
+        if (switched_lost)
+          switched_unknown();
         windows++;
         wait (tb.pwr_req !== 1'b1);
         release_outputs();
@@ -822,12 +826,14 @@ module so_gating_tb;
     if (acknowledge_phase[0] == acknowledge_phase[1])
       tb.fail("gating: both passes closed the gates on the same clk_axi phase");
 
-    // Deep in standby, in consecutive clk_axi cycles
+    // Deep in standby, with the gaps alternating so that the writes land in
+    // both clk_axi phases
     power_down();
     tb.cycles(40);
     for (int slots = 0; slots < 8; slots++)
-      offset_write_after(slots % STREAMS, 1, 32'h0000_0400 + 32'h40 * slots);
+      offset_write_after(slots % STREAMS, 1 + slots % 2, 32'h0000_0400 + 32'h40 * slots);
     check_registers();
+    check_always_on(SETTLED, 1'b0, "deep in standby");
     $display("offset write: %0d WRITE_OFFSET writes, each read back with COMMITTED", offset_writes);
     configure_streams();
     power_up();
@@ -1068,9 +1074,18 @@ module so_gating_tb;
   // Restore after standby
   // ===========================================================================
 
+  function automatic int unknown_bits(logic [895:0] bits);
+    int count;
+    count = 0;
+    foreach (bits[b])
+      count += $isunknown(bits[b]);
+    return count;
+  endfunction
+
   task automatic test_restore();
     longint      offset;
     logic [31:0] value;
+    switched_lost = 1'b1;
     configure_streams();
     workload(10);
     power_down();
@@ -1086,7 +1101,12 @@ module so_gating_tb;
     repeat (256) tb.axi_slot();
     poll(0);
     check_always_on(SETTLED, 1'b0, "in standby");
+    if (!$isunknown(so_link_table) || so_bist_done !== 1'bx)
+      tb.fail("gating: link table or BIST flags not unknown in standby");
     power_up();
+    if ($isunknown({so_link_table, so_bist_done, so_bist_fail}))
+      tb.fail($sformatf("gating: after the restore %0d link table bits are unknown, BIST flags %b%b",
+                        unknown_bits(so_link_table), so_bist_done, so_bist_fail));
     check_registers();
 
     // The primitives after the restore continue from the kept offsets
@@ -1160,6 +1180,7 @@ module so_gating_tb;
 
   initial begin
     powered_down            = 1'b0;
+    switched_lost           = 1'b0;
     accesses_done           = 0;
     same_cycle_reads        = 0;
     address_leads           = 0;
