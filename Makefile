@@ -155,6 +155,22 @@ power-sim:
 power-sim-rtl:
 	OUT=$(BUILD)/tests/power-rtl bash tests/power/run.sh
 
+# Clock-gating tests in standby, in resets of one domain and in memory BIST,
+# on the RTL or on a netlist
+.PHONY: gating-tests gating-tests-netlist
+gating-tests:
+	OUT=$(BUILD)/tests/gating-rtl bash tests/gating/run.sh
+
+gating-tests-netlist:
+	$(call need_file,$(VIEW_NETLIST),gating-tests-netlist)
+	NETLIST=$(VIEW_NETLIST) OUT=$(BUILD)/tests/gating-netlist bash tests/gating/run.sh
+
+# Faults of the gates planted in a copy of the RTL, each of which its gating
+# test must catch
+.PHONY: gating-faults
+gating-faults:
+	OUT=$(BUILD)/tests/gating-faults bash tests/gating/faults.sh
+
 # Register-file views for sign-off, with the specification's macro power
 MACRO_VIEW_DIR := $(BUILD)/macros
 MACRO_LIBS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeregfile_64x64.lib)
@@ -211,8 +227,8 @@ ci-equiv:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # The design file is compared before ci-bench-1000 can write it again.
-CI_STEPS ?= check-grade-design ci-bench ci-bench-1000 ci-model power-sim-rtl synth place ci-equiv early \
-            check-floorplan
+CI_STEPS ?= check-grade-design ci-bench ci-bench-1000 ci-model power-sim-rtl gating-tests synth place ci-equiv \
+            early check-floorplan
 
 # Runs every target of a list, so one failure does not hide the next, and
 # counts them: $(call run_steps,LABEL,TARGETS)

@@ -47,9 +47,10 @@ define need_grade
 endef
 
 # The checks that signoff/scripts.mk defines, with the threshold check of the
-# Makefile and the power simulations of tests/power
+# Makefile and the power and clock-gating simulations of tests/power and
+# tests/gating
 OWN_CHECKS       := check-scan check-domains $(addprefix check-clock-tree-,$(SIGNOFF_GRADES)) check-vt \
-                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim
+                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim gating-tests-netlist
 
 # Fails with a message when a file is missing
 define need_file
