@@ -132,6 +132,7 @@ module so_ao
     .clk_axi          (clk_axi),
     .rst_axi          (rst_axi),
     .clk_domain_reset (rst_notice),
+    .scan_en          (scan_en),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),
@@ -174,12 +175,15 @@ module so_ao
   logic                     commit_valid;
   logic [STREAM_W-1:0]      commit_stream;
   logic [31:2]              commit_offset;
+  logic [STREAMS-1:0]       counter_clk;
+  logic                     so_updates_open;
 
   so_stream_regs u_stream_regs (
     .clk_axi         (clk_axi),
     .rst_axi         (rst_axi),
-    .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
+    .counter_clk     (counter_clk),
     .reg_write       (reg_write),
     .reg_write_addr  (reg_write_addr),
     .reg_write_data  (reg_write_data),
@@ -205,6 +209,8 @@ module so_ao
   so_counters u_counters (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
+    .so_updates_open  (so_updates_open),
     .axi_phase        (axi_phase),
     .reg_write        (reg_write),
     .reg_write_addr   (reg_write_addr),
@@ -218,7 +224,8 @@ module so_ao
     .written          (written),
     .needed           (needed),
     .offset_write     (cfg_offset_write),
-    .offset_written   (offset_written)
+    .offset_written   (offset_written),
+    .counter_clk      (counter_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -231,17 +238,18 @@ module so_ao
   logic iso_en_east;
 
   so_power_ctrl u_power (
-    .clk          (clk),
-    .rst          (rst),
-    .pwr_req      (pwr_req),
-    .pwr_ack      (pwr_ack),
-    .so_idle      (idle),
-    .so_hold      (so_hold),
-    .so_rst       (so_rst),
-    .clock_enable (clock_enable),
-    .iso_en_south (iso_en_south),
-    .iso_en_east  (iso_en_east),
-    .active       (status_active)
+    .clk             (clk),
+    .rst             (rst),
+    .pwr_req         (pwr_req),
+    .pwr_ack         (pwr_ack),
+    .so_idle         (idle),
+    .so_hold         (so_hold),
+    .so_rst          (so_rst),
+    .clock_enable    (clock_enable),
+    .iso_en_south    (iso_en_south),
+    .iso_en_east     (iso_en_east),
+    .so_updates_open (so_updates_open),
+    .active          (status_active)
   );
 
   so_clock_gate u_so_clock_gate (

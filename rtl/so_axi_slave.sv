@@ -9,6 +9,7 @@ module so_axi_slave
   input  logic        clk_axi,
   input  logic        rst_axi,
   input  logic        clk_domain_reset,
+  input  logic        scan_en,
 
   // AXI4-Lite
   // Registers are whole words, so address bits 1:0 are ignored
@@ -112,10 +113,38 @@ module so_axi_slave
 
   assign axi_bresp = write_error ? RESP_SLVERR : RESP_OKAY;
 
-  always_ff @(posedge clk_axi) begin
+  // Each channel's registers are clocked only while its valid is high, and
+  // still load on the handshake alone, so an address that arrives ahead of its
+  // data stays until the write is taken.
+  logic write_address_open;
+  logic write_data_open;
+  logic write_address_clk;
+  logic write_data_clk;
+
+  assign write_address_open = axi_awvalid | rst_axi;
+  assign write_data_open    = axi_wvalid | rst_axi;
+
+  so_clock_gate u_write_address_gate (
+    .clk         (clk_axi),
+    .enable      (write_address_open),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  so_clock_gate u_write_data_gate (
+    .clk         (clk_axi),
+    .enable      (write_data_open),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
     if (aw_taken) begin
       reg_write_addr <= axi_awaddr[11:2];
     end
+  end
+
+  always_ff @(posedge write_data_clk) begin
     if (w_taken) begin
       reg_write_data <= axi_wdata;
       reg_write_strb <= axi_wstrb;
@@ -148,25 +177,56 @@ module so_axi_slave
     if (rst_axi) begin
       read_pending     <= 1'b0;
       arready_register <= 1'b0;
-      axi_rvalid   <= 1'b0;
-      read_error   <= 1'b0;
+      axi_rvalid       <= 1'b0;
     end else begin
       read_pending     <= read_pending_next;
       arready_register <= ~read_pending_next & ~rvalid_next & ~clk_domain_reset;
-      axi_rvalid   <= rvalid_next;
-      if (reg_read) begin
-        read_error <= ~is_mapped(reg_read_addr);
-      end
+      axi_rvalid       <= rvalid_next;
+    end
+  end
+
+  // The read data load in the cycle of reg_read, when arvalid may have fallen
+  // and rvalid has not risen yet, so their gate opens on reg_read itself.
+  logic read_address_open;
+  logic read_data_open;
+  logic read_address_clk;
+  logic read_data_clk;
+
+  assign read_address_open = axi_arvalid | rst_axi;
+  assign read_data_open    = reg_read | rst_axi;
+
+  so_clock_gate u_read_address_gate (
+    .clk         (clk_axi),
+    .enable      (read_address_open),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  so_clock_gate u_read_data_gate (
+    .clk         (clk_axi),
+    .enable      (read_data_open),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    if (ar_taken) begin
+      reg_read_addr <= axi_araddr[11:2];
+    end
+  end
+
+  always_ff @(posedge read_data_clk) begin
+    if (rst_axi) begin
+      read_error <= 1'b0;
+    end else if (reg_read) begin
+      read_error <= ~is_mapped(reg_read_addr);
     end
   end
 
   assign axi_rresp = read_error ? RESP_SLVERR : RESP_OKAY;
 
   // Unmapped addresses read 0 because every register decodes its own address
-  always_ff @(posedge clk_axi) begin
-    if (ar_taken) begin
-      reg_read_addr <= axi_araddr[11:2];
-    end
+  always_ff @(posedge read_data_clk) begin
     if (reg_read) begin
       axi_rdata <= reg_read_data;
     end

@@ -19,6 +19,9 @@ module so_power_ctrl (
   output logic iso_en_south,
   output logic iso_en_east,
 
+  // Always-on clk banks
+  output logic so_updates_open,
+
   output logic active
 );
 
@@ -100,25 +103,31 @@ module so_power_ctrl (
 
   // Reset enters the powered-down state, so a chip reset never opens the clamps
   // onto an unpowered domain; the restore sequence leaves it.
+  //
+  // so_updates_open has the value of clock_enable. It is a register of its own
+  // because it drives the eight always-on gates of the clk banks in the bar and
+  // the strip, while clock_enable stays beside the switched domain's gate.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= PWR_OFF;
-      count        <= '0;
-      so_hold      <= 1'b1;
-      iso_en_south <= 1'b1;
-      iso_en_east  <= 1'b1;
-      clock_enable <= 1'b0;
-      so_rst       <= 1'b1;
-      pwr_ack      <= 1'b1;
+      state           <= PWR_OFF;
+      count           <= '0;
+      so_hold         <= 1'b1;
+      iso_en_south    <= 1'b1;
+      iso_en_east     <= 1'b1;
+      clock_enable    <= 1'b0;
+      so_rst          <= 1'b1;
+      pwr_ack         <= 1'b1;
+      so_updates_open <= 1'b0;
     end else begin
-      state        <= state_next;
-      count        <= count_next;
-      so_hold      <= state_next != PWR_RUN;
-      iso_en_south <= state_next inside {PWR_CLAMP, PWR_STOP, PWR_OFF, PWR_RESTORE, PWR_RELEASE};
-      iso_en_east  <= state_next inside {PWR_CLAMP, PWR_STOP, PWR_OFF, PWR_RESTORE, PWR_RELEASE};
-      clock_enable <= !(state_next inside {PWR_STOP, PWR_OFF});
-      so_rst       <= state_next inside {PWR_STOP, PWR_OFF, PWR_RESTORE};
-      pwr_ack      <= state_next inside {PWR_OFF, PWR_RESTORE, PWR_RELEASE, PWR_OPEN};
+      state           <= state_next;
+      count           <= count_next;
+      so_hold         <= state_next != PWR_RUN;
+      iso_en_south    <= state_next inside {PWR_CLAMP, PWR_STOP, PWR_OFF, PWR_RESTORE, PWR_RELEASE};
+      iso_en_east     <= state_next inside {PWR_CLAMP, PWR_STOP, PWR_OFF, PWR_RESTORE, PWR_RELEASE};
+      clock_enable    <= !(state_next inside {PWR_STOP, PWR_OFF});
+      so_rst          <= state_next inside {PWR_STOP, PWR_OFF, PWR_RESTORE};
+      pwr_ack         <= state_next inside {PWR_OFF, PWR_RESTORE, PWR_RELEASE, PWR_OPEN};
+      so_updates_open <= !(state_next inside {PWR_STOP, PWR_OFF});
     end
   end
 

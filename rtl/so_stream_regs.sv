@@ -9,8 +9,11 @@ module so_stream_regs
 (
   input  logic                     clk_axi,
   input  logic                     rst_axi,
-  input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
+
+  // Gated clk of each stream's counter bank, for COMMITTED
+  input  logic [STREAMS-1:0]       counter_clk,
 
   // Register access
   input  logic                     reg_write,
@@ -44,7 +47,6 @@ module so_stream_regs
 
   logic [31:0]              write_mask;
   logic [STREAMS-1:0][31:0] stream_read_data;
-  logic [STREAMS-1:0][29:0] committed;
 
   assign write_mask = byte_mask(reg_write_strb);
 
@@ -54,33 +56,50 @@ module so_stream_regs
     // Configuration
     // -------------------------------------------------------------------------
 
-    logic base_lo_write;
-    logic base_hi_write;
-    logic size_write;
-    logic read_offset_write;
+    logic [47:6] base;
+    logic [30:6] size;
+    logic [31:2] read_offset;
+    logic        base_lo_write;
+    logic        base_hi_write;
+    logic        size_write;
+    logic        read_offset_write;
+    logic        config_open;
+    logic        config_clk;
+
+    assign cfg_base[s]        = base;
+    assign cfg_size[s]        = size;
+    assign cfg_read_offset[s] = read_offset;
 
     assign base_lo_write     = reg_write & is_stream_reg(reg_write_addr, 2'(s), REG_BASE_LO);
     assign base_hi_write     = reg_write & is_stream_reg(reg_write_addr, 2'(s), REG_BASE_HI);
     assign size_write        = reg_write & is_stream_reg(reg_write_addr, 2'(s), REG_SIZE);
     assign read_offset_write = reg_write & is_stream_reg(reg_write_addr, 2'(s), REG_READ_OFFSET);
+    assign config_open       = base_lo_write | base_hi_write | size_write | read_offset_write | rst_axi;
 
-    always_ff @(posedge clk_axi) begin
+    so_clock_gate u_config_gate (
+      .clk         (clk_axi),
+      .enable      (config_open),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
       if (rst_axi) begin
-        cfg_base[s]        <= '0;
-        cfg_size[s]        <= '0;
-        cfg_read_offset[s] <= '0;
+        base        <= '0;
+        size        <= '0;
+        read_offset <= '0;
       end else begin
         if (base_lo_write) begin
-          cfg_base[s][31:6] <= (cfg_base[s][31:6] & ~write_mask[31:6]) | (reg_write_data[31:6] & write_mask[31:6]);
+          base[31:6] <= (base[31:6] & ~write_mask[31:6]) | (reg_write_data[31:6] & write_mask[31:6]);
         end
         if (base_hi_write) begin
-          cfg_base[s][47:32] <= (cfg_base[s][47:32] & ~write_mask[15:0]) | (reg_write_data[15:0] & write_mask[15:0]);
+          base[47:32] <= (base[47:32] & ~write_mask[15:0]) | (reg_write_data[15:0] & write_mask[15:0]);
         end
         if (size_write) begin
-          cfg_size[s] <= (cfg_size[s] & ~write_mask[30:6]) | (reg_write_data[30:6] & write_mask[30:6]);
+          size <= (size & ~write_mask[30:6]) | (reg_write_data[30:6] & write_mask[30:6]);
         end
         if (read_offset_write) begin
-          cfg_read_offset[s] <= (cfg_read_offset[s] & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
+          read_offset <= (read_offset & ~write_mask[31:2]) | (reg_write_data[31:2] & write_mask[31:2]);
         end
       end
     end
@@ -91,18 +110,19 @@ module so_stream_regs
 
     // A WRITE_OFFSET write loads the offset it writes and wins over a commit of
     // the same cycle. The writer cancels the commits still on their way.
-    logic commit_load;
+    logic [29:0] committed;
+    logic        commit_load;
 
     assign commit_load = commit_valid & (commit_stream == STREAM_W'(s));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk[s]) begin
       if (rst) begin
-        committed[s] <= '0;
+        committed <= '0;
       end else begin
         if (offset_write[s]) begin
-          committed[s] <= offset_written[s];
+          committed <= offset_written[s];
         end else if (commit_load) begin
-          committed[s] <= commit_offset;
+          committed <= commit_offset;
         end
       end
     end
@@ -115,16 +135,31 @@ module so_stream_regs
     // following high-half read returns one consistent 64-bit value.
     logic [31:0] written_shadow;
     logic [31:0] needed_shadow;
+    logic        written_lo_read;
+    logic        needed_lo_read;
+    logic        shadow_open;
+    logic        shadow_clk;
 
-    always_ff @(posedge clk_axi) begin
+    assign written_lo_read = reg_read & is_stream_reg(reg_read_addr, 2'(s), REG_WRITTEN_LO);
+    assign needed_lo_read  = reg_read & is_stream_reg(reg_read_addr, 2'(s), REG_NEEDED_LO);
+    assign shadow_open     = written_lo_read | needed_lo_read | rst_axi;
+
+    so_clock_gate u_shadow_gate (
+      .clk         (clk_axi),
+      .enable      (shadow_open),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk) begin
       if (rst_axi) begin
         written_shadow <= '0;
         needed_shadow  <= '0;
       end else begin
-        if (reg_read && is_stream_reg(reg_read_addr, 2'(s), REG_WRITTEN_LO)) begin
+        if (written_lo_read) begin
           written_shadow <= written[s][63:32];
         end
-        if (reg_read && is_stream_reg(reg_read_addr, 2'(s), REG_NEEDED_LO)) begin
+        if (needed_lo_read) begin
           needed_shadow <= needed[s][63:32];
         end
       end
@@ -138,16 +173,16 @@ module so_stream_regs
       stream_read_data[s] = '0;
       if (reg_read_addr[11:8] == STREAM_PAGE && reg_read_addr[7:6] == 2'(s)) begin
         case (reg_read_addr[5:2])
-          REG_BASE_LO:      stream_read_data[s] = {cfg_base[s][31:6], 6'b0};
-          REG_BASE_HI:      stream_read_data[s] = {16'b0, cfg_base[s][47:32]};
-          REG_SIZE:         stream_read_data[s] = {1'b0, cfg_size[s], 6'b0};
+          REG_BASE_LO:      stream_read_data[s] = {base[31:6], 6'b0};
+          REG_BASE_HI:      stream_read_data[s] = {16'b0, base[47:32]};
+          REG_SIZE:         stream_read_data[s] = {1'b0, size, 6'b0};
           REG_WRITE_OFFSET: stream_read_data[s] = {write_offset[s], 2'b0};
-          REG_READ_OFFSET:  stream_read_data[s] = {cfg_read_offset[s], 2'b0};
+          REG_READ_OFFSET:  stream_read_data[s] = {read_offset, 2'b0};
           REG_WRITTEN_LO:   stream_read_data[s] = written[s][31:0];
           REG_WRITTEN_HI:   stream_read_data[s] = written_shadow;
           REG_NEEDED_LO:    stream_read_data[s] = needed[s][31:0];
           REG_NEEDED_HI:    stream_read_data[s] = needed_shadow;
-          REG_COMMITTED:    stream_read_data[s] = {committed[s], 2'b0};
+          REG_COMMITTED:    stream_read_data[s] = {committed, 2'b0};
           default:          stream_read_data[s] = '0;
         endcase
       end
