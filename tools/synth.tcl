@@ -87,9 +87,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# Enables of 32 bits and more get ICGs of up to 64 flops each. Their test
-# enable is tied low here and joined to scan_en in layout with the scan flops.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32 -max_bits 64
+# Enables of 32 bits and more in the switched domain get ICGs of up to 64
+# flops each. Their test enable is tied low here and joined to scan_en in layout
+# with the scan flops. The always-on block has its own gates in the RTL, so it
+# gets none here, which keeps a second gate out of series with them.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32 -max_bits 64 u_core
 
 # =============================================================================
 # Constraints
