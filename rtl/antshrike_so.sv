@@ -112,6 +112,7 @@ module antshrike_so
     .so_clk           (so_clk),
     .so_rst           (so_rst),
     .so_hold          (so_hold),
+    .scan_en          (scan_en),
     .cfg_base         (cfg_base),
     .cfg_size         (cfg_size),
     .cfg_write_offset (cfg_write_offset),

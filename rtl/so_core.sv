@@ -9,6 +9,7 @@ module so_core
   input  logic                      so_clk,
   input  logic                      so_rst,
   input  logic                      so_hold,
+  input  logic                      scan_en,
 
   // Stream registers in the always-on block
   input  logic [STREAMS-1:0][47:6]  cfg_base,
@@ -212,6 +213,7 @@ module so_core
   so_line_pool u_pool (
     .clk            (so_clk),
     .rst            (so_rst),
+    .scan_en        (scan_en),
     .pool_line      (pool_line),
     .pool_empty     (pool_empty),
     .pool_pop       (pool_pop),
@@ -314,6 +316,7 @@ module so_core
   so_writer u_writer (
     .clk              (so_clk),
     .rst              (so_rst),
+    .scan_en          (scan_en),
     .place_valid      (place_valid),
     .place_ready      (place_ready),
     .place_drop       (place_drop),

@@ -8,6 +8,7 @@ module so_line_pool
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // Packer side
   output logic [LINE_W-1:0] pool_line,
@@ -27,6 +28,16 @@ module so_line_pool
   output logic              cmp_line_free,
   output logic              pool_all_free
 );
+
+  // ---------------------------------------------------------------------------
+  // Clock groups
+  // ---------------------------------------------------------------------------
+
+  // The flags and the link table are clocked in groups of eight lines, each
+  // through its own gate, which also opens for the whole of the reset.
+  localparam int GROUPS      = 16;
+  localparam int GROUP_LINES = LINES / GROUPS;
+  localparam int GROUP_W     = $clog2(GROUPS);
 
   // ---------------------------------------------------------------------------
   // Free list
@@ -76,15 +87,42 @@ module so_line_pool
   assign take_pushed = free_we & ((pool_pop & flags_empty) | (~pool_pop & count_zero));
   assign keep_pushed = free_we & ~take_pushed;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_flags <= {{(LINES-1){1'b1}}, 1'b0};
-    end else begin
-      for (int line = 0; line < LINES; line++) begin
-        if (keep_pushed && free_line == LINE_W'(line)) begin
-          free_flags[line] <= 1'b1;
-        end else if (take_lowest && lowest_mask[line]) begin
-          free_flags[line] <= 1'b0;
+  // A group is clocked for a push of one of its lines, and for a pop while it
+  // holds the lowest flag.
+  localparam logic [LINES-1:0] FLAGS_RESET = {{(LINES-1){1'b1}}, 1'b0};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_flag_group
+    localparam int FIRST = g * GROUP_LINES;
+
+    logic [GROUP_LINES-1:0] flags;
+    logic                   pushed_here;
+    logic                   popped_here;
+    logic                   flags_open;
+    logic                   flag_clk;
+
+    assign free_flags[FIRST +: GROUP_LINES] = flags;
+
+    assign pushed_here = free_we & (free_line[LINE_W-1 -: GROUP_W] == GROUP_W'(g));
+    assign popped_here = pool_pop & (|flags) & ~flagged_below[FIRST];
+    assign flags_open  = pushed_here | popped_here | rst;
+
+    so_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (flags_open),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      if (rst) begin
+        flags <= FLAGS_RESET[FIRST +: GROUP_LINES];
+      end else begin
+        for (int entry = 0; entry < GROUP_LINES; entry++) begin
+          if (keep_pushed && free_line == LINE_W'(FIRST + entry)) begin
+            flags[entry] <= 1'b1;
+          end else if (take_lowest && lowest_mask[FIRST + entry]) begin
+            flags[entry] <= 1'b0;
+          end
         end
       end
     end
@@ -131,14 +169,39 @@ module so_line_pool
   // Link table
   // ---------------------------------------------------------------------------
 
-  logic [LINE_W-1:0] link_next [LINES];
+  // A group is clocked only for a link write into it, and each entry keeps its
+  // own write enable behind the gate.
+  logic [LINE_W-1:0] link_table [LINES];
 
-  always_ff @(posedge clk) begin
-    if (link_we) begin
-      link_next[link_from] <= link_to;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_link_group
+    localparam int FIRST = g * GROUP_LINES;
+
+    logic [LINE_W-1:0] link_next [GROUP_LINES];
+    logic              links_open;
+    logic              link_clk;
+
+    for (genvar entry = 0; entry < GROUP_LINES; entry++) begin : g_entry
+      assign link_table[FIRST + entry] = link_next[entry];
+    end
+
+    assign links_open = (link_we & (link_from[LINE_W-1 -: GROUP_W] == GROUP_W'(g))) | rst;
+
+    so_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (links_open),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      for (int entry = 0; entry < GROUP_LINES; entry++) begin
+        if (link_we && link_from == LINE_W'(FIRST + entry)) begin
+          link_next[entry] <= link_to;
+        end
+      end
     end
   end
 
-  assign link_read_next = link_next[link_read_line];
+  assign link_read_next = link_table[link_read_line];
 
 endmodule

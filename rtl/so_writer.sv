@@ -9,6 +9,7 @@ module so_writer
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
 
   // Placement from the allocator
   input  logic                     place_valid,
@@ -447,7 +448,28 @@ module so_writer
         open_address[s] <= finished ? merge_next_address : merge_address;
         open_enable[s]  <= finished ? carry_mask : merged_enable;
         open_data[s]    <= open_next_data;
-        open_end_offset[s] <= merge_last ? merge_end_offset : open_end_offset[s];
+      end
+    end
+
+    // The end offset changes only with the merge of a primitive's last line
+    // into this stream, and its gate opens on that from the merge registers.
+    logic [29:0] end_offset;
+    logic        end_offset_open;
+    logic        end_offset_clk;
+
+    assign open_end_offset[s] = end_offset;
+    assign end_offset_open    = (merge_active & merge_select[s] & merge_last) | rst;
+
+    so_clock_gate u_end_offset_gate (
+      .clk         (clk),
+      .enable      (end_offset_open),
+      .test_enable (scan_en),
+      .gated_clk   (end_offset_clk)
+    );
+
+    always_ff @(posedge end_offset_clk) begin
+      if (write_here && merge_last) begin
+        end_offset <= merge_end_offset;
       end
     end
 
