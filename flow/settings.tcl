@@ -37,12 +37,13 @@ set floorplan(tap_distance)    25.0
 
 # Always-on L
 # The strip holds the L2 clamps, the east arm's clamp-enable register and the
-# offset registers; the bar allows for the buffers that placement and repair add.
+# offset registers with their clock gates; the bar allows for the buffers that
+# placement and repair add.
 set floorplan(ao_density)      0.55
 set floorplan(ao_growth)       1.09
 set floorplan(ao_bar_min)      8.1
 set floorplan(ao_strip_width)  10.0
-set floorplan(strip_cells)     {u_ao.u_clamps.g_l2* u_ao.u_power.iso_en_east* u_ao.u_counters.write_offset*}
+set floorplan(strip_cells)     {u_ao.u_clamps.g_l2* u_ao.u_power.iso_en_east* u_ao.u_counters.g_stream*.offset* u_ao.u_counters.g_stream*.u_offset_gate*}
 set floorplan(port_buffer)     BUFx2_ASAP7_75t_R
 
 # Switched regions
