@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 
 # The switched tree starts at the always-on block's clock gate whose output
 # reaches the switched domain; its net holds every switched register and the
-# macros. Gates that synthesis added for always-on register banks stay beside it.
+# macros. The gates of the always-on register banks reach no switched register,
+# so none of them is taken for it.
 proc reaches_switched {inst} {
   foreach net [output_nets $inst] {
     foreach iterm [$net getITerms] {
