@@ -19,72 +19,73 @@ import tempfile
 
 # Every register of u_ao belongs to exactly one group, whose probe the bench
 # compares with its expected value. A path is taken below the top, and {i}
-# stands for the index of a generate block or an array, which runs from 0 to
-# the group's count less one. Synthesis keeps these names, so the same table
-# finds the flops of a netlist.
+# and {j} stand for the indices of generate blocks or arrays, which run up
+# to the group's counts. Synthesis keeps these names, so the same table finds
+# the flops of a netlist.
 GROUPS = [
     # Offsets and counters on clk
-    ("write_offset",        "u_ao.u_counters.write_offset",                     120, 1),
-    ("written",             "u_ao.u_counters.written",                          256, 1),
-    ("needed",              "u_ao.u_counters.needed",                           256, 1),
-    ("written_full",        "u_ao.u_counters.g_stream[{i}].written_middle_full", 1,  4),
-    ("needed_full",         "u_ao.u_counters.g_stream[{i}].needed_middle_full",  1,  4),
-    ("phase_seen",          "u_ao.u_counters.phase_seen",                       1,   1),
-    ("committed",           "u_ao.u_stream_regs.committed",                     120, 1),
+    ("write_offset",        "u_ao.u_counters.g_stream[{i}].offset",             30,  (4,)),
+    ("written",             "u_ao.u_counters.g_stream[{i}].written_count",      64,  (4,)),
+    ("needed",              "u_ao.u_counters.g_stream[{i}].needed_count",       64,  (4,)),
+    ("written_full",        "u_ao.u_counters.g_stream[{i}].written_middle_full", 1,  (4,)),
+    ("needed_full",         "u_ao.u_counters.g_stream[{i}].needed_middle_full",  1,  (4,)),
+    ("phase_seen",          "u_ao.u_counters.phase_seen",                       1,   ()),
+    ("committed",           "u_ao.u_stream_regs.g_stream[{i}].committed",       30,  (4,)),
 
     # Power controller
-    ("power_state",         "u_ao.u_power.state",                               3,   1),
-    ("power_count",         "u_ao.u_power.count",                               4,   1),
-    ("so_hold",             "u_ao.u_power.so_hold",                             1,   1),
-    ("iso_en_south",        "u_ao.u_power.iso_en_south",                        1,   1),
-    ("iso_en_east",         "u_ao.u_power.iso_en_east",                         1,   1),
-    ("clock_enable",        "u_ao.u_power.clock_enable",                        1,   1),
-    ("so_rst",              "u_ao.u_power.so_rst",                              1,   1),
-    ("pwr_ack",             "u_ao.u_power.pwr_ack",                             1,   1),
+    ("power_state",         "u_ao.u_power.state",                               3,   ()),
+    ("power_count",         "u_ao.u_power.count",                               4,   ()),
+    ("so_hold",             "u_ao.u_power.so_hold",                             1,   ()),
+    ("iso_en_south",        "u_ao.u_power.iso_en_south",                        1,   ()),
+    ("iso_en_east",         "u_ao.u_power.iso_en_east",                         1,   ()),
+    ("clock_enable",        "u_ao.u_power.clock_enable",                        1,   ()),
+    ("so_rst",              "u_ao.u_power.so_rst",                              1,   ()),
+    ("pwr_ack",             "u_ao.u_power.pwr_ack",                             1,   ()),
+    ("updates_open",        "u_ao.u_power.so_updates_open",                     1,   ()),
 
     # Synchronizers and the rst delay
-    ("request_sync_1",      "u_ao.u_power.u_req_sync.sync_stage_1",             1,   1),
-    ("request_sync_2",      "u_ao.u_power.u_req_sync.sync_stage_2",             1,   1),
-    ("reset_sync_1",        "u_ao.u_rst_sync.u_sync.sync_stage_1",              1,   1),
-    ("reset_sync_2",        "u_ao.u_rst_sync.u_sync.sync_stage_2",              1,   1),
-    ("axi_reset_sync_1",    "u_ao.u_rst_axi_sync.u_sync.sync_stage_1",          1,   1),
-    ("axi_reset_sync_2",    "u_ao.u_rst_axi_sync.u_sync.sync_stage_2",          1,   1),
-    ("reset_delay",         "u_ao.rst_delay",                                   1,   1),
-    ("reset_delayed",       "u_ao.rst_delayed",                                 1,   1),
+    ("request_sync_1",      "u_ao.u_power.u_req_sync.sync_stage_1",             1,   ()),
+    ("request_sync_2",      "u_ao.u_power.u_req_sync.sync_stage_2",             1,   ()),
+    ("reset_sync_1",        "u_ao.u_rst_sync.u_sync.sync_stage_1",              1,   ()),
+    ("reset_sync_2",        "u_ao.u_rst_sync.u_sync.sync_stage_2",              1,   ()),
+    ("axi_reset_sync_1",    "u_ao.u_rst_axi_sync.u_sync.sync_stage_1",          1,   ()),
+    ("axi_reset_sync_2",    "u_ao.u_rst_axi_sync.u_sync.sync_stage_2",          1,   ()),
+    ("reset_delay",         "u_ao.rst_delay",                                   1,   ()),
+    ("reset_delayed",       "u_ao.rst_delayed",                                 1,   ()),
 
     # Stream configuration and counter shadows on clk_axi
-    ("base",                "u_ao.u_stream_regs.cfg_base",                      168, 1),
-    ("size",                "u_ao.u_stream_regs.cfg_size",                      100, 1),
-    ("read_offset",         "u_ao.u_stream_regs.cfg_read_offset",               120, 1),
-    ("written_shadow",      "u_ao.u_stream_regs.g_stream[{i}].written_shadow",  32,  4),
-    ("needed_shadow",       "u_ao.u_stream_regs.g_stream[{i}].needed_shadow",   32,  4),
+    ("base",                "u_ao.u_stream_regs.g_stream[{i}].base",            42,  (4,)),
+    ("size",                "u_ao.u_stream_regs.g_stream[{i}].size",            25,  (4,)),
+    ("read_offset",         "u_ao.u_stream_regs.g_stream[{i}].read_offset",     30,  (4,)),
+    ("written_shadow",      "u_ao.u_stream_regs.g_stream[{i}].written_shadow",  32,  (4,)),
+    ("needed_shadow",       "u_ao.u_stream_regs.g_stream[{i}].needed_shadow",   32,  (4,)),
 
     # AXI4-Lite slave
-    ("axi_phase",           "u_ao.u_axi.axi_phase",                             1,   1),
-    ("aw_held",             "u_ao.u_axi.aw_held",                               1,   1),
-    ("w_held",              "u_ao.u_axi.w_held",                                1,   1),
-    ("awready",             "u_ao.u_axi.awready_register",                      1,   1),
-    ("wready",              "u_ao.u_axi.wready_register",                       1,   1),
-    ("reg_write",           "u_ao.u_axi.reg_write",                             1,   1),
-    ("bvalid",              "u_ao.u_axi.axi_bvalid",                            1,   1),
-    ("write_error",         "u_ao.u_axi.write_error",                           1,   1),
-    ("read_pending",        "u_ao.u_axi.read_pending",                          1,   1),
-    ("arready",             "u_ao.u_axi.arready_register",                      1,   1),
-    ("rvalid",              "u_ao.u_axi.axi_rvalid",                            1,   1),
-    ("read_error",          "u_ao.u_axi.read_error",                            1,   1),
-    ("write_address",       "u_ao.u_axi.reg_write_addr",                        10,  1),
-    ("write_data",          "u_ao.u_axi.reg_write_data",                        32,  1),
-    ("write_strobe",        "u_ao.u_axi.reg_write_strb",                        4,   1),
-    ("read_address",        "u_ao.u_axi.reg_read_addr",                         10,  1),
-    ("read_data",           "u_ao.u_axi.axi_rdata",                             32,  1),
+    ("axi_phase",           "u_ao.u_axi.axi_phase",                             1,   ()),
+    ("aw_held",             "u_ao.u_axi.aw_held",                               1,   ()),
+    ("w_held",              "u_ao.u_axi.w_held",                                1,   ()),
+    ("awready",             "u_ao.u_axi.awready_register",                      1,   ()),
+    ("wready",              "u_ao.u_axi.wready_register",                       1,   ()),
+    ("reg_write",           "u_ao.u_axi.reg_write",                             1,   ()),
+    ("bvalid",              "u_ao.u_axi.axi_bvalid",                            1,   ()),
+    ("write_error",         "u_ao.u_axi.write_error",                           1,   ()),
+    ("read_pending",        "u_ao.u_axi.read_pending",                          1,   ()),
+    ("arready",             "u_ao.u_axi.arready_register",                      1,   ()),
+    ("rvalid",              "u_ao.u_axi.axi_rvalid",                            1,   ()),
+    ("read_error",          "u_ao.u_axi.read_error",                            1,   ()),
+    ("write_address",       "u_ao.u_axi.reg_write_addr",                        10,  ()),
+    ("write_data",          "u_ao.u_axi.reg_write_data",                        32,  ()),
+    ("write_strobe",        "u_ao.u_axi.reg_write_strb",                        4,   ()),
+    ("read_address",        "u_ao.u_axi.reg_read_addr",                         10,  ()),
+    ("read_data",           "u_ao.u_axi.axi_rdata",                             32,  ()),
 ]
 
 # Registers of the switched domain that the restore must make known again.
 # The bench makes them unknown while VDD_SO is off.
 SWITCHED_GROUPS = [
-    ("link_table",          "u_core.u_pool.link_next[{i}]",                     7,   128),
-    ("bist_done",           "u_core.u_mbist.mbist_done",                        1,   1),
-    ("bist_fail",           "u_core.u_mbist.mbist_fail",                        1,   1),
+    ("link_table",          "u_core.u_pool.g_link_group[{i}].link_next[{j}]",   7,   (16, 8)),
+    ("bist_done",           "u_core.u_mbist.mbist_done",                        1,   ()),
+    ("bist_fail",           "u_core.u_mbist.mbist_fail",                        1,   ()),
 ]
 
 # States of the power controller whose codes the bench expects
@@ -95,14 +96,26 @@ ALWAYS_ON = "u_ao."
 DUT = "tb.dut."
 
 
-def group_paths(path, count):
-    return [path.format(i=i) for i in range(count)] if "{i}" in path else [path]
+def group_size(counts):
+    size = 1
+    for count in counts:
+        size *= count
+    return size
 
 
-# Name pattern of one group: the index of a generate block or array and the
-# bit index are captured
+# Paths of the members of a group in index order, the last index running
+# fastest
+def group_paths(path, counts):
+    if not counts:
+        return [path]
+    if len(counts) == 1:
+        return [path.format(i=i) for i in range(counts[0])]
+    return [path.format(i=i, j=j) for i in range(counts[0]) for j in range(counts[1])]
+
+
+# Name pattern of one group: the indices and the bit index are captured
 def group_pattern(path):
-    text = re.escape(path).replace(r"\{i\}", r"(?P<index>\d+)")
+    text = re.escape(path).replace(r"\{i\}", r"(?P<i>\d+)").replace(r"\{j\}", r"(?P<j>\d+)")
     return re.compile("^" + text + r"(?:\[(?P<bit>\d+)\])?$")
 
 
@@ -135,18 +148,18 @@ def rtl_registers(files, liberty, top):
 def rtl_probes(registers):
     lines = []
     found = {}
-    for name, path, bits, count in GROUPS + SWITCHED_GROUPS:
-        parts = [DUT + part for part in reversed(group_paths(path, count))]
+    for name, path, bits, counts in GROUPS + SWITCHED_GROUPS:
+        parts = [DUT + part for part in reversed(group_paths(path, counts))]
         lines.append("assign %s = %s;" % (probe_name(name), "{" + ", ".join(parts) + "}"))
         if path.startswith(ALWAYS_ON):
-            for part in group_paths(path, count):
+            for part in group_paths(path, counts):
                 found[part[len(ALWAYS_ON):]] = bits
 
     # A forced variable keeps its value after the release until it is next
     # loaded
     lines.append("\ntask automatic switched_unknown();")
-    for name, path, bits, count in SWITCHED_GROUPS:
-        for part in group_paths(path, count):
+    for name, path, bits, counts in SWITCHED_GROUPS:
+        for part in group_paths(path, counts):
             lines.append("  force %s%s = 'x;" % (DUT, part))
             lines.append("  release %s%s;" % (DUT, part))
     lines.append("endtask")
@@ -195,33 +208,37 @@ def netlist_probes(flops):
     unknown = []
     faults = []
     claimed = set()
-    for name, path, bits, count in GROUPS + SWITCHED_GROUPS:
+    for group in GROUPS + SWITCHED_GROUPS:
+        name, path, bits, counts = group
         pattern = group_pattern(path)
+        inner = counts[1] if len(counts) == 2 else 1
         found = []
         for instance, pin in flops.items():
             match = pattern.match(instance.split("$")[0])
             if not match:
                 continue
-            found.append((int(match.group("index") or 0) if "index" in match.groupdict() else 0,
-                          int(match.group("bit") or 0), instance, pin))
+            fields = match.groupdict()
+            index = int(fields.get("i") or 0) * inner + int(fields.get("j") or 0)
+            found.append((index, int(fields["bit"] or 0), instance, pin))
             claimed.add(instance)
 
         # A vector of one dimension keeps its declared bit numbers, such as
         # 11:2, and one of several is numbered from 0
         lowest = min(bit for _, bit, _, _ in found) if found else 0
         members = {index * bits + bit - lowest: (instance, pin) for index, bit, instance, pin in found}
+        width = bits * group_size(counts)
         if not members:
             faults.append("group %s (%s) finds no flop" % (name, path))
             continue
-        if len(members) != bits * count or max(members) >= bits * count:
-            faults.append("group %s (%s) finds %d flops, expected %d" % (name, path, len(members), bits * count))
+        if len(members) != width or max(members) >= width:
+            faults.append("group %s (%s) finds %d flops, expected %d" % (name, path, len(members), width))
             continue
         for index in sorted(members):
             instance, pin = members[index]
             cell = "%s\\%s " % (DUT, instance)
             value = "~%s.QN" % cell if pin == "QN" else "%s.Q" % cell
             lines.append("assign %s[%d] = %s;" % (probe_name(name), index, value))
-            if (name, path, bits, count) in SWITCHED_GROUPS:
+            if group in SWITCHED_GROUPS:
                 unknown.append("  %s.notifier = %s.notifier !== 1'b0 ? 1'b0 : 1'b1;" % (cell, cell))
     lines += ["", "task automatic switched_unknown();"] + unknown + ["endtask"]
 
@@ -282,8 +299,8 @@ def main():
         for state in POWER_STATES:
             out.write("localparam int AO_%s = %d;\n" % (state, codes[state]))
         out.write("\n")
-        for name, path, bits, count in GROUPS + SWITCHED_GROUPS:
-            out.write("wire [%d:0] %s;\n" % (bits * count - 1, probe_name(name)))
+        for name, path, bits, counts in GROUPS + SWITCHED_GROUPS:
+            out.write("wire [%d:0] %s;\n" % (bits * group_size(counts) - 1, probe_name(name)))
         out.write("\n" + "\n".join(lines) + "\n")
     print("%d always-on flops in %d groups" % (flops, len(GROUPS)))
     return 0

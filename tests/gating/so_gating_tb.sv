@@ -463,6 +463,7 @@ module so_gating_tb;
     check_group("SO clock enable", ao_clock_enable, running, 1);
     check_group("so_rst", ao_so_rst, !running, 1);
     check_group("pwr_ack", ao_pwr_ack, !running, 1);
+    check_group("so_updates_open", ao_updates_open, running, 1);
 
     // Synchronizers hold their port's level, and the rst delay is released
     check_group("pwr_req synchronizer 1", ao_request_sync_1, tb.pwr_req, 1);
@@ -1085,6 +1086,8 @@ module so_gating_tb;
   task automatic test_restore();
     longint      offset;
     logic [31:0] value;
+    int          link_unknown;
+    logic [1:0]  flags;
     switched_lost = 1'b1;
     configure_streams();
     workload(10);
@@ -1104,15 +1107,18 @@ module so_gating_tb;
     if (!$isunknown(so_link_table) || so_bist_done !== 1'bx)
       tb.fail("gating: link table or BIST flags not unknown in standby");
     power_up();
-    if ($isunknown({so_link_table, so_bist_done, so_bist_fail}))
-      tb.fail($sformatf("gating: after the restore %0d link table bits are unknown, BIST flags %b%b",
-                        unknown_bits(so_link_table), so_bist_done, so_bist_fail));
+    link_unknown = unknown_bits(so_link_table);
+    flags        = {so_bist_done, so_bist_fail};
     check_registers();
 
     // The primitives after the restore continue from the kept offsets
     workload(12);
     check_always_on(SETTLED, 1'b1, "after the restore");
     $display("restore: stream 2 moved to 0x%08h in standby, %0d bytes written to L2 in all", value, tb.link_bytes);
+    $display("restore: after it %0d of 896 link table bits unknown, BIST flags %b", link_unknown, flags);
+    if (link_unknown != 0 || $isunknown(flags))
+      tb.fail($sformatf("gating: after the restore %0d link table bits are unknown, BIST flags %b", link_unknown,
+                        flags));
   endtask
 
   // ===========================================================================
