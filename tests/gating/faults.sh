@@ -15,7 +15,7 @@ mkdir -p "$OUT"
 # Patch in tests/cases, the test that must fail on it, and a pattern of the
 # failure that it must report
 FAULTS=(
-  "gating_read_data_on_arvalid.patch  standby_poll  axi_rdata|read of 0x"
+  "gating_read_data_on_arvalid.patch  standby_poll  axi_rdata|read of STATUS"
   "gating_phase_seen_gated.patch      offset_write  WRITE_OFFSET|COMMITTED"
   "gating_reset_undelayed.patch       reset_clk     register groups wrong in rst_n"
 )

@@ -54,6 +54,16 @@ module so_gating_tb;
     return address == REG_STATUS || (is_stream_page(address) && (address & 'h3F) <= REG_COMMITTED);
   endfunction
 
+  function automatic string register_name(int address);
+    string names[10] = '{"BASE_LO", "BASE_HI", "SIZE", "WRITE_OFFSET", "READ_OFFSET", "WRITTEN_LO", "WRITTEN_HI",
+                         "NEEDED_LO", "NEEDED_HI", "COMMITTED"};
+    if (address == REG_STATUS)
+      return "STATUS";
+    if (!is_mapped(address))
+      return "unmapped";
+    return $sformatf("%s[%0d]", names[(address & 'h3F) / 4], (address >> 6) & 3);
+  endfunction
+
   // Registers that a write changes, COMMITTED and STATUS being read only
   function automatic bit is_writable(int address);
     return is_stream_page(address) && (address & 'h3F) <= REG_NEEDED_HI;
@@ -268,16 +278,17 @@ module so_gating_tb;
           tb.fail("gating: write response without an accepted write");
         item = writes[b_index];
         if (tb.axi_bresp !== 2'(item.response))
-          tb.fail($sformatf("gating: write of 0x%08h to 0x%03h: bresp %0d, expected %0d", item.data, item.address,
-                            tb.axi_bresp, item.response));
+          tb.fail($sformatf("gating: write of 0x%08h to %s (0x%03h): bresp %0d, expected %0d", item.data,
+                            register_name(item.address), item.address, tb.axi_bresp, item.response));
       end
       if (r_taken) begin
         if (r_index >= reads.size() || reads[r_index].accepted < 0)
           tb.fail("gating: read data without an accepted read");
         item = reads[r_index];
         if (tb.axi_rdata !== item.expected || tb.axi_rresp !== 2'(item.response))
-          tb.fail($sformatf("gating: read of 0x%03h returned 0x%08h with rresp %0d, expected 0x%08h with %0d",
-                            item.address, tb.axi_rdata, tb.axi_rresp, item.expected, item.response));
+          tb.fail($sformatf("gating: read of %s (0x%03h) returned 0x%08h with rresp %0d, expected 0x%08h with %0d",
+                            register_name(item.address), item.address, tb.axi_rdata, tb.axi_rresp, item.expected,
+                            item.response));
       end
 
       tb.step();
