@@ -43,7 +43,8 @@ Output writer      so_writer        SO      Walks the lines, rotates to the dest
                                             merges and issues L2 requests on credits
 Memory BIST        so_mbist         SO      March test of the ten macros through their functional ports
 Always-on block    so_ao            AO      AXI4-Lite slave, stream registers, offsets, counters, power
-                                            controller, reset synchronizers, SO clock gate, clamps
+                                            controller, reset synchronizers, SO clock gate, bank clock
+                                            gates, clamps
 =================  ===============  ======  ============================================================
 
 The top module antshrike_so contains two instances. u_core (so_core) holds every
@@ -159,7 +160,10 @@ the queue and that register, and wins over a commit in COMMITTED's own cycle.
 u_ao contains the AXI4-Lite slave and the stream configuration registers on
 clk_axi, the write offsets, vertex counters and power controller on clk, the
 reset synchronizers, the SO clock gate, the two clamp-enable registers
-(iso_en_south and iso_en_east) and every clamp gate.
+(iso_en_south and iso_en_east) and every clamp gate. Its register banks are
+clocked through 20 clock gates of their own, while the power controller, the
+synchronizers and the AXI4-Lite handshake state run on the free-running clocks
+(section 15.2).
 
 2. Clocks
 =========
@@ -199,7 +203,9 @@ L-shaped always-on region. The SO tree hangs below so_clock_gate in u_ao, an
 always-on integrated clock gate that the power controller closes during
 power-down. Its test enable is scan_en. clk_axi reaches AO sinks only. The
 latency of the SO tree is balanced against the AO tree of clk, because the
-offset loop and every clamped signal cross between them.
+offset loop and every clamped signal cross between them. Within both trees, the
+always-on register banks and the rarely loaded banks of the switched domain
+are clocked through gates of their own (section 15).
 
 3. Resets
 =========
@@ -999,7 +1005,7 @@ COMMITTED
 ==================================  =======  =====  ==========================================================
 
 The flop counts are for one stream where the bank is per stream. The gated banks
-hold 1,493 of the 1,526 always-on flops behind 20 gates. The write offsets lie
+hold 1,493 of the 1,527 always-on flops behind 20 gates. The write offsets lie
 in the east strip and the counters in the south bar (section 7.2), so each
 stream's clk registers have two gates with one enable, each beside its own part.
 The WRITTEN and NEEDED bank also holds two flags that mark bits 31:8 of each
