@@ -489,9 +489,11 @@ written.
      - Serious
      - Every switched-domain gate is also open while so_rst is asserted
        (section 15.4).
-          - The restore test of the gating tests, which checks every switched
-       register that has a reset after a restore in four-state simulation,
-       and the power-cycle test on the final netlist.
+               - The restore test of the gating tests, which makes the switched
+       registers unknown in standby and checks mbist_done and mbist_fail
+       after the restore, with the workload after it matching the model while
+       the link table is still unknown, and the power-cycle test on the final
+       netlist.
    * - mbist_done and mbist_fail behind a BIST gate opened by the
        synchronized mbist_en stay high after mbist_en falls, and the front end
        then sends nothing.

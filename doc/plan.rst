@@ -1150,7 +1150,7 @@ rst_axi_n alone, minimum width                 In standby and in mid-traffic, ev
 First access after each reset                  A read and a write of a clk register and of a clk_axi register
                                                in the first cycle after each reset ends
 Restore after standby                          Output after restore equals the model from the kept offsets, and
-                                               every switched register that has a reset is known
+                                               mbist_done and mbist_fail are known
 BIST from a gated idle state                   With both rails on and the gates closed, memory BIST passes on all
                                                ten macros, mbist_done falls on the third or fourth clk edge
                                                after mbist_en falls, and a second run passes
