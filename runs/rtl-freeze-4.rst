@@ -29,21 +29,21 @@ or moved, so latency, throughput and every port cycle stay.
 
 The commits are listed in the following table.
 
-=======  ==========================================================  ===========================================
-Commit   Change                                                      Reason
-=======  ==========================================================  ===========================================
-a66414d  20 always-on gates, so_updates_open in the power            Specification, sections 15.2 and 15.3;
-         controller, each bank in its stream's own block             review PR-1 to PR-3; standby-2
-d3dfcbd  Synthesis infers gates in u_core only                       Specification, section 15.3: no inferred
-                                                                     gate in series with an always-on gate
-28ecea9  Link table and free flags in 16 gated groups of eight       Specification, section 15.4; the power
-         lines, each stream's end offset behind its own gate         report above
-2101c34  The strip's cell patterns follow the renamed offset         Specification, section 15.2: each gate
-         registers and take their gates                              beside its bank
-39a5480  Comment of the clock tree script on the always-on gates     Accuracy after a66414d
-89eec54  Specification, sections 1.1, 1.5 and 2 name the bank        so_updates_open is a new always-on flop,
-         gates, and section 15.2 counts 1,527 always-on flops        so section 15.2's 1,526 was one short
-=======  ==========================================================  ===========================================
+========  ==========================================================  ===========================================
+Commit    Change                                                      Reason
+========  ==========================================================  ===========================================
+a66414d   20 always-on gates, so_updates_open in the power            Specification, sections 15.2 and 15.3;
+          controller, each bank in its stream's own block             review PR-1 to PR-3; standby-2
+d3dfcbd   Synthesis infers gates in u_core only                       Specification, section 15.3: no inferred
+                                                                      gate in series with an always-on gate
+28ecea9   Link table and free flags in 16 gated groups of eight       Specification, section 15.4; the power
+          lines, each stream's end offset behind its own gate         report above
+2101c34   The strip's cell patterns follow the renamed offset         Specification, section 15.2: each gate
+          registers and take their gates                              beside its bank
+39a5480   Comment of the clock tree script on the always-on gates     Accuracy after a66414d
+89eec54   Specification, sections 1.1, 1.5 and 2 name the bank        so_updates_open is a new always-on flop,
+          gates, and section 15.2 counts 1,527 always-on flops        so section 15.2's 1,526 was one short
+========  ==========================================================  ===========================================
 
 The always-on gates and their enables are those of the table in section 15.2.
 Each stream's clk registers have two gates on one enable, u_offset_gate for
@@ -297,8 +297,8 @@ Equivalence of the synthesized netlist         EQUIVALENT, exit 0
 Equivalence of the placed netlist              EQUIVALENT, exit 0, against the synthesized one
 (`make ci-equiv`)
 Floorplan check of rtl-freeze-4's placement    0 failed
-Early sign-off of that placement (`make        lock N/A; placement, exceptions, constrained, sdc
-early`)                                        pass
+Early sign-off of that placement               lock N/A; placement, exceptions, constrained, sdc
+(`make early`)                                 pass
 Verilator lint with -Wall over rtl/            No warning in rtl/
 Locked files                                   The two limits files and the bench equal those of
                                                the lock, compared file by file
