@@ -55,10 +55,11 @@ speed-2a,2026-12-20,485316f,eco,0.0232,0.0,0.0250,0,0,6454.8,47081,third RTL fre
 speed-2b,2026-12-20,881f6ec,route,0.0251,0.0,0.0248,0,0,6391.1,46095,setup repair margin 25 ps; flow's figure after global route and repair
 speed-2b,2026-12-20,881f6ec,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,sign-off slack at 1000 MHz; worst needed <- needed; clamp enable to l2_ +103.1 ps
 standby-1,2026-12-20,fd4399b,eco,,,,,,,,power on VDD_AO (11116 cells) with VDD_SO off at 937.5 / 1000 MHz: SS 1473.7 / 1569.7 uW (leakage 32.5); TT 1825.7 / 1947.1; FF 2356.4 / 2513.3
-make-signoff-1,2026-12-20,17385fe,eco,,,,,,,,scratch copy with the 1000 MHz grade at 1066.65 ps; make signoff-grades with --only parasitics,sdc: 937.5 MHz PARTIAL exit 0; 1000 MHz FAIL on sdc periods; own checks 9 of 9; target failed after them
+make-signoff-1,2026-12-20,17385fe,eco,,,,,,,,scratch copy with the 1000 MHz grade at 1066.65 ps; make signoff-grades with --only parasitics and sdc: 937.5 MHz PARTIAL exit 0; 1000 MHz FAIL on sdc periods; own checks 9 of 9; target failed after them
 standby-2,2026-12-20,2b5d099,standby,,,,,,,,VDD_AO power with VDD_SO off on the release 1.1 layout: 1.51 / 1.61 mW at SS and 1.85 / 1.97 mW at TT (937.5 / 1000 MHz); leakage 53.7 uW at SS
 signoff-7,2026-12-20,7723936,eco,0.1081,0.0,0.0250,0,0,6457.1,47226,make signoff-grades --record at 937.5 MHz: SIGNOFF PASS 30 checks; IR 1.27/1.24/1.21%; own checks 9 of 9 at both grades
 signoff-7-1000,2026-12-20,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,the same layout at 1000 MHz: SIGNOFF PASS 30 checks; IR 1.35/1.32/1.29% at 37.09 mW; clamp enable to l2_ +103.1 ps
 release-1.1,2026-12-21,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks at 937.5 MHz (+108.1 ps) and at 1000 MHz (+41.4 ps); own checks 9 of 9; handoff-check passes at both grades
 leakage-1,2026-12-21,0aa1caa,eco,0.0987,0.0,0.0245,,0,6457.1,47226,ECO threshold recovery on the release 1.1 database: 1006 of 1519 always-on LVT and SLVT cells to RVT; standby leakage at SS 53.68 to 24.44 uW; signoff --only slack and electrical pass at 937.5 MHz
 leakage-1-1000,2026-12-21,0aa1caa,eco,0.0320,0.0,0.0245,,0,6457.1,47226,the same layout at 1000 MHz: slack and electrical pass (+32.0 ps against +41.4 ps); flow's extraction +25.1 ps
+rtl-freeze-4,2026-12-21,89eec54,cts,0.0124,0.0,0.0192,,,6359.5,45144,RTL of the fourth freeze (57 clock gates) synthesized and placed at 1000 MHz with six threads (make synth place layout-timing cts); placed WNS func +17.1 ps; 34896 cells synthesized (34622 before); clk skew 16.9 ps (8.0 in release-1.1)
