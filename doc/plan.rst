@@ -1095,18 +1095,33 @@ whose enables are rare at the full-rate workload, chosen by clock pin power from
 the instance report of the sign-off power check (run power-1). Synthesis already
 infers gates for enables of 32 bits or more. The line link table, 896 flops in
 128 entries of 7 bits that are written at most once a cycle, is the largest bank
-left ungated and draws about 1 mW at the workload. It is gated in groups of
-entries, each group's gate opened by a link write into the group, and each entry
-keeps its own write enable behind the gate. Every switched-domain gate is also open while so_rst is asserted, so each bank
+left ungated and draws about 1 mW at the workload. Each bank keeps its own load
+conditions behind its gate. The gated banks are given in the following table.
+
+======================  =====  =====  =====================================================
+Bank                    Flops  Gates  Gate enable
+======================  =====  =====  =====================================================
+Line link table         896    16     A link write into the group of eight lines, or so_rst
+Free-line flags         128    16     A push into the group of eight lines, or a pop while
+                                      the group holds the lowest flag, or so_rst
+Writer end offset       120    4      A merge into the open line of stream s that ends
+                                      there, or so_rst
+======================  =====  =====  =====================================================
+
+Every switched-domain gate is also open while so_rst is asserted, so each bank
 that has a reset takes its reset values in the 16 reset cycles of RESTORE and
 after rst_n. A gate closed through the restore would leave such a bank unknown
 after VDD_SO returns, and a flag that so_idle reads could then stop the next
 drain. The link table has no reset, as in release 1.1, because each entry is
-written when its line is chained and before it is read. Further banks follow in the order of
-the report. A bank whose enable arrives late at the 1000 MHz slow corner keeps
-its enable multiplexer and gets no gate. No pipeline stage of the data path is
-added or moved, so latency, throughput and every cycle at the ports stay as
-sections 8 and 9 give them.
+written when its line is chained and before it is read.
+
+A bank whose enable arrives late at the 1000 MHz slow corner keeps its enable
+multiplexer and gets no gate. The completion, metadata and head flags of the
+reorder buffer are such banks, since their enables come from the record's
+range compares and from the head decision. The BIST engine's compare stages
+load for three cycles after the engine stops, and the engine is left ungated.
+No pipeline stage of the data path is added or moved, so latency, throughput
+and every cycle at the ports stay as sections 8 and 9 give them.
 
 15.5 Clock trees and placement
 ------------------------------
