@@ -11,3 +11,8 @@ design  = "design.json"
 [vars]
 layout         = "eco"
 core_period_ps = "1066.65"
+
+# Workload power at TT, the specification's limit of release 1.2
+[[goal]]
+figure = "power_mw"
+max    = 33.0

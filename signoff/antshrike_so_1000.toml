@@ -15,3 +15,8 @@ design  = "signoff/antshrike_so_1000.design.json"
 [vars]
 layout         = "eco"
 core_period_ps = "1000"
+
+# Workload power at TT, the specification's limit of release 1.2
+[[goal]]
+figure = "power_mw"
+max    = 35.2
