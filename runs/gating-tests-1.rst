@@ -100,7 +100,27 @@ NEEDED and the carry flags at the values written before it (116 of 120
 WRITE_OFFSET bits wrong). The three-edge pulse does not show this fault, since
 its gate then passes the first reset edge.
 
-4. Not checked
+4. Surviving mutants of sign-off's draw
+---------------------------------------
+
+Two control mutants of the fourth freeze survive the locked testbench, which
+sign-off's mutants check runs alone (runs/rtl-freeze-4.rst). Each was applied by
+hand to a copy of the RTL at commit eaef5e3 and the gating tests were run on it.
+Both are caught::
+
+   mutant 101, the WRITTEN_LO read decode of stream 0 stuck at 1, so its shadow loads on every read
+   FAIL  standby_poll: read of WRITTEN_HI[0] (0x118) returned 0x00a90000 with rresp 0, expected 0x00000000 with 0
+   FAIL  reset_clk, reset_axi: 1 always-on register group wrong after the reset in standby
+
+   mutant 102, the WRITTEN_HI write term of stream 3's clk gate inverted
+   FAIL  standby_poll: read of WRITTEN_HI[3] (0x1d8) returned 0x00000000 with rresp 0, expected 0x03030001 with 0
+   FAIL  reset_clk, reset_axi: 2 always-on register groups wrong before the reset
+
+The locked testbench needs, in a later functional release, a register test that
+writes the counter halves while the updates are closed (VDD_SO off) and reads a
+high half after other reads between it and its low half, as standby_poll does.
+
+5. Not checked
 --------------
 
 - The final netlist of the gated RTL, which needs its layout.
