@@ -63,7 +63,9 @@ def main():
     parser = argparse.ArgumentParser(description="force and release tasks for the clamp inputs")
     parser.add_argument("netlist")
     parser.add_argument("out")
+    parser.add_argument("--scope", default="tb.dut", help="hierarchical name of the unit in the bench")
     arguments = parser.parse_args()
+    scope = arguments.scope
 
     cells, drivers = read_cells(open(arguments.netlist).read())
 
@@ -108,15 +110,15 @@ def main():
         # Forces
         out.write("task automatic force_outputs();\n")
         for name, pin in forced:
-            out.write("  force tb.dut.\\%s .%s = 1'bx;\n" % (name, pin))
+            out.write("  force %s.\\%s .%s = 1'bx;\n" % (scope, name, pin))
         out.write("endtask\n\ntask automatic release_outputs();\n")
         for name, pin in forced:
-            out.write("  release tb.dut.\\%s .%s;\n" % (name, pin))
+            out.write("  release %s.\\%s .%s;\n" % (scope, name, pin))
         out.write("endtask\n\n")
 
         # Probes
-        out.write("assign so_clock = tb.dut.\\%s .GCLK;\n\n" % gates[0])
-        terms = ["tb.dut.\\%s .%s === 1'b%d" % (name, enable, 1 if is_or else 0)
+        out.write("assign so_clock = %s.\\%s .GCLK;\n\n" % (scope, gates[0]))
+        terms = ["%s.\\%s .%s === 1'b%d" % (scope, name, enable, 1 if is_or else 0)
                  for is_or, name, _, enable in clamps]
         out.write("assign clamps_closed =\n")
         out.write(" &&\n".join("    " + term for term in terms) + ";\n")
