@@ -47,9 +47,10 @@ define need_grade
 endef
 
 # The checks that signoff/scripts.mk defines, with the threshold check of the
-# Makefile and the power simulations of tests/power
+# Makefile, the power simulations of tests/power and the standby power of
+# each grade
 OWN_CHECKS       := check-scan check-domains $(addprefix check-clock-tree-,$(SIGNOFF_GRADES)) check-vt \
-                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim
+                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim $(addprefix check-standby-,$(SIGNOFF_GRADES))
 
 # Fails with a message when a file is missing
 define need_file
@@ -155,13 +156,58 @@ check-flat:
 # Standby power
 # =============================================================================
 
-# Power drawn on VDD_AO with VDD_SO off, at SS, TT and FF and at each grade.
-# A report, not one of the own checks, since the specification sets no limit.
-STANDBY_DIR      := $(OWN_DIR)/standby
+# Power drawn on VDD_AO in standby, from a four-state simulation of the final
+# netlist at the grade's clock: a full-rate workload, the power-down
+# handshake, then a window of STANDBY_CYCLES clk cycles with VDD_SO off in
+# which the driver polls. The window's activity, clock pins included, is read
+# onto the layout at SS, TT and FF.
+STANDBY_DIR         := $(OWN_DIR)/standby
+STANDBY_SIM_DIR      = $(STANDBY_DIR)/$(GRADE)
+STANDBY_VCD         ?= $(STANDBY_SIM_DIR)/standby.vcd
+STANDBY_SIM_LOG     ?= $(STANDBY_SIM_DIR)/standby.log
+STANDBY_OUT         ?= $(STANDBY_SIM_DIR)
+STANDBY_CYCLES      ?= 20480
+STANDBY_MIN_CYCLES  := 20000
+STANDBY_PINS_PCT    := 99
 
-.PHONY: standby-power
-standby-power:
+# The specification's standby limits (Specification, section 15, Standby
+# power): power on VDD_AO at TT for each grade, and leakage at SS and 100 C.
+STANDBY_LIMIT_UW_antshrike_so      := 300
+STANDBY_LIMIT_UW_antshrike_so_1000 := 320
+STANDBY_LEAKAGE_LIMIT_UW           := 40
+
+# The check of each grade simulates, then reads the window
+define standby_grade
+.PHONY: check-standby-$(1)
+check-standby-$(1):
+	$$(MAKE) --no-print-directory check-standby GRADE=$(1)
+endef
+$(foreach grade,$(SIGNOFF_GRADES),$(eval $(call standby_grade,$(grade))))
+
+.PHONY: standby-sim standby-check check-standby standby-power
+standby-sim:
+	$(call need_file,$(VIEW_NETLIST),standby-sim)
+	$(call need_grade,standby-sim)
+	NETLIST=$(VIEW_NETLIST) OUT=$(STANDBY_SIM_DIR) PERIOD_PS=$(GRADE_PERIOD_PS) WINDOW_CYCLES=$(STANDBY_CYCLES) \
+	    bash tests/standby/simulate.sh
+
+# Reads STANDBY_VCD and STANDBY_SIM_LOG as they stand, without simulating,
+# and writes the window and the report to STANDBY_OUT
+standby-check:
+	$(call need_grade,standby-check)
+	@test -n "$(STANDBY_LIMIT_UW_$(GRADE))" || { echo "standby-check: no standby limit for $(GRADE)"; exit 1; }
 	$(LAYOUT_ENV) PROJECT=$(CURDIR) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) \
-	    python3 tests/standby/standby_power.py --def $(VIEW_DEF) --spef $(VIEW_SPEF) \
-	    --macro-views $(MACRO_VIEW_DIR) --periods $(foreach grade,$(SIGNOFF_GRADES),$(call grade_period,$(grade))) \
-	    --out $(STANDBY_DIR)
+	    python3 tests/standby/standby_power.py --grade $(GRADE) --period-ps $(GRADE_PERIOD_PS) \
+	    --vcd $(STANDBY_VCD) --sim-log $(STANDBY_SIM_LOG) --min-cycles $(STANDBY_MIN_CYCLES) \
+	    --min-annotated-pct $(STANDBY_PINS_PCT) --limit-uw $(STANDBY_LIMIT_UW_$(GRADE)) \
+	    --leakage-limit-uw $(STANDBY_LEAKAGE_LIMIT_UW) --def $(VIEW_DEF) \
+	    --spef $(foreach corner,slow typical fast,$(corner)=$(call corner_spef,$(corner))) \
+	    --macro-views $(MACRO_VIEW_DIR) --out $(STANDBY_OUT)
+
+check-standby:
+	$(MAKE) --no-print-directory standby-sim
+	$(MAKE) --no-print-directory standby-check
+
+# Both grades, the second also when the first fails
+standby-power:
+	$(call run_steps,standby-power,$(addprefix check-standby-,$(SIGNOFF_GRADES)))

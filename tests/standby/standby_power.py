@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # standby_power.py
-# Reports the VDD_AO power with VDD_SO off
+# Standby power on VDD_AO from a simulated window
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -9,12 +9,15 @@ import os
 import re
 import subprocess
 import sys
+import time
 from pathlib import Path
 
+from standby_window import WindowError, check_window
+
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-FIGURES = ("cells", "physical", "clocked", "leakage_w", "internal_w", "switching_w", "clk_ps", "clk_axi_ps")
+FIGURES = ("clk_ps", "clk_axi_ps", "clk_dump_ps", "clk_axi_dump_ps", "cells", "physical", "pins", "pins_dumped",
+           "clock_pins", "clock_pins_dumped", "leakage_w", "internal_w", "switching_w")
 LINE    = re.compile(r"^standby: (corner=\S+ period_ps=\S+ .*)$")
-GATES   = re.compile(r"^standby: corner=\S+ closed_gates=(\S+)$", re.M)
 
 
 def fail(message):
@@ -23,7 +26,7 @@ def fail(message):
 
 
 def check_inputs(args):
-    inputs = [args.def_file, args.spef, args.script]
+    inputs = [args.def_file, args.script, *args.spef.values()]
     inputs += [Path(args.macro_views) / f"{macro}.lib" for macro in ("fakeregfile_128x64", "fakeregfile_64x64")]
     for path in inputs:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
@@ -37,95 +40,152 @@ def check_inputs(args):
 # Sessions
 # =============================================================================
 
-def run_corner(args, corner):
-    log = Path(args.out) / f"standby_{corner}.log"
-    env = dict(os.environ, CORNER=corner, VIEW_DEF=str(Path(args.def_file).resolve()),
-               VIEW_SPEF=str(Path(args.spef).resolve()), GRADE_PERIODS=",".join(args.periods))
-    with open(log, "w") as output:
-        status = subprocess.run([args.openroad, "-no_init", "-exit", args.script], env=env,
-                                stdout=output, stderr=subprocess.STDOUT).returncode
-    text = log.read_text()
-    if status != 0 or re.search(r"^Error", text, re.M):
-        tail = [line for line in text.splitlines() if "STA-1212" not in line][-10:]
-        print("\n".join(tail))
-        fail(f"the {corner} session ended with {status} (log {log})")
-    return text
+# One session a corner, all three at once
+def run_corners(args, window_vcd):
+    sessions = {}
+    for corner in CORNERS:
+        log = Path(args.out) / f"standby_{corner}.log"
+        env = dict(os.environ, CORNER=corner, VIEW_DEF=str(Path(args.def_file).resolve()),
+                   VIEW_SPEF=str(Path(args.spef[corner]).resolve()), CORE_PERIOD_PS=args.period_ps,
+                   VCD=str(Path(window_vcd).resolve()), VCD_SCOPE=args.scope)
+        output = open(log, "w")
+        process = subprocess.Popen([args.openroad, "-no_init", "-exit", args.script], env=env,
+                                   stdout=output, stderr=subprocess.STDOUT)
+        sessions[corner] = (process, output, log)
+
+    texts = {}
+    for corner, (process, output, log) in sessions.items():
+        status = process.wait()
+        output.close()
+        text = log.read_text()
+        if status != 0 or re.search(r"^(Error|\[ERROR)", text, re.M):
+            tail = [line for line in text.splitlines() if "STA-1212" not in line][-10:]
+            print("\n".join(tail))
+            fail(f"the {corner} session ended with {status} (log {log})")
+        texts[corner] = text
+    return texts
 
 
-def parse_corner(text, corner, periods):
-    figures = {}
-    for line in text.splitlines():
-        match = LINE.match(line)
-        if not match:
-            continue
-        try:
-            fields = dict(word.split("=", 1) for word in match.group(1).split())
-            values = {name: float(fields[name]) for name in FIGURES}
-        except (KeyError, ValueError):
-            fail(f"unparsed line in the {corner} report: {line}")
-        if fields["corner"] != corner or fields["period_ps"] not in periods:
-            fail(f"unexpected line in the {corner} report: {line}")
-        if fields["period_ps"] in figures:
-            fail(f"two lines for {fields['period_ps']} ps in the {corner} report")
-        figures[fields["period_ps"]] = values
-    for period in periods:
-        if period not in figures:
-            fail(f"no figures for {period} ps in the {corner} report")
-        if abs(figures[period]["clk_ps"] - float(period)) > 0.01:
-            fail(f"clk was timed at {figures[period]['clk_ps']} ps, not {period} ps ({corner})")
-    leakages = {round(values["leakage_w"], 15) for values in figures.values()}
-    if len(leakages) != 1:
-        fail(f"leakage differs between the grades at the {corner} corner: {sorted(leakages)}")
-    gates = GATES.search(text)
-    if not gates:
-        fail(f"no closed clock gates in the {corner} report")
-    return figures, gates.group(1).split(",")
+def parse_corner(text, corner, period):
+    for warning in re.findall(r"^\[WARNING STA-145\d\].*$", text, re.M):
+        fail(f"the dump does not match the {corner} session's clocks: {warning}")
+    lines = [match.group(1) for match in map(LINE.match, text.splitlines()) if match]
+    if len(lines) != 1:
+        fail(f"{len(lines)} figure lines in the {corner} report, expected 1")
+    try:
+        fields = dict(word.split("=", 1) for word in lines[0].split())
+        values = {name: float(fields[name]) for name in FIGURES}
+    except (KeyError, ValueError):
+        fail(f"unparsed line in the {corner} report: {lines[0]}")
+    if fields["corner"] != corner or fields["period_ps"] != period:
+        fail(f"unexpected line in the {corner} report: {lines[0]}")
+    if abs(values["clk_ps"] - float(period)) > 0.01:
+        fail(f"clk was timed at {values['clk_ps']} ps, not {period} ps ({corner})")
+    for name in ("clk", "clk_axi"):
+        if abs(values[f"{name}_dump_ps"] - values[f"{name}_ps"]) > 0.001 * values[f"{name}_ps"]:
+            fail(f"{name} toggles in the dump with a period of {values[f'{name}_dump_ps']:.2f} ps, "
+                 f"not {values[f'{name}_ps']:.2f} ps ({corner})")
+    values["missing"] = re.findall(r"^standby: not from the dump: (.*)$", text, re.M)
+    return values
 
 
 # =============================================================================
 # Report
 # =============================================================================
 
-def report(results, gates, periods):
-    lines = ["Power drawn on VDD_AO with VDD_SO off (uW)", ""]
-    lines.append(f"{'Corner':8}{'Core MHz':>10}{'AXI MHz':>10}{'Leakage':>10}{'Internal':>10}"
-                 f"{'Switching':>11}{'Total':>10}")
-    for corner, figures in results.items():
-        for period in periods:
-            values = figures[period]
-            leakage, internal, switching = (1e6 * values[name] for name in ("leakage_w", "internal_w", "switching_w"))
-            lines.append(f"{CORNERS[corner]:8}{1e6 / values['clk_ps']:>10.1f}{1e6 / values['clk_axi_ps']:>10.2f}"
-                         f"{leakage:>10.2f}{internal:>10.1f}{switching:>11.1f}{leakage + internal + switching:>10.1f}")
-    first = next(iter(results.values()))[periods[0]]
+def report(args, window, results):
+    megahertz = 1e6 / float(args.period_ps)
+    lines = [f"Standby power on VDD_AO at {megahertz:.1f} MHz ({args.grade}), window of {window['cycles']} clk "
+             f"cycles from {window['start_ns']:.3f} to {window['end_ns']:.3f} ns (uW)", ""]
+    lines.append(f"{'Corner':8}{'Leakage':>10}{'Internal':>10}{'Switching':>11}{'Total':>10}")
+    for corner, values in results.items():
+        leakage, internal, switching = (1e6 * values[name] for name in ("leakage_w", "internal_w", "switching_w"))
+        lines.append(f"{CORNERS[corner]:8}{leakage:>10.2f}{internal:>10.1f}{switching:>11.1f}"
+                     f"{leakage + internal + switching:>10.1f}")
+    first = results["typical"]
     lines.append("")
-    lines.append(f"{int(first['cells'])} cells with Liberty views and {int(first['physical'])} fill and tap cells "
-                 f"on VDD_AO, {int(first['clocked'])} register clock pins toggling")
-    lines.append("Clock gates closed: " + ", ".join(gates))
+    lines.append(f"{int(first['cells'])} cells with Liberty views and {int(first['physical'])} fill and tap cells on "
+                 f"VDD_AO. Pins with activity from the dump: {int(first['pins_dumped'])} of {int(first['pins'])} "
+                 f"({100 * first['pins_dumped'] / first['pins']:.2f}%), clock pins {int(first['clock_pins_dumped'])} "
+                 f"of {int(first['clock_pins'])}.")
     return "\n".join(lines)
+
+
+def verdicts(args, results):
+    failures = []
+    for corner, values in results.items():
+        share = 100 * values["pins_dumped"] / values["pins"]
+        if share < args.min_annotated_pct:
+            failures.append(f"{CORNERS[corner]}: {share:.2f}% of the always-on pins have activity from the dump, "
+                            f"fewer than {args.min_annotated_pct}%")
+        if values["clock_pins_dumped"] != values["clock_pins"]:
+            failures.append(f"{CORNERS[corner]}: {int(values['clock_pins'] - values['clock_pins_dumped'])} of "
+                            f"{int(values['clock_pins'])} always-on clock pins have no activity from the dump")
+        if values["missing"] and (share < args.min_annotated_pct or values["clock_pins_dumped"] != values["clock_pins"]):
+            failures.append("first pins without it: " + "; ".join(values["missing"][:5]))
+
+    typical = results["typical"]
+    total = 1e6 * (typical["leakage_w"] + typical["internal_w"] + typical["switching_w"])
+    if total > args.limit_uw:
+        failures.append(f"TT standby power {total:.1f} uW is above the limit of {args.limit_uw:g} uW")
+    leakage = 1e6 * results["slow"]["leakage_w"]
+    if leakage > args.leakage_limit_uw:
+        failures.append(f"SS standby leakage {leakage:.2f} uW is above the limit of {args.leakage_limit_uw:g} uW")
+    return failures
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--period-ps", required=True)
+    parser.add_argument("--vcd", required=True)
+    parser.add_argument("--sim-log", required=True)
+    parser.add_argument("--scope", default="so_standby_tb/dut")
+    parser.add_argument("--min-cycles", type=int, required=True)
+    parser.add_argument("--min-annotated-pct", type=float, required=True)
+    parser.add_argument("--limit-uw", type=float, required=True)
+    parser.add_argument("--leakage-limit-uw", type=float, required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", nargs=3, required=True, metavar="CORNER=FILE")
     parser.add_argument("--macro-views", required=True)
-    parser.add_argument("--periods", nargs="+", required=True)
     parser.add_argument("--script", default=str(Path(__file__).with_name("standby_power.tcl")))
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    args.spef = dict(item.split("=", 1) for item in args.spef)
+    if set(args.spef) != set(CORNERS):
+        fail(f"--spef names {sorted(args.spef)}, not {sorted(CORNERS)}")
 
     check_inputs(args)
     Path(args.out).mkdir(parents=True, exist_ok=True)
+    started = time.time()
 
-    results = {}
-    for corner in CORNERS:
-        print(f"standby-power: {CORNERS[corner]} corner")
-        results[corner], gates = parse_corner(run_corner(args, corner), corner, args.periods)
+    # Window
+    window_vcd = Path(args.out) / "window.vcd"
+    try:
+        window = check_window(args.vcd, args.sim_log, window_vcd, args.scope.split("/"), float(args.period_ps),
+                              args.min_cycles)
+    except WindowError as error:
+        window_vcd.unlink(missing_ok=True)
+        fail(str(error))
+    print(f"standby-power: {args.grade}, window of {window['cycles']} clk cycles, {window['changes']} value changes "
+          f"of {window['variables']} variables")
 
-    text = report(results, gates, args.periods)
+    # Power
+    texts = run_corners(args, window_vcd)
+    results = {corner: parse_corner(texts[corner], corner, args.period_ps) for corner in CORNERS}
+    text = report(args, window, results)
     (Path(args.out) / "standby.txt").write_text(text + "\n")
     print(text)
+    print(f"standby-power: {time.time() - started:.0f} s")
+
+    failures = verdicts(args, results)
+    for failure in failures:
+        print(f"standby-power: FAIL, {failure}")
+    if failures:
+        return 1
+    print(f"standby-power: PASS, {args.grade} within {args.limit_uw:g} uW at TT and {args.leakage_limit_uw:g} uW "
+          f"of leakage at SS")
     return 0
 
 
