@@ -60,3 +60,4 @@ standby-2,2026-12-20,2b5d099,standby,,,,,,,,VDD_AO power with VDD_SO off on the 
 signoff-7,2026-12-20,7723936,eco,0.1081,0.0,0.0250,0,0,6457.1,47226,make signoff-grades --record at 937.5 MHz: SIGNOFF PASS 30 checks; IR 1.27/1.24/1.21%; own checks 9 of 9 at both grades
 signoff-7-1000,2026-12-20,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,the same layout at 1000 MHz: SIGNOFF PASS 30 checks; IR 1.35/1.32/1.29% at 37.09 mW; clamp enable to l2_ +103.1 ps
 release-1.1,2026-12-21,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks at 937.5 MHz (+108.1 ps) and at 1000 MHz (+41.4 ps); own checks 9 of 9; handoff-check passes at both grades
+standby-3,2026-12-21,388981d,standby,,,,,,,,VDD_AO power in a simulated standby on the release 1.1 layout: TT 1.96 / 2.09 mW at 937.5 / 1000 MHz (limits 0.30 / 0.32); SS 1.62 / 1.72; FF 2.52 / 2.69; SS leakage 74.3 uW (limit 40); all 44160 always-on pins from the dump
