@@ -48,7 +48,7 @@ with the run table in runs/runs.csv.
 | Outline at 52% utilization, 1.2 times as tall as wide, die at most 17,400 um2 | 51.9% at the floorplan, 120.2 x 144.2 um, 17,331 um2 | the same | own check-floorplan, sign-off goals |
 | About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,612 synthesized, 47,226 placed (planned size corrected to about 40,000) | the same | sign-off size |
 | Coverage and mutants | lines 98.6%, branches 98.7%, mutants 100% and 90% | the same | sign-off coverage, mutants |
-| Standby power on VDD_AO with VDD_SO off, SS / TT / FF | 1.51 / 1.85 / 2.38 mW | 1.61 / 1.97 / 2.54 mW | own standby-power, run standby-2 |
+| Standby power on VDD_AO with VDD_SO off, simulated standby, SS / TT / FF | 1.62 / 1.96 / 2.52 mW | 1.72 / 2.09 / 2.69 mW | own standby-power, run standby-3 |
 
 ## Releases
 
@@ -146,9 +146,11 @@ Open or estimated:
   this release and reaches neither. The formal comparison of the third RTL
   freeze with the released RTL covers that increment (Antshrike-SO Design
   Review, section 5).
-- The standby power assumes an idle always-on block and closed clock gates
-  rather than a simulated idle state, and the kit's fast corner is at 0 C, so
-  the leakage of a hot fast die is not given (runs/standby-2.rst).
+- The standby power of this layout, from a simulated standby, is above the
+  limits that the specification sets for release 1.2 (1.96 / 2.09 mW at TT
+  against 0.30 / 0.32 mW, and 74.3 uW of leakage at SS against 40 uW), and both
+  standby checks stand in signoff/pending. The kit's fast corner is at 0 C, so
+  the leakage of a hot fast die is not given (runs/standby-3.rst).
 - Flat timing across a hierarchy does not apply: the block is one level with no
   hardened sub-block.
 
@@ -170,7 +172,7 @@ hand-off views included. It then runs the whole sign-off at 937.5 MHz
 (signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
 after the other on the same layout, and the project's own checks (scan shift,
 domains, clock trees, threshold mix, flat timing, power-cycle simulations,
-floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
+standby power, floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
 own check fails, but only after all of them have run. `make signoff-grades` runs
 that part alone on the layout in build/, where check-floorplan first rebuilds the
 placement if its inputs have changed (run make-signoff-1). The clock-tree and flat-timing checks run
@@ -178,8 +180,9 @@ once for each grade, with its core period and the parasitics of its own sign-off
 run (`make check-clock-tree GRADE=antshrike_so_1000`). `make handoff` writes the
 integrator's views (GDS, LEF, Liberty for each power state, UPF, netlists, SPEF,
 SDC) to build/handoff/, and `make handoff-check` reads them back. `make
-standby-power` reports the power drawn on VDD_AO while VDD_SO is off, at each
-corner and grade (Antshrike-SO Integration Notes, section 12). `make model`
+standby-power` simulates a standby on the final netlist at each grade, reports
+the power drawn on VDD_AO at each corner from that simulation, and fails above
+the specification's standby limits (Antshrike-SO Integration Notes, section 12). `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
