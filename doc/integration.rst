@@ -602,22 +602,26 @@ files keep the names of release 1.0.
 While VDD_SO is off, the block draws power only on VDD_AO, and nearly all of it
 is the power of the two clocks in the always-on domain. The figures are for one
 instance. They come from ``make standby-power`` on the ECO layout of release 1.1
-with the flow's extraction of it (run standby-2), under the following
-conditions.
+with sign-off's extraction of each corner (run standby-3). The activity is that
+of a standby simulated on the final netlist at each grade's clocks, as follows.
 
-- clk runs at the grade's core clock and clk_axi at half of it. Both clock
-  trees on VDD_AO toggle up to the always-on registers, 1,494 clock pins.
-- The clock gate of the switched domain is closed, so nothing behind it
-  toggles. The clock gate of the AXI read-data register is closed as well,
-  because no read is under way.
-- No AXI transfer and no power request is in progress, so every data input and
-  every register output on VDD_AO is constant. Each cell's leakage is taken
-  with its inputs at 0 and 1 with equal probability.
+- A full-rate workload of 1,024 primitives runs first, and the block is then
+  powered down through the handshake. From ten clk cycles after pwr_ack rises,
+  every output of the switched domain is unknown.
+- The standby window lasts 20,480 clk cycles, in which pwr_req stays high.
+  Once every 1,024 clk_axi cycles the driver reads STATUS and, for each stream,
+  COMMITTED, WRITTEN_LO and WRITTEN_HI. It writes WRITE_OFFSET of one stream
+  once, and no other transfer is made.
+- Every pin of the always-on cells, clock pins included, takes its toggle rate
+  and its share of time at 1 from that window. Both clock trees on VDD_AO
+  toggle up to the always-on registers, and the clock gates close as their
+  enables give.
 - The switched cells and the register files draw nothing. Their inputs count
   only as load on the always-on nets that reach them. The clock input nets are
   charged by the chip's clock drivers and are not counted.
-- Leakage and internal power are the kit's Liberty figures of the corner, and
-  switching power uses the capacitance of the extracted layout.
+- Leakage and internal power are the kit's Liberty figures of the corner, taken
+  in the states that the window holds, and switching power uses the
+  capacitance of the extracted layout.
 
 The power at each corner and grade is given in the following table, in
 microwatts. The corners are those of section 2.1.
@@ -625,16 +629,19 @@ microwatts. The corners are those of section 2.1.
 =======  ==================  =======  ========  =========  =======
 Corner   Core / AXI clock    Leakage  Internal  Switching  Total
 =======  ==================  =======  ========  =========  =======
-SS       937.5 / 468.75 MHz  53.7     1,128.3   327.1      1,509.1
-SS       1000 / 500 MHz      53.7     1,203.6   348.9      1,606.1
-TT       937.5 / 468.75 MHz  6.8      1,420.7   420.6      1,848.1
-TT       1000 / 500 MHz      6.8      1,515.4   448.6      1,970.8
-FF       937.5 / 468.75 MHz  4.3      1,837.5   539.9      2,381.6
-FF       1000 / 500 MHz      4.3      1,959.9   575.9      2,540.1
+SS       937.5 / 468.75 MHz  74.3     1,233.0   313.9      1,621.2
+SS       1000 / 500 MHz      74.3     1,315.2   334.8      1,724.3
+TT       937.5 / 468.75 MHz  9.5      1,549.1   404.4      1,963.1
+TT       1000 / 500 MHz      9.5      1,652.4   431.4      2,093.3
+FF       937.5 / 468.75 MHz  5.9      1,996.5   520.5      2,522.9
+FF       1000 / 500 MHz      5.9      2,129.6   555.2      2,690.7
 =======  ==================  =======  ========  =========  =======
 
 The clock power grows with the clock frequency, by 1000 / 937.5 from one grade
 to the other, and leakage does not depend on the grade. Leakage is highest at
 SS because its Liberty is at 100 C, while the FF Liberty is at 0 C. The kit has
 no fast corner at a high temperature, so the leakage of a fast die when hot is
-not given here.
+not given here. An idle state assumed rather than simulated, with every input
+of a cell at 1 half of the time, gave about 6% less power and 28% less leakage
+on the same layout (run standby-2), because the leakage and the clock energy of
+the kit's cells depend on the states that their inputs hold (run standby-3).
