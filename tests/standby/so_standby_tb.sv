@@ -125,7 +125,6 @@ module so_standby_tb;
   localparam int REG_WRITTEN_LO   = 12'h114;
   localparam int REG_WRITTEN_HI   = 12'h118;
   localparam int REG_NEEDED_LO    = 12'h11C;
-  localparam int REG_NEEDED_HI    = 12'h120;
   localparam int REG_COMMITTED    = 12'h124;
 
   longint cycle;
@@ -527,10 +526,10 @@ module so_standby_tb;
     in_standby = 1'b1;
   endtask
 
-  // The window starts a quarter period after a rising edge of both clocks, so
-  // no edge falls on its ends, and it holds a whole number of poll periods.
-  // Poll k starts at the first slot after k poll periods; the WRITE_OFFSET
-  // write comes halfway through the fifth period.
+  // The window starts a quarter period after a rising edge of clk, so no edge
+  // falls on its ends, and it holds a whole number of poll periods. Each poll
+  // starts at the first slot of its period. The WRITE_OFFSET write comes
+  // halfway through the fifth period.
   task automatic standby_window();
     real poll_ns;
     poll_ns = 2.0 * POLL_AXI_CYCLES * period_ns;
