@@ -155,6 +155,22 @@ power-sim:
 power-sim-rtl:
 	OUT=$(BUILD)/tests/power-rtl bash tests/power/run.sh
 
+# Clock-gating tests in standby, in resets of one domain and in memory BIST,
+# on the RTL or on a netlist
+.PHONY: gating-tests gating-tests-netlist
+gating-tests:
+	OUT=$(BUILD)/tests/gating-rtl bash tests/gating/run.sh
+
+gating-tests-netlist:
+	$(call need_file,$(VIEW_NETLIST),gating-tests-netlist)
+	NETLIST=$(VIEW_NETLIST) OUT=$(BUILD)/tests/gating-netlist bash tests/gating/run.sh
+
+# Faults of the gates planted in a copy of the RTL, each of which its gating
+# test must catch
+.PHONY: gating-faults
+gating-faults:
+	OUT=$(BUILD)/tests/gating-faults bash tests/gating/faults.sh
+
 # Register-file views for sign-off, with the specification's macro power
 MACRO_VIEW_DIR := $(BUILD)/macros
 MACRO_LIBS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeregfile_64x64.lib)
@@ -211,8 +227,8 @@ ci-equiv:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # The design file is compared before ci-bench-1000 can write it again.
-CI_STEPS ?= check-grade-design ci-bench ci-bench-1000 ci-model power-sim-rtl synth place ci-equiv early \
-            check-floorplan
+CI_STEPS ?= check-grade-design ci-bench ci-bench-1000 ci-model power-sim-rtl gating-tests synth place ci-equiv \
+            early check-floorplan
 
 # Runs every target of a list, so one failure does not hide the next, and
 # counts them: $(call run_steps,LABEL,TARGETS)
@@ -231,7 +247,8 @@ ci:
 
 # The ECO reads sign-off's own parasitics of the routed layout, then sign-off
 # judges the layout that the ECO wrote. The hand-off views come first, since
-# sign-off compares them with the committed ones.
+# sign-off compares them with the committed ones. The parasitics keep the
+# routed DEF's sha256, which the ECO checks.
 PRE_ECO_SIGNOFF := $(BUILD)/signoff/pre_eco
 
 signoff:
@@ -240,6 +257,7 @@ signoff:
 	$(MAKE) macro-views
 	rm -rf $(PRE_ECO_SIGNOFF)
 	signoff run $(SIGNOFF_CFG) -D layout=final --only parasitics --out $(PRE_ECO_SIGNOFF)
+	sha256sum $(FINAL_DEF) > $(PRE_ECO_SIGNOFF)/layout.sha256
 	$(MAKE) eco ECO_SIGNOFF=$(PRE_ECO_SIGNOFF)
 	$(MAKE) handoff
 	$(MAKE) --no-print-directory signoff-grades

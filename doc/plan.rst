@@ -43,7 +43,8 @@ Output writer      so_writer        SO      Walks the lines, rotates to the dest
                                             merges and issues L2 requests on credits
 Memory BIST        so_mbist         SO      March test of the ten macros through their functional ports
 Always-on block    so_ao            AO      AXI4-Lite slave, stream registers, offsets, counters, power
-                                            controller, reset synchronizers, SO clock gate, clamps
+                                            controller, reset synchronizers, SO clock gate, bank clock
+                                            gates, clamps
 =================  ===============  ======  ============================================================
 
 The top module antshrike_so contains two instances. u_core (so_core) holds every
@@ -159,7 +160,10 @@ the queue and that register, and wins over a commit in COMMITTED's own cycle.
 u_ao contains the AXI4-Lite slave and the stream configuration registers on
 clk_axi, the write offsets, vertex counters and power controller on clk, the
 reset synchronizers, the SO clock gate, the two clamp-enable registers
-(iso_en_south and iso_en_east) and every clamp gate.
+(iso_en_south and iso_en_east) and every clamp gate. Its register banks are
+clocked through 20 clock gates of their own, while the power controller, the
+synchronizers and the AXI4-Lite handshake state run on the free-running clocks
+(section 15.2).
 
 2. Clocks
 =========
@@ -183,7 +187,12 @@ block, and its rising edges fall on clk rising edges at the ports. Which clk
 edge carries a clk_axi edge is not known to the block. clk_axi is therefore
 timed as a clock generated from clk, every transfer between the two is a
 single-cycle synchronous path, and a register write from the AXI side reaches a
-clk register through a strobe that lasts exactly one clk cycle.
+clk register through a strobe that lasts exactly one clk cycle. The strobe is
+formed by two registers. axi_phase is a clk_axi register that toggles every
+clk_axi cycle and is reset by rst_axi. phase_seen is its sample on clk, reset by
+rst. The strobe is high in the clk cycle in which the two differ, which is the
+first clk cycle of each clk_axi cycle, and reg_write is held for exactly one
+clk_axi cycle, so each register write lands once.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Sign-off
 applies 5% on-chip variation on top.
@@ -194,7 +203,9 @@ L-shaped always-on region. The SO tree hangs below so_clock_gate in u_ao, an
 always-on integrated clock gate that the power controller closes during
 power-down. Its test enable is scan_en. clk_axi reaches AO sinks only. The
 latency of the SO tree is balanced against the AO tree of clk, because the
-offset loop and every clamped signal cross between them.
+offset loop and every clamped signal cross between them. Within both trees, the
+always-on register banks and the rarely loaded banks of the switched domain
+are clocked through gates of their own (section 15).
 
 3. Resets
 =========
@@ -926,3 +937,237 @@ the faster grade, so their power is taken as 2.134 mW for each 128x64 macro and
 activity runs at the 1.0 ns period. The limit stays 2.4% at the workload's own
 power.
 
+
+15. Clock gating and standby power
+==================================
+
+15.1 Standby
+------------
+
+VDD_SO is off most of the time in current titles, so the block's common state
+is standby. In standby VDD_SO is off, the clamps are enabled, clk and clk_axi
+keep running and the driver polls a few registers. Release 1.1 clocked every
+always-on register in that state although nearly all of them hold, and drew
+1.85 mW on VDD_AO at TT and 937.5 MHz. Release 1.2 gates the always-on register
+banks, gates the rarely loaded register banks of the switched domain and puts
+always-on cells back to RVT where timing allows. Function, ports, outline,
+macros and both grades are unchanged.
+
+The targets of release 1.2 are given in the following table.
+
+==============================================================  ===========  ===========
+Figure                                                          937.5 MHz    1000 MHz
+==============================================================  ===========  ===========
+Standby power on VDD_AO, TT, simulated standby                  0.30 mW      0.32 mW
+Standby leakage on VDD_AO, SS, 100 C                            40 uW        40 uW
+Workload power, TT, the sign-off power check                    33.0 mW      35.2 mW
+==============================================================  ===========  ===========
+
+Standby is simulated on the final netlist as follows. A full-rate workload runs
+first and the block is then powered down through the handshake of section 4.3.
+The standby window starts at the first clk edge after pwr_ack rises and lasts at
+least 20,000 clk cycles. In it pwr_req stays high and the driver makes one poll
+every 1,024 clk_axi cycles, which reads STATUS and then COMMITTED, WRITTEN_LO
+and WRITTEN_HI of each stream, 13 reads in all. It writes WRITE_OFFSET of one
+stream once, and makes no other transfer. VDD_SO outputs are unknown in the
+window for the functional checks. For power they are taken at 0 without toggles,
+as an unpowered driver leaves them.
+The power of the window is taken from its simulated activity, clock pins
+included, on the VDD_AO cells of the final layout with extracted parasitics, at
+SS, TT and FF and at the period of each grade. An activity file that is missing
+or does not cover the window, or that leaves a VDD_AO cell pin unannotated,
+fails the check.
+
+15.2 Always-on clock gates
+--------------------------
+
+Each always-on register bank is clocked through its own clock gate, an
+so_clock_gate whose test enable is scan_en. The registers keep their own load
+conditions behind the gate, so a gate only removes clock edges in which no
+register of its bank would change. The banks and their gate enables are given
+in the following table.
+
+==================================  =======  =====  ==========================================================
+Bank                                Clock    Flops  Gate enable
+==================================  =======  =====  ==========================================================
+Stream s BASE, SIZE, READ_OFFSET    clk_axi  97     reg_write to a configuration register of stream s, or
+                                                    rst_axi
+Stream s counter shadows            clk_axi  64     reg_read of WRITTEN_LO or NEEDED_LO of stream s, or
+                                                    rst_axi
+Read data and read response         clk_axi  33     The read-issue term reg_read, which loads them, or rst_axi
+Write address                       clk_axi  10     axi_awvalid, or rst_axi
+Write data and strobes              clk_axi  36     axi_wvalid, or rst_axi
+Read address                        clk_axi  10     axi_arvalid, or rst_axi
+Stream s WRITE_OFFSET               clk      30     so_updates_open, or the one-cycle write strobe to a clk
+                                                    register of stream s, or rst
+Stream s WRITTEN, NEEDED,           clk      160    The same as WRITE_OFFSET
+COMMITTED
+==================================  =======  =====  ==========================================================
+
+The flop counts are for one stream where the bank is per stream. The gated banks
+hold 1,493 of the 1,527 always-on flops behind 20 gates. The write offsets lie
+in the east strip and the counters in the south bar (section 7.2), so each
+stream's clk registers have two gates with one enable, each beside its own part.
+The WRITTEN and NEEDED bank also holds two flags that mark bits 31:8 of each
+counter as all ones. A flag loads with a write of the counter's low half or with
+an update that carries into bit 8, so it changes only on edges that load its
+counter.
+
+rst_axi is the synchronized clk_axi reset and rst is the delayed copy of the
+synchronized rst_n that the clk registers use (section 3). A gate is therefore
+open for every cycle of the reset that its own registers see. A gate enabled by
+the synchronized rst_n before its delay would pass the two edges after it and
+block the two edges on which the clk banks actually reset.
+
+so_updates_open is a register of the power controller. It is high in every
+state but STOP and OFF. It rises with the entry into RESTORE, before so_rst and
+the clamps are released, and falls with the entry into STOP, one clk cycle
+after the clamps have been enabled in CLAMP. Every allocator update, writer
+commit and WRITE_OFFSET request that crosses the clamps therefore lands with
+the gate open, the last COMMITTED update of the drain included. Between STOP
+and RESTORE the clamps hold every update input at 0, so the clk banks change
+only on a register write or a reset, which open their gate.
+
+The write strobe is the one that loads the clk registers today. reg_write is
+held for one clk_axi cycle, and the strobe is taken in the first clk cycle of
+it, where axi_phase differs from its clk sample phase_seen (section 2). The
+strobe for stream s is high for a write to any of its WRITE_OFFSET, WRITTEN_LO,
+WRITTEN_HI, NEEDED_LO and NEEDED_HI registers, and COMMITTED follows a
+WRITE_OFFSET write in the same edge.
+
+The read data registers are gated by reg_read, the term that loads them. A gate
+on the read channel's valid would miss the cycle in which the data load,
+because arvalid has fallen by then and rvalid has not yet risen. The address and
+data registers of the channels keep their load conditions (the transfer taken,
+or held while the response is pending) behind a gate that opens on the
+channel's valid, so an address that leads its data still waits in its register.
+
+15.3 Free-running registers
+---------------------------
+
+A register whose value opens a gate or forms a strobe that opens one is behind a
+gate only if that gate is open at every edge at which the register loads, since
+a gate would otherwise freeze the value that should open it. The write and read
+address registers are such cases. They load only on a channel handshake, which
+needs the channel's valid and so opens their own gate. The following registers
+stay on the free-running clocks.
+
+==========================================  =======  ============================================================
+Registers                                   Clock    Reason
+==========================================  =======  ============================================================
+Power controller, so_updates_open included  clk      Forms so_updates_open, the clamp enables and the SO gate
+Reset synchronizers and the rst delay       both     Form the resets that open every gate
+pwr_req synchronizer                        clk      Feeds the power controller
+phase_seen                                  clk      Forms the write strobe with axi_phase
+axi_phase                                   clk_axi  Forms the write strobe
+AXI4-Lite handshake state                   clk_axi  reg_write, reg_read, readies, valids and error flags form
+                                                     the enables and must follow every channel
+==========================================  =======  ============================================================
+
+STATUS is formed from the power controller and needs no register of its own.
+Inside the switched domain the mbist_en synchronizer, the BIST engine's start
+state and the mbist_done and mbist_fail registers stay free-running. BIST then
+starts from a gated idle state, and mbist_done and mbist_fail fall on the third
+or fourth clk edge after mbist_en falls, which a gate opened by the synchronized
+mbist_en alone would block.
+
+Every gate enable is formed from register outputs by a few gates, or for the
+channel registers from a valid input port inside its 960 ps budget. The gate
+latches its enable before the clock's rising edge at the gate, which is earlier
+than at the bank's flops by the subtree below the gate. An enable's budget is
+therefore the register-to-register budget less that subtree's latency, and it
+is timed as a clock-gating check at both grades.
+
+In shift every gate is open through scan_en. In capture the gates follow their
+functional enables. Scan chains keep to one domain and one clock as before.
+
+Synthesis infers gates only in the switched domain, for enables of 32 bits or
+more, with the same ICG cell as so_clock_gate and scan_en joined to its test
+enable in layout. The always-on block has its hand-instantiated gates only, so
+no inferred gate stands in series with them. Release 1.1 had one inferred gate
+there, on the 32 read data flops, which the figures of section 15.1 include.
+
+15.4 Switched-domain clock gates
+--------------------------------
+
+The workload's power is reduced by gating the banks of the switched domain
+whose enables are rare at the full-rate workload, chosen by clock pin power from
+the instance report of the sign-off power check (run power-1). Synthesis already
+infers gates for enables of 32 bits or more. The line link table, 896 flops in
+128 entries of 7 bits that are written at most once a cycle, is the largest bank
+left ungated and draws about 1 mW at the workload. Each bank keeps its own load
+conditions behind its gate. The gated banks are given in the following table.
+
+======================  =====  =====  =====================================================
+Bank                    Flops  Gates  Gate enable
+======================  =====  =====  =====================================================
+Line link table         896    16     A link write into the group of eight lines, or so_rst
+Free-line flags         128    16     A push into the group of eight lines, or a pop while
+                                      the group holds the lowest flag, or so_rst
+Writer end offset       120    4      A merge into the open line of stream s that ends
+                                      there, or so_rst
+======================  =====  =====  =====================================================
+
+Every switched-domain gate is also open while so_rst is asserted, so each bank
+that has a reset takes its reset values in the 16 reset cycles of RESTORE and
+after rst_n. A gate closed through the restore would leave such a bank unknown
+after VDD_SO returns, and a flag that so_idle reads could then stop the next
+drain. The link table has no reset, as in release 1.1, because each entry is
+written when its line is chained and before it is read.
+
+A bank whose enable arrives late at the 1000 MHz slow corner keeps its enable
+multiplexer and gets no gate. The completion, metadata and head flags of the
+reorder buffer are such banks, since their enables come from the record's
+range compares and from the head decision. The BIST engine's compare stages
+load for three cycles after the engine stops, and the engine is left ungated.
+No pipeline stage of the data path is added or moved, so latency, throughput
+and every cycle at the ports stay as sections 8 and 9 give them.
+
+15.5 Clock trees and placement
+------------------------------
+
+Each always-on gate is placed in the always-on region beside the bank that it
+clocks, and each switched-domain gate next to its bank. The clock trees balance
+gated and free sinks, so the skew across the offset loop and the clamps, on clk
+and on clk_axi, stays within that of release 1.1, which the project's
+clock-tree check holds.
+
+15.6 Leakage
+------------
+
+Standby leakage on VDD_AO at SS rose from 32.5 uW in release 1.0 to 53.7 uW in
+release 1.1. The rise is traced by cell type and threshold voltage over the
+always-on cells in run power-1. In the ECO stage every always-on logic cell that
+is not RVT is put back to RVT where the slow corner at 1000 MHz keeps the 25 ps
+repair margin on every path through it, and hold stays met at the fast corner.
+Clock buffers and clock gates lie on no data path and are left as the tree built
+them, so the skew of section 15.5 is unchanged by the swap.
+The RVT, LVT and SLVT cells of ASAP7 share one footprint, so the swap needs no
+routing change.
+
+15.7 Verification
+-----------------
+
+The gates are verified by the locked testbench on the RTL and the netlists, and
+by the project's own tests on the RTL and the final netlist listed below.
+
+=============================================  ==================================================================
+Test                                           Checks
+=============================================  ==================================================================
+Standby polling                                Polling reads during standby equal the model, with reads and
+                                               writes back to back and a write address that leads its data
+WRITE_OFFSET in standby                        A write in either clk_axi phase relative to the closing of the
+                                               stream's gate lands in WRITE_OFFSET and COMMITTED
+rst_n alone, minimum width                     In standby and in mid-traffic, every clk register of u_ao takes
+                                               its reset value and every clk_axi register keeps its value
+rst_axi_n alone, minimum width                 In standby and in mid-traffic, every clk_axi register takes its
+                                               reset value and every clk register keeps its value
+First access after each reset                  A read and a write of a clk register and of a clk_axi register
+                                               in the first cycle after each reset ends
+Restore after standby                          Output after restore equals the model from the kept offsets, and
+                                               mbist_done and mbist_fail are known
+BIST from a gated idle state                   With both rails on and the gates closed, memory BIST passes on all
+                                               ten macros, mbist_done falls on the third or fourth clk edge
+                                               after mbist_en falls, and a second run passes
+Simulated standby                              The standby power figures of section 15.1
+=============================================  ==================================================================

@@ -17,11 +17,12 @@ HANDOFF_STATES    := on:func so_off:so_off
 state_name         = $(word 1,$(subst :, ,$(1)))
 state_mode         = $(word 2,$(subst :, ,$(1)))
 
-# Speed grades: core clock (MHz), core period of the constraints (ps), taken
-# from each grade's sign-off configuration by grade_period of
-# signoff/scripts.mk, and the name of the grade's hand-off SDC files. The
-# released grade keeps the names without a suffix.
-HANDOFF_GRADES    := 937.5:$(call grade_period,$(TOP)):$(TOP) 1000:$(call grade_period,$(TOP)_1000):$(TOP)_1000
+# Speed grades as label (core clock in MHz, to 0.1 MHz), core period (ps) and
+# sign-off configuration, whose name the grade's hand-off SDC files take. The
+# first grade of sign-off is the released one.
+handoff_grade        = $(if $(1),$(shell awk 'BEGIN { printf "%g:$(1):$(2)", int(1e7 / $(1) + 0.5) / 10 }'),\
+                       $(error handoff: no core_period_ps in signoff/$(2).toml))
+HANDOFF_GRADES    := $(foreach grade,$(SIGNOFF_GRADES),$(call handoff_grade,$(call grade_period,$(grade)),$(grade)))
 handoff_grade_name   = $(word 1,$(subst :, ,$(1)))
 handoff_grade_period = $(word 2,$(subst :, ,$(1)))
 handoff_grade_stem   = $(word 3,$(subst :, ,$(1)))
@@ -68,14 +69,16 @@ endef
 # Parasitics
 # =============================================================================
 
-# Extracted afresh where a corner's file is missing or older than the layout.
-# The layout is a file here, not a target, so the views never rebuild it.
+# Extracted afresh where a corner's file is missing or the layout's sha256 is
+# not the one recorded at the last extraction. The layout is a file here, not a
+# target, so the views never rebuild it.
 .PHONY: handoff-parasitics
 handoff-parasitics:
 	$(call need_file,$(VIEW_DEF),handoff)
-	@fresh=1; for spef in $(HANDOFF_SPEFS); do test $$spef -nt $(VIEW_DEF) || fresh=0; done; \
-	if [ $$fresh = 1 ]; then echo "handoff: parasitics in $(HANDOFF_SIGNOFF) are newer than the layout"; \
-	else rm -rf $(HANDOFF_SIGNOFF) && signoff run $(SIGNOFF_CFG) --only parasitics --out $(HANDOFF_SIGNOFF); fi
+	@if ls $(HANDOFF_SPEFS) > /dev/null 2>&1 && sha256sum --check --status $(HANDOFF_SIGNOFF)/layout.sha256 2> /dev/null; then \
+	    echo "handoff: parasitics in $(HANDOFF_SIGNOFF) match the layout"; \
+	else rm -rf $(HANDOFF_SIGNOFF) && signoff run $(SIGNOFF_CFG) --only parasitics --out $(HANDOFF_SIGNOFF) && \
+	    sha256sum $(VIEW_DEF) > $(HANDOFF_SIGNOFF)/layout.sha256; fi
 	$(foreach spef,$(HANDOFF_SPEFS),$(call need_file,$(spef),handoff)$(newline))
 
 # =============================================================================

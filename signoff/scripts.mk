@@ -47,10 +47,11 @@ define need_grade
 endef
 
 # The checks that signoff/scripts.mk defines, with the threshold check of the
-# Makefile, the power simulations of tests/power and the standby power of
-# each grade
+# Makefile, the power and clock-gating simulations of tests/power and
+# tests/gating, and the standby power of each grade
 OWN_CHECKS       := check-scan check-domains $(addprefix check-clock-tree-,$(SIGNOFF_GRADES)) check-vt \
-                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim $(addprefix check-standby-,$(SIGNOFF_GRADES))
+                    $(addprefix check-flat-,$(SIGNOFF_GRADES)) power-sim gating-tests-netlist \
+                    $(addprefix check-standby-,$(SIGNOFF_GRADES))
 
 # Fails with a message when a file is missing
 define need_file
@@ -211,3 +212,19 @@ check-standby:
 # Both grades, the second also when the first fails
 standby-power:
 	$(call run_steps,standby-power,$(addprefix check-standby-,$(SIGNOFF_GRADES)))
+
+# =============================================================================
+# Power breakdown
+# =============================================================================
+
+# The workload power of each grade's sign-off run by group, module and register
+# bank, and the always-on leakage at SS of each layout that POWER_LAYOUTS names
+# as LABEL:DEF:SYNTHESIZED_NETLIST. A report, not one of the own checks.
+POWER_DIR        := $(OWN_DIR)/power
+POWER_LAYOUTS    ?= layout:$(VIEW_DEF):$(SYNTH_NETLIST)
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(LAYOUT_ENV) PROJECT=$(CURDIR) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) \
+	    python3 tests/power/power_breakdown.py --signoff $(addprefix $(BUILD)/signoff/,$(SIGNOFF_GRADES)) \
+	    $(foreach layout,$(POWER_LAYOUTS),--layout $(subst :, ,$(layout))) --out $(POWER_DIR)
