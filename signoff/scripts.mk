@@ -168,11 +168,13 @@ STANDBY_VCD         ?= $(STANDBY_SIM_DIR)/standby.vcd
 STANDBY_SIM_LOG     ?= $(STANDBY_SIM_DIR)/standby.log
 STANDBY_OUT         ?= $(STANDBY_SIM_DIR)
 STANDBY_CYCLES      ?= 20480
-STANDBY_MIN_CYCLES  := 20000
-STANDBY_PINS_PCT    := 99
 
-# The specification's standby limits (Specification, section 15, Standby
-# power): power on VDD_AO at TT for each grade, and leakage at SS and 100 C.
+# The specification's standby rules and limits (Specification, section 15.1):
+# a window of at least 20,000 clk cycles, activity from it on every pin of the
+# always-on cells, power on VDD_AO at TT for each grade, and leakage at SS and
+# 100 C.
+STANDBY_MIN_CYCLES                 := 20000
+STANDBY_PINS_PCT                   := 100
 STANDBY_LIMIT_UW_antshrike_so      := 300
 STANDBY_LIMIT_UW_antshrike_so_1000 := 320
 STANDBY_LEAKAGE_LIMIT_UW           := 40

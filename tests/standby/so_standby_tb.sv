@@ -522,18 +522,17 @@ module so_standby_tb;
         fail("no pwr_ack within 2000 cycles of the power request");
     end
     $display("standby: pwr_ack %0d cycles after the power request", waited);
-    cycles(1);
     in_standby = 1'b1;
   endtask
 
-  // The window starts a quarter period after a rising edge of clk, so no edge
+  // Called at the falling edge of clk at which pwr_ack is first seen high. The
+  // window starts a quarter period after the next rising edge, so no edge
   // falls on its ends, and it holds a whole number of poll periods. Each poll
   // starts at the first slot of its period. The WRITE_OFFSET write comes
   // halfway through the fifth period.
   task automatic standby_window();
     real poll_ns;
     poll_ns = 2.0 * POLL_AXI_CYCLES * period_ns;
-    axi_slot();
     #(0.75 * period_ns);
     window_from_ns = $realtime;
     window_to_ns   = window_from_ns + window_cycles * period_ns;
@@ -651,10 +650,10 @@ module so_standby_tb;
     end
     check_registers("after the workload");
 
+    // VDD_SO may go once pwr_ack is high, so its outputs are unknown from then
+    // on and stay so for the whole window
     power_down();
-    cycles(10);
     force_outputs();
-    cycles(100);
     standby_window();
 
     // The write landed in WRITE_OFFSET as well as COMMITTED

@@ -82,7 +82,8 @@ if {[dict size $clock_pins] == 0} {
 }
 
 # The report works out the generated clock's period before the read, which
-# compares both clocks' periods with the dump.
+# compares both clocks' periods with the dump. An unknown value counts as 0,
+# so the switched domain's outputs are taken at 0 without toggles.
 report_clock_properties
 set clk_ps     [get_property [get_clocks clk] period]
 set clk_axi_ps [get_property [get_clocks clk_axi] period]
