@@ -606,9 +606,10 @@ with sign-off's extraction of each corner (run standby-3). The activity is that
 of a standby simulated on the final netlist at each grade's clocks, as follows.
 
 - A full-rate workload of 1,024 primitives runs first, and the block is then
-  powered down through the handshake. From ten clk cycles after pwr_ack rises,
-  every output of the switched domain is unknown.
-- The standby window lasts 20,480 clk cycles, in which pwr_req stays high.
+  powered down through the handshake. Once pwr_ack is high, every output of the
+  switched domain is unknown, and it is taken at 0 without toggles for power.
+- The standby window starts at the first clk edge after pwr_ack rises and
+  lasts 20,480 clk cycles, in which pwr_req stays high.
   Once every 1,024 clk_axi cycles the driver reads STATUS and, for each stream,
   COMMITTED, WRITTEN_LO and WRITTEN_HI. It writes WRITE_OFFSET of one stream
   once, and no other transfer is made.

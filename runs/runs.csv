@@ -63,4 +63,4 @@ release-1.1,2026-12-21,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,clean clon
 leakage-1,2026-12-21,0aa1caa,eco,0.0987,0.0,0.0245,,0,6457.1,47226,ECO threshold recovery on the release 1.1 database: 1006 of 1519 always-on LVT and SLVT cells to RVT; standby leakage at SS 53.68 to 24.44 uW; signoff --only slack and electrical pass at 937.5 MHz
 leakage-1-1000,2026-12-21,0aa1caa,eco,0.0320,0.0,0.0245,,0,6457.1,47226,the same layout at 1000 MHz: slack and electrical pass (+32.0 ps against +41.4 ps); flow's extraction +25.1 ps
 rtl-freeze-4,2026-12-21,89eec54,cts,0.0124,0.0,0.0192,,,6359.5,45144,RTL of the fourth freeze (57 clock gates) synthesized and placed at 1000 MHz with six threads (make synth place layout-timing cts); placed WNS func +17.1 ps; 34896 cells synthesized (34622 before); clk skew 16.9 ps (8.0 in release-1.1)
-standby-3,2026-12-21,388981d,standby,,,,,,,,VDD_AO power in a simulated standby on the release 1.1 layout: TT 1.96 / 2.09 mW at 937.5 / 1000 MHz (limits 0.30 / 0.32); SS 1.62 / 1.72; FF 2.52 / 2.69; SS leakage 74.3 uW (limit 40); all 44160 always-on pins from the dump
+standby-3,2026-12-21,d579d54,standby,,,,,,,,VDD_AO power in a simulated standby on the release 1.1 layout: TT 1.96 / 2.09 mW at 937.5 / 1000 MHz (limits 0.30 / 0.32); SS 1.62 / 1.72; FF 2.52 / 2.69; SS leakage 74.3 uW (limit 40); all 44160 always-on pins from the dump

@@ -4,7 +4,7 @@ Standby power of release 1.1 in a simulated standby
 1. Run
 ------
 
-`make standby-power` was run at commit 388981d on the ECO layout of release 1.1,
+`make standby-power` was run at commit d579d54 on the ECO layout of release 1.1,
 whose DEF and netlist equal those of the release build byte for byte, with
 sign-off's extraction of each corner (SS, TT and FF, equal to the release
 build's but for their dates). For each grade it simulates the final netlist in
@@ -12,11 +12,12 @@ four states with the kit's cell models and no delays, at the grade's core
 period (1066.65 ps and 1000 ps, clk_axi at twice the period). The bench
 (tests/standby/so_standby_tb.sv) resets the unit, sets up the four streams,
 runs a full-rate workload of 1,024 one-beat primitives, powers down through the
-handshake and forces every switched input of the clamps unknown ten cycles
-after pwr_ack. It then holds a window of 20,480 clk cycles, ten periods of
-1,024 clk_axi cycles. At the start of each period the driver reads STATUS and
-COMMITTED, WRITTEN_LO and WRITTEN_HI of every stream, and halfway through the
-fifth it writes WRITE_OFFSET of stream 1 once. Each read is compared with the
+handshake and forces every switched input of the clamps unknown once pwr_ack is
+high. The window starts a quarter period after the first clk edge after pwr_ack
+rises, so that no edge falls on its ends, and lasts 20,480 clk cycles, ten
+periods of 1,024 clk_axi cycles. At the start of each period the driver reads
+STATUS and COMMITTED, WRITTEN_LO and WRITTEN_HI of every stream, and halfway
+through the fifth it writes WRITE_OFFSET of stream 1 once. Each read is compared with the
 bench's model, and the written value is read back in COMMITTED by the later
 polls and in WRITE_OFFSET after the window.
 
@@ -44,14 +45,16 @@ The bench passed at both grades. Lines from the 937.5 MHz log::
 
    standby: workload of 1024 primitives in 1054 cycles, 516 L2 requests, 31.09 bytes per cycle
    standby: pwr_ack 9 cycles after the power request
-   standby: window from_ns 1714.907 to_ns 23559.899 clk_cycles 20480 period_ns 1.06665 reads 130 writes 1 polls 10
+   standby: window from_ns 1594.375 to_ns 23439.367 clk_cycles 20480 period_ns 1.06665 reads 130 writes 1 polls 10
    standby: PASS
 
-At 1000 MHz the window ran from 1607.750 to 22087.750 ns with the same
-transfers. Each simulation took 65 to 74 s, the check and copy of the window
-(281 MB, 49.9 million value changes) about 50 s, and the three sessions 5.5
-minutes side by side. One grade took under 8 minutes and `make standby-power`
-15 min 37 s.
+At 1000 MHz the window ran from 1494.750 to 21974.750 ns with the same
+transfers. Each simulation took 50 to 65 s, the check and copy of the window
+(281 MB, 49.9 million value changes) about 50 s, and the three sessions about
+4.5 minutes side by side. One grade took under 7 minutes and `make
+standby-power` 13 min 30 s. A first run at commit 388981d, whose window started
+111 cycles after pwr_ack with the outputs forced unknown 10 cycles after it,
+gave the same figures to 0.1 uW.
 
 3. Results
 ----------
@@ -94,8 +97,9 @@ SS leakage            53.68 uW                    74.32 uW
 4. Cause of the difference
 --------------------------
 
-Both figures were taken again in one TT session with sign-off's extraction, by
-cell class. The assumed state gave 1,829.4 uW there.
+Both figures were taken again in one TT session with sign-off's extraction and
+the dump of the first run, by cell class. The assumed state gave 1,829.4 uW
+there.
 
 ===============================  ============  =========
 Class at TT, 937.5 MHz (uW)      Assumed idle  Simulated
@@ -122,7 +126,7 @@ STANDBY_VCD=... STANDBY_OUT=...`, which reads a given dump without simulating::
    standby-power: FAIL, /tmp/sb/demo/none.vcd is missing or empty
    standby-power: FAIL, /tmp/sb/demo/empty.vcd is missing or empty
    standby-power: FAIL, the dump ends inside its header
-   standby-power: FAIL, the dump ends at 12188610 ps, before the window's end at 23559899 ps
+   standby-power: FAIL, the dump ends at 12068078 ps, before the window's end at 23439367 ps
 
 The last is the dump cut at 150 MB. The 1000 MHz bench log against the
 937.5 MHz check gave::
@@ -133,13 +137,13 @@ A simulation with a window of 18,432 clk cycles passed its bench and failed the
 check, with its own log and with the full window's log::
 
    standby-power: FAIL, the window holds 18432 clk cycles, fewer than 20000
-   standby-power: FAIL, the dump ends at 21745794 ps, before the window's end at 23559899 ps
+   standby-power: FAIL, the dump ends at 21626329 ps, before the window's end at 23439367 ps
 
 With the variables of one clock net (clknet_leaf_24_clk_axi, 30 pins) taken out
 of the dump's header, the pins were valued from the net's driver instead, and
-the check failed at every corner while 99.93% of all pins still came from the
-dump::
+the check failed at every corner::
 
+   standby-power: FAIL, SS: 99.93% of the always-on pins have activity from the dump, fewer than 100.0%
    standby-power: FAIL, SS: 30 of 1686 always-on clock pins have no activity from the dump
    standby-power: FAIL, first pins without it: clkbuf_leaf_24_clk_axi/Y 9.37515e+08 0.500 propagated; ...
 
@@ -152,17 +156,18 @@ The bench was run once with the enable of the read-data clock gate
 (u_ao.clockgate$_1) held low from the window's start, as a gate with a wrong
 enable would. The first poll failed::
 
-   standby: FAIL cycle 1614: STATUS in standby (0x000) read 0x00000600, expected 0x00000002
+   standby: FAIL cycle 1500: STATUS in standby (0x000) read 0x00000600, expected 0x00000002
 
 0x600 is NEEDED_LO of stream 3, the last register read before the power-down.
 
 6. Not checked
 --------------
 
-The simulation has no delays, so glitches are not counted. An unknown value
-counts as 0 for the time at 1, so the clamps' switched inputs are valued at 0.
-WRITE_OFFSET is written in one phase only, and a write in each AXI phase
-relative to a gate's closing is not simulated. The bench checks the addresses
+The simulation has no delays, so glitches are not counted. The power engine
+counts an unknown value as 0, so the clamps' switched inputs are valued at 0
+without toggles, as the specification takes them. WRITE_OFFSET is written in
+one clk_axi phase only, and a write in each phase relative to a gate's closing
+is left to the clock-gating tests. The bench checks the addresses
 and byte count of the workload's L2 requests but not their data, which the
 locked bench checks. The kit has no fast corner at a high temperature. The
 register files are on VDD_SO and draw nothing here. Removing the clocks after
