@@ -1136,14 +1136,16 @@ clock-tree check holds.
 ------------
 
 Standby leakage on VDD_AO at SS rose from 32.5 uW in release 1.0 to 53.7 uW in
-release 1.1. The rise is traced by cell type and threshold voltage over the
-always-on cells in run power-1. In the ECO stage every always-on logic cell that
-is not RVT is put back to RVT where the slow corner at 1000 MHz keeps the 25 ps
-repair margin on every path through it, and hold stays met at the fast corner.
-Clock buffers and clock gates lie on no data path and are left as the tree built
-them, so the skew of section 15.5 is unchanged by the swap.
-The RVT, LVT and SLVT cells of ASAP7 share one footprint, so the swap needs no
-routing change.
+release 1.1, both with the always-on registers in an assumed idle state (runs
+standby-1 and standby-2). The simulated standby of release 1.1 reads 74.3 uW
+(run standby-3), because the cells' leakage depends on the state that they hold.
+The rise is traced by cell type and threshold voltage over the always-on cells
+in run power-1. In the ECO stage every always-on logic cell that is not RVT is
+put back to RVT where the slow corner at 1000 MHz keeps the 25 ps repair margin
+on every path through it, and hold stays met at the fast corner. Clock buffers
+and clock gates lie on no data path and are left as the tree built them, so the
+skew of section 15.5 is unchanged by the swap. The RVT, LVT and SLVT cells of
+ASAP7 share one footprint, so the swap needs no routing change.
 
 15.7 Verification
 -----------------
