@@ -16,26 +16,9 @@ set block [ord::get_db_block]
 # =============================================================================
 
 # The switched tree starts at the always-on block's clock gate whose output
-# reaches the switched domain; its net holds every switched register and the
-# macros. Gates that synthesis added for always-on register banks stay beside it.
-proc reaches_switched {inst} {
-  foreach net [output_nets $inst] {
-    foreach iterm [$net getITerms] {
-      if {[regexp {^u_core[./]} [[$iterm getInst] getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-set ao_gates [lmap inst [instances_of_master ICG*] {
-  expr {[is_always_on $inst] && [reaches_switched $inst] ? $inst : [continue]}
-}]
-if {[llength $ao_gates] != 1} {
-  error "expected one always-on clock gate of the switched domain, found [llength $ao_gates]"
-}
-set so_gate [lindex $ao_gates 0]
+# reaches the switched domain; its net holds every switched register, the
+# macros and the switched domain's own gates.
+set so_gate [switched_clock_gate]
 set so_clock_net [[$so_gate findITerm GCLK] getNet]
 puts "Switched clock: [$so_gate getName] drives [$so_clock_net getName]"
 

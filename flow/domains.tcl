@@ -57,7 +57,24 @@ proc in_strip {inst} {
       return 1
     }
   }
+  if {[is_clock_gate $inst]} {
+    return [gate_in_strip $inst]
+  }
   drives_l2_port $inst
+}
+
+# A clock gate stands in the arm that holds most of its registers
+proc gate_in_strip {gate} {
+  set strip 0
+  set bar   0
+  foreach sink [gate_sinks $gate] {
+    if {[in_strip $sink]} {
+      incr strip
+    } else {
+      incr bar
+    }
+  }
+  expr {$strip > $bar}
 }
 
 proc ao_group_for {inst} {
@@ -425,6 +442,151 @@ proc output_nets {inst} {
     }
   }
   return $nets
+}
+
+# =============================================================================
+# Clock gates
+# =============================================================================
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# Cells on a gate's output, which are its registers until the tree is built
+proc gate_sinks {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  return $sinks
+}
+
+# The switched tree hangs below the one always-on gate whose output reaches
+# u_core.
+proc switched_clock_gate {} {
+  set found {}
+  foreach gate [instances_of_master ICG*] {
+    set names [lmap sink [gate_sinks $gate] {$sink getName}]
+    if {[is_always_on $gate] && [lsearch -regexp $names {^u_core[./]}] >= 0} {
+      lappend found $gate
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one always-on clock gate of the switched domain, found [llength $found]"
+  }
+  lindex $found 0
+}
+
+proc box_centre {box} {
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sink_centre {gate} {
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks] == 0} {
+    error "clock gate [$gate getName] drives no register"
+  }
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [box_centre [$sink getBBox]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
+# Manhattan distance in um from a gate's centre to its registers' centre
+proc sink_distance {gate} {
+  lassign [box_centre [$gate getBBox]] gate_x gate_y
+  lassign [sink_centre $gate] x y
+  expr {abs($gate_x - $x) + abs($gate_y - $y)}
+}
+
+# Rows of a cell's own region: those inside its always-on group's box, or for
+# a switched cell those outside every always-on box.
+proc region_rows {inst} {
+  set block [ord::get_db_block]
+  set group [$inst getGroup]
+  set own   {}
+  set ao    {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend ao $corners
+      if {$group ne "NULL" && [$group getRegion] eq $region} {
+        lappend own $corners
+      }
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set inside_own 0
+    set inside_ao  0
+    foreach corners $ao {
+      lassign $corners x1 y1 x2 y2
+      if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+        set inside_ao 1
+        if {$corners in $own} {
+          set inside_own 1
+        }
+      }
+    }
+    if {$group eq "NULL" ? !$inside_ao : $inside_own} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+# Every gate but the switched domain's own is moved to the centre of its
+# registers, on the nearest row of its region, and fixed there so that later
+# placement gathers the bank around it. The lines give each gate's distance to
+# that centre before and after.
+proc place_clock_gates {} {
+  set so_gate [switched_clock_gate]
+  set lines   {}
+  foreach gate [instances_of_master ICG*] {
+    if {$gate eq $so_gate} {
+      continue
+    }
+    set before [sink_distance $gate]
+    lassign [sink_centre $gate] x y
+    set width  [microns [[$gate getMaster] getWidth]]
+    set height [microns [[$gate getMaster] getHeight]]
+    set target_x [expr {$x - $width / 2}]
+    set target_y [expr {$y - $height / 2}]
+
+    set best {}
+    foreach row [region_rows $gate] {
+      set box [$row getBBox]
+      set row_x [expr {min(max($target_x, [microns [$box xMin]]), [microns [$box xMax]] - $width)}]
+      set row_y [microns [$box yMin]]
+      set cost  [expr {abs($row_x - $target_x) + abs($row_y - $target_y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $row_x $row_y]
+      }
+    }
+    if {$best eq {}} {
+      error "no row in the region of clock gate [$gate getName]"
+    }
+
+    $gate setPlacementStatus PLACED
+    lassign [free_site $gate {*}[lrange $best 1 2]] site_x site_y orient
+    $gate setOrient $orient
+    $gate setLocation [dbu $site_x] [dbu $site_y]
+    $gate setPlacementStatus FIRM
+    lappend lines [format "%-52s %4d registers, %6.2f um from their centre, %6.2f before" \
+                     [$gate getName] [llength [gate_sinks $gate]] [sink_distance $gate] $before]
+  }
+  return $lines
 }
 
 # =============================================================================

@@ -33,6 +33,14 @@ foreach line [fix_clamp_enables] {
 }
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+foreach line [place_clock_gates] {
+  puts "Clock gate at its registers: $line"
+}
+
+# =============================================================================
 # Scan chains
 # =============================================================================
 
@@ -53,6 +61,9 @@ puts "Port buffers: $fresh new cells, $moved of them to the always-on groups"
 # =============================================================================
 
 global_placement -incremental -timing_driven -density $place(density)
+foreach line [place_clock_gates] {
+  puts "Clock gate after timing-driven placement: $line"
+}
 settle_domains "Timing-driven placement"
 estimate_parasitics -placement
 
@@ -74,6 +85,20 @@ settle_domains "Timing repair"
 check_placement -verbose
 estimate_parasitics -placement
 report_design_area
+
+set so_gate   [switched_clock_gate]
+set distances {}
+foreach gate [instances_of_master ICG*] {
+  if {$gate ne $so_gate} {
+    set distance [sink_distance $gate]
+    lappend distances $distance
+    puts [format "Clock gate %-52s %4d registers, %6.2f um from their centre" \
+            [$gate getName] [llength [gate_sinks $gate]] $distance]
+  }
+}
+puts [format "Clock gates: %d beside their registers, %.2f um from their centre on average, %.2f at most" \
+        [llength $distances] [expr {[tcl::mathop::+ 0.0 {*}$distances] / max(1, [llength $distances])}] \
+        [tcl::mathfunc::max 0.0 {*}$distances]]
 report_checks -path_delay max -group_path_count 5 -format end
 
 set wns [worst_slack -max]
