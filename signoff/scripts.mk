@@ -112,28 +112,33 @@ TREE_LOG         := $(OWN_DIR)/clock_tree_$(GRADE)
 corner_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(call corner_process,$(1)).spef) $(VIEW_SPEF))
 
 # The grade's period comes after the flow's environment, which holds the
-# period that layout closed at.
+# period that layout closed at. Both corners run before a failure is reported,
+# so the log holds every figure.
 .PHONY: check-clock-tree
 check-clock-tree:
 	$(call need_file,$(VIEW_DEF),check-clock-tree)
 	$(call need_grade,check-clock-tree)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(TREE_LOG).log
-	@$(foreach corner,$(TREE_CORNERS), \
+	@status=0; \
+	$(foreach corner,$(TREE_CORNERS), \
 	    test -s $(call corner_spef,$(corner)) || { echo "check-clock-tree: no parasitics for $(corner)"; exit 1; }; \
 	    echo "check-clock-tree: $(GRADE) at $(GRADE_PERIOD_PS) ps, $(corner) corner with $(call corner_spef,$(corner))"; \
 	    $(LAYOUT_ENV) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) PROJECT=$(CURDIR) \
 	    CORNER=$(corner) VIEW_DEF=$(abspath $(VIEW_DEF)) VIEW_SPEF=$(abspath $(call corner_spef,$(corner))) \
 	    $(PNR) -exit tests/timing/clock_tree.tcl > $(TREE_LOG)_$(corner).log 2>&1 \
-	        || { grep -v STA-1212 $(TREE_LOG)_$(corner).log | tail -10; exit 1; }; \
-	    grep -E '^(Clock period|Clock tree|Utilization)' $(TREE_LOG)_$(corner).log >> $(TREE_LOG).log;)
-	@cat $(TREE_LOG).log
+	        || { grep -v STA-1212 $(TREE_LOG)_$(corner).log | tail -10; status=1; }; \
+	    grep -E '^(Clock period|Clock pins|Clock tree|Clock skew|Utilization)' $(TREE_LOG)_$(corner).log >> $(TREE_LOG).log || true;) \
+	cat $(TREE_LOG).log; \
+	if [ $$status -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi
 	@test $$(grep -c '^Clock tree .* registers' $(TREE_LOG).log) -eq $$((3 * $(words $(TREE_CORNERS)))) \
+	    && test $$(grep -c '^Clock skew .*: pass$$' $(TREE_LOG).log) -eq $$((4 * $(words $(TREE_CORNERS)))) \
 	    && test $$(grep -c '^Utilization' $(TREE_LOG).log) -eq 2 \
 	    || { echo "check-clock-tree: FAIL, a figure is missing"; exit 1; }
 	@awk '/^Clock period clk / { seen++; if ($$4 != $(GRADE_PERIOD_PS)) wrong++ } \
 	    END { exit !(seen == $(words $(TREE_CORNERS)) && !wrong) }' $(TREE_LOG).log \
 	    || { echo "check-clock-tree: FAIL, clk was not timed at $(GRADE_PERIOD_PS) ps"; exit 1; }
+	@echo "check-clock-tree: PASS"
 
 # =============================================================================
 # Flat timing

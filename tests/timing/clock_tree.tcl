@@ -23,7 +23,8 @@ unset_timing_derate
 # =============================================================================
 
 # The switched tree holds the core-clock sinks under u_core, below the
-# always-on clock gate; the always-on tree of clk holds the rest.
+# always-on clock gate; the always-on tree of clk holds the rest. Registers
+# behind the other clock gates count in the tree of their gate.
 proc tree_of {clock pin} {
   set inst [get_full_name [get_cells -of_objects $pin]]
   if {$clock eq "clk_axi"} {
@@ -32,20 +33,39 @@ proc tree_of {clock pin} {
   expr {[string match u_core.* $inst] ? "clk_so" : "clk_ao"}
 }
 
+proc is_gate_pin {pin} {
+  string match ICG* [get_property [get_cells -of_objects $pin] ref_name]
+}
+
 array set arrivals {}
+set timed 0
 foreach clock {clk clk_axi} {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master]} {
+    if {[is_gate_pin $pin]} {
       continue
     }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
     set kind [expr {[string match fakeregfile* $master] ? "macros" : "registers"}]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       error "no clock arrival at [get_full_name $pin]"
     }
     lappend arrivals([tree_of $clock $pin],$kind) $arrival
+    incr timed
   }
+}
+
+# A register that no clock reaches, behind a gate or elsewhere, would drop out
+# of the figures unseen.
+set registers [llength [lmap pin [all_registers -clock_pins] {expr {[is_gate_pin $pin] ? [continue] : $pin}}]]
+if {$timed != $registers} {
+  error "$timed of $registers register clock pins lie on the clk and clk_axi trees"
+}
+puts "Clock pins: $registers registers and macros on the trees"
+
+proc spread {values} {
+  set values [lsort -real $values]
+  list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]
 }
 
 foreach tree {clk_so clk_ao clk_axi} {
@@ -56,14 +76,44 @@ foreach tree {clk_so clk_ao clk_axi} {
       }
       continue
     }
-    set values [lsort -real $arrivals($tree,$kind)]
-    set count  [llength $values]
-    set low    [lindex $values 0]
-    set high   [lindex $values end]
-    set mean   [expr {[tcl::mathop::+ {*}$values] / $count}]
+    lassign [spread $arrivals($tree,$kind)] low mean high
+    set skew($tree,$kind) [expr {$high - $low}]
     puts [format "Clock tree %-8s %-5s %-9s %5d sinks  insertion %6.1f %6.1f %6.1f ps (min mean max)  skew %6.1f ps" \
-            $tree $corner $kind $count $low $mean $high [expr {$high - $low}]]
+            $tree $corner $kind [llength $arrivals($tree,$kind)] $low $mean $high $skew($tree,$kind)]
   }
+}
+
+# =============================================================================
+# Skew limits
+# =============================================================================
+
+# The offset loop and the clamps cross between the switched and always-on
+# trees of clk, so their registers are also taken together.
+lassign [spread [concat $arrivals(clk_so,registers) $arrivals(clk_ao,registers)]] low mean high
+set skew(clk,registers) [expr {$high - $low}]
+
+# Release 1.1's skews at each corner, in ps (Specification, section 15.5)
+array set skew_limit {
+  slow,clk       23.2
+  slow,clk_so    23.2
+  slow,clk_ao     9.9
+  slow,clk_axi    4.3
+  fast,clk       19.6
+  fast,clk_so    18.0
+  fast,clk_ao     5.8
+  fast,clk_axi    3.2
+}
+
+# Figures are judged as printed, to 0.1 ps.
+set missed 0
+foreach tree {clk clk_so clk_ao clk_axi} {
+  set figure [format %.1f $skew($tree,registers)]
+  set limit  $skew_limit($corner,$tree)
+  set result [expr {$figure <= $limit ? "pass" : "FAIL"}]
+  if {$result ne "pass"} {
+    incr missed
+  }
+  puts [format "Clock skew %-8s %-5s registers %6.1f ps, limit %5.1f ps: %s" $tree $corner $figure $limit $result]
 }
 
 # =============================================================================
@@ -116,4 +166,8 @@ if {$corner eq "slow"} {
           [expr {100 * ($netlist_area + $macro_area) / $free}] $netlist_area $macro_area $core_area $keepout_area]
   puts [format "Utilization %.1f%% with the %.1f um2 of cells that layout added" \
           [expr {100 * ($netlist_area + $added_area + $macro_area) / $free}] $added_area]
+}
+
+if {$missed > 0} {
+  error "$missed clock skew figures over their limits at the $corner corner"
 }
