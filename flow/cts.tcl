@@ -17,7 +17,8 @@ set block [ord::get_db_block]
 
 # The switched tree starts at the always-on block's clock gate whose output
 # reaches the switched domain; its net holds every switched register, the
-# macros and the switched domain's own gates.
+# macros and the switched domain's own gates. The gates of the always-on
+# register banks reach no switched register, so none of them is taken for it.
 set so_gate [switched_clock_gate]
 set so_clock_net [[$so_gate findITerm GCLK] getNet]
 puts "Switched clock: [$so_gate getName] drives [$so_clock_net getName]"
