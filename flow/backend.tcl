@@ -13,6 +13,12 @@ set cts(buffers)           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set cts(root_buffer)       BUFx16f_ASAP7_75t_L
 set cts(max_skew)          30
 
+# Buffers that trim a gated bank's clock, as a size of the bank's first buffer
+# or inserted below its gate, and the miss in ps that needs no trim
+set cts(trim_cells)        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                            BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(trim_tolerance)    1.0
+
 # Sign-off's extraction read the scan inputs' hold up to 20 ps below the flow's
 # own, so repair keeps 25 ps; 35 ps added enough buffers to overflow routing.
 set cts(hold_margin)       25

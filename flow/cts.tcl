@@ -24,6 +24,25 @@ set so_clock_net [[$so_gate findITerm GCLK] getNet]
 puts "Switched clock: [$so_gate getName] drives [$so_clock_net getName]"
 
 # =============================================================================
+# Clock gate threshold
+# =============================================================================
+
+# Every clock gate takes the threshold voltage of the tree's buffers. An RVT
+# gate slows down more than LVT buffers from the fast corner to the slow one,
+# so a bank behind it, balanced at the slow corner, was clocked 4 ps ahead of
+# the free registers at the fast corner.
+regexp {_[A-Z]+$} $cts(root_buffer) tree_flavour
+set swapped 0
+foreach gate [instances_of_master ICG*] {
+  set name [regsub {_[A-Z]+$} [[$gate getMaster] getName] $tree_flavour]
+  if {$name ne [[$gate getMaster] getName]} {
+    $gate swapMaster [[ord::get_db] findMaster $name]
+    incr swapped
+  }
+}
+puts "Clock gates: $swapped of [llength [instances_of_master ICG*]] take the tree's threshold ($tree_flavour)"
+
+# =============================================================================
 # Macro clock pins
 # =============================================================================
 
@@ -111,7 +130,9 @@ proc pin_center {iterm} {
 
 # Each macro gets a leaf buffer of its own, a copy of the nearest register leaf's
 # buffer on the same parent net, so the macro's clock arrives with the registers'
-# and no register leaf takes the macro's load.
+# and no register leaf takes the macro's load. A parent net takes one macro
+# buffer at most where another is free: five of them on one parent clocked the
+# packer's registers on its other leaves 12 ps after the rest.
 set macro_pins [dict create]
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
@@ -119,6 +140,7 @@ foreach entry $macro_clock_pins {
 }
 
 array set leaves_of {}
+set macro_parents {}
 set index 0
 dict for {key iterms} $macro_pins {
   lassign $key macro_name root_name
@@ -128,17 +150,19 @@ dict for {key iterms} $macro_pins {
   lassign [pin_center [lindex $iterms 0]] pin_x pin_y
 
   set best {}
-  set best_distance 0
+  set best_cost 0
   foreach leaf $leaves_of($root_name) {
     set driver [net_driver $leaf]
     if {$driver eq "NULL" || [$leaf getName] eq $root_name} {
       continue
     }
     lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < $best_distance} {
+    set taken [expr {[[[$driver findITerm A] getNet] getName] in $macro_parents}]
+    set cost  [list $taken [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$best eq {} || [lindex $cost 0] < [lindex $best_cost 0] ||
+        ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
       set best $driver
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq {}} {
@@ -146,6 +170,7 @@ dict for {key iterms} $macro_pins {
   }
 
   set parent [[$best findITerm A] getNet]
+  lappend macro_parents [$parent getName]
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
   set net    [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
@@ -172,13 +197,191 @@ report_clock_skew
 report_stage 5_tree
 
 # =============================================================================
-# Timing repair
+# Gated banks
 # =============================================================================
 
 # Port budgets follow the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
+
+# Registers below a clock net, as pin names
+proc bank_pins {net} {
+  set pins {}
+  foreach leaf [clock_leaf_nets $net] {
+    foreach iterm [$leaf getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match *DFF* $master] || [string match SDF* $master])} {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean clock arrival of pins at the slow and the fast corner. With the derates
+# taken off, the latest arrival is the slow corner's and the earliest the fast
+# one's, since a tree has one path to each pin.
+proc mean_arrivals {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach name $pins {
+    set pin  [get_pins $name]
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]
+}
+
+proc tree_of_pin {clock pin} {
+  if {$clock eq "clk_axi"} {
+    return clk_axi
+  }
+  expr {[regexp {^u_core[./]} $pin] ? "clk_so" : "clk_ao"}
+}
+
+# A miss at the fast corner counts as much as the same share of the latency
+# at the slow one.
+proc trim_miss {pins target} {
+  lassign [mean_arrivals $pins] slow fast
+  lassign $target target_slow target_fast
+  expr {max(abs($slow - $target_slow), abs($fast - $target_fast) * $target_slow / $target_fast)}
+}
+
+proc remove_inserted_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc insert_trim {gate cell} {
+  set net [[$gate findITerm GCLK] getNet]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clktrim -net_name clktrim]
+  if {![string match *dbInst* $buffer]} {
+    set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
+  }
+  return $buffer
+}
+
+# Each tree's target is the mean arrival of its free registers, those behind
+# no gate but the switched domain's own. A bank that misses it by more than the
+# tolerance tries every size of its first buffer, where the gate drives one, and
+# when early every buffer inserted below its gate, and keeps the nearest.
+proc trim_gated_banks {so_gate} {
+  global cts
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+
+  set banks [dict create]
+  set gated [dict create]
+  foreach gate [instances_of_master ICG*] {
+    if {$gate ne $so_gate} {
+      set pins [bank_pins [[$gate findITerm GCLK] getNet]]
+      dict set banks [$gate getName] $pins
+      foreach pin $pins {
+        dict set gated $pin 1
+      }
+    }
+  }
+
+  set free     [dict create]
+  set clock_of [dict create]
+  foreach clock {clk clk_axi} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || [string match fakeregfile* $master]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set name  "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      dict set clock_of $name $clock
+      if {![dict exists $gated $name]} {
+        dict lappend free [tree_of_pin $clock $name] $name
+      }
+    }
+  }
+  set lines {}
+  dict for {tree pins} $free {
+    set target($tree) [mean_arrivals $pins]
+    lappend lines [format "%-8s target %.1f ps slow, %.1f ps fast, from %d free registers" \
+                     $tree {*}$target($tree) [llength $pins]]
+  }
+
+  dict for {name pins} $banks {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set gate   [$block findInst $name]
+    set tree   [tree_of_pin [dict get $clock_of [lindex $pins 0]] [lindex $pins 0]]
+    set before [trim_miss $pins $target($tree)]
+    if {$before <= $cts(trim_tolerance)} {
+      continue
+    }
+    set early [expr {[lindex [mean_arrivals $pins] 0] < [lindex $target($tree) 0]}]
+
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    set first {}
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set first [lindex $loads 0]
+    }
+
+    set best [list $before kept {}]
+    if {$first ne {}} {
+      set original [$first getMaster]
+      foreach cell $cts(trim_cells) {
+        $first swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set miss [trim_miss $pins $target($tree)]
+        if {$miss < [lindex $best 0]} {
+          set best [list $miss sized $cell]
+        }
+      }
+      $first swapMaster $original
+    }
+    if {$early} {
+      foreach cell $cts(trim_cells) {
+        set buffer [insert_trim $gate $cell]
+        estimate_parasitics -placement
+        set miss [trim_miss $pins $target($tree)]
+        if {$miss < [lindex $best 0]} {
+          set best [list $miss inserted $cell]
+        }
+        remove_inserted_buffer $buffer
+      }
+    }
+
+    lassign $best miss action cell
+    if {$action eq "sized"} {
+      $first swapMaster [$db findMaster $cell]
+    } elseif {$action eq "inserted"} {
+      insert_trim $gate $cell
+    }
+    estimate_parasitics -placement
+    lappend lines [format "%-52s %-8s %4d registers, miss %5.1f ps, %5.1f after (%s %s)" \
+                     $name $tree [llength $pins] $before $miss $action $cell]
+  }
+  return $lines
+}
+
+# The trims are judged without the OCV derates, as the clock-tree check judges
+# skew, and the constraints are read once more after them.
+unset_timing_derate
+foreach line [trim_gated_banks $so_gate] {
+  puts "Gated bank trim: $line"
+}
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# =============================================================================
+# Timing repair
+# =============================================================================
 
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
