@@ -291,7 +291,8 @@ proc assign_ao_group {} {
 # port. A buffer between a switched driver and its clamp so stays switched, a
 # buffer from an always-on register to switched loads alone goes to the
 # switched region, and one with always-on and switched loads stays on, since its
-# always-on loads need it while the switched supply is off.
+# always-on loads need it while the switched supply is off. A cell locked in
+# place, as in the ECO, keeps its group, since it cannot move to another region.
 proc is_new_cell {inst} {
   set name [$inst getName]
   expr {[is_logic $inst] && ![regexp {^u_(core|ao)[./]} $name] && ![regexp {^_[0-9]+_$} $name]}
@@ -301,7 +302,7 @@ proc assign_new_cells {} {
   set block [ord::get_db_block]
   set fresh {}
   foreach inst [$block getInsts] {
-    if {[is_new_cell $inst]} {
+    if {[is_new_cell $inst] && [$inst getPlacementStatus] ne "LOCKED"} {
       lappend fresh $inst
       set ::domain_pending([$inst getName]) 1
     }
