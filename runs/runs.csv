@@ -61,3 +61,7 @@ signoff-7,2026-12-20,7723936,eco,0.1081,0.0,0.0250,0,0,6457.1,47226,make signoff
 signoff-7-1000,2026-12-20,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,the same layout at 1000 MHz: SIGNOFF PASS 30 checks; IR 1.35/1.32/1.29% at 37.09 mW; clamp enable to l2_ +103.1 ps
 release-1.1,2026-12-21,7723936,eco,0.0414,0.0,0.0250,0,0,6457.1,47226,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS 31 checks at 937.5 MHz (+108.1 ps) and at 1000 MHz (+41.4 ps); own checks 9 of 9; handoff-check passes at both grades
 rtl-freeze-4,2026-12-21,89eec54,cts,0.0124,0.0,0.0192,,,6359.5,45144,RTL of the fourth freeze (57 clock gates) synthesized and placed at 1000 MHz with six threads (make synth place layout-timing cts); placed WNS func +17.1 ps; 34896 cells synthesized (34622 before); clk skew 16.9 ps (8.0 in release-1.1)
+layout-gates-1,2026-12-21,079c940,place,0.0189,0.0,,,,,,clock-gating RTL of rtl-freeze-4 at 1000 MHz with eight threads; 128 gates 0.25 um from their registers' centre on average (15.29 um after the first placement); func at SS with ideal clocks
+layout-gates-1,2026-12-21,079c940,cts,0.0176,0.0,0.0232,,,6384.7,45335,gates at the tree buffers' threshold; 114 gated banks trimmed by an inserted buffer and 14 by a size; macro clock buffers spread over parent nets
+layout-gates-1,2026-12-21,079c940,route,0.0137,0.0,0.0248,0,0,6512.0,47386,global-route estimate after repair
+layout-gates-1,2026-12-21,079c940,eco,0.0351,0.0,0.0250,0,0,6578.9,48531,sign-off slack electrical and clocks pass at 1000 MHz (937.5 MHz: +101.8 ps); clock-tree check fails on the always-on trees (clk_ao 12.4/9.0 ps and clk_axi 7.7/4.6 ps at SS/FF); workload 33.03/35.23 mW against 33.0/35.2
