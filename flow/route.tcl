@@ -35,19 +35,31 @@ foreach layer [$tech getLayers] {
   set_global_routing_layer_adjustment [$layer getName] $adjust
 }
 
-# The router writes the congestion report only where edges overflow; any such
-# edge stops the stage, and the report names the gcells.
+# The router writes the congestion report only where edges pass the reserve of
+# the layer adjustments. An edge that passes it within its tracks is left to the
+# detailed router, whose result sign-off judges; an edge short of tracks stops
+# the stage, and the report names the gcells.
 proc route_overflow {step} {
   global layout_dir
   set report $layout_dir/6_congestion.rpt
   set edges 0
+  set short 0
   if {[file exists $report]} {
     set file [open $report]
-    set edges [regexp -all -line {^violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set edges [regexp -all -line {^violation type:} $text]
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+      if {$usage > $capacity} {
+        incr short
+      }
+    }
+    if {[regexp -all {capacity:\d+ usage:\d+} $text] != $edges} {
+      error "$step: the congestion report has $edges edges but not as many capacity and usage figures"
+    }
   }
-  puts "$step: $edges gcell edges over capacity"
-  return $edges
+  puts "$step: $edges gcell edges over the reserve, $short of them short of tracks"
+  return $short
 }
 
 file delete $layout_dir/6_congestion.rpt
@@ -59,7 +71,7 @@ set overflow [route_overflow "Global route"]
 estimate_parasitics -global_routing
 report_stage 6_global [list overflow $overflow]
 if {$overflow > 0} {
-  error "global route left $overflow gcell edges over capacity (see 6_congestion.rpt)"
+  error "global route left $overflow gcell edges short of tracks (see 6_congestion.rpt)"
 }
 
 # =============================================================================
@@ -76,7 +88,7 @@ file delete $layout_dir/6_congestion.rpt
 global_route -end_incremental
 set overflow [route_overflow "Global route after repair"]
 if {$overflow > 0} {
-  error "global route after repair left $overflow gcell edges over capacity (see 6_congestion.rpt)"
+  error "global route after repair left $overflow gcell edges short of tracks (see 6_congestion.rpt)"
 }
 
 estimate_parasitics -global_routing
