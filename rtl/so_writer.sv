@@ -501,45 +501,25 @@ module so_writer
 
   // Reset clears the whole request so that no port is unknown after a restore
   logic load_request;
-  logic request_open;
-  logic request_clk;
 
   assign load_request = aged_send | urgent_send | send_merge | evict | flush;
-  assign request_open = load_request | rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid   <= 1'b0;
       request_address <= '0;
+      request_enable  <= '0;
+      request_data    <= '0;
     end else begin
       request_valid <= load_request;
       if (send_merge) begin
         request_address <= merge_address;
+        request_enable  <= merged_enable;
+        request_data    <= merged_data;
       end else if (load_request) begin
         request_address <= open_address[pick_stream];
-      end
-    end
-  end
-
-  // Data and byte enables of the request
-  so_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (request_open),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    if (rst) begin
-      request_enable <= '0;
-      request_data   <= '0;
-    end else begin
-      if (send_merge) begin
-        request_enable <= merged_enable;
-        request_data   <= merged_data;
-      end else if (load_request) begin
-        request_enable <= open_enable[pick_stream];
-        request_data   <= open_data[pick_stream];
+        request_enable  <= open_enable[pick_stream];
+        request_data    <= open_data[pick_stream];
       end
     end
   end
