@@ -599,11 +599,14 @@ files keep the names of release 1.0.
 12. Standby power
 =================
 
-While VDD_SO is off, the block draws power only on VDD_AO, and nearly all of it
-is the power of the two clocks in the always-on domain. The figures are for one
-instance. They come from ``make standby-power`` on the ECO layout of release 1.1
-with sign-off's extraction of each corner (run standby-3). The activity is that
-of a standby simulated on the final netlist at each grade's clocks, as follows.
+While VDD_SO is off, the block draws power only on VDD_AO. The always-on
+register banks are clock-gated (Antshrike-SO Specification, section 15.2), so in
+standby only the power controller, the synchronizers, the AXI4-Lite handshake
+state, the gates and the clock trees up to them are clocked. The figures are for
+one instance. They come from the standby check of ``make signoff`` on the ECO
+layout of release 1.2 with the extraction of each corner (run standby-4). The
+activity is that of a standby simulated on the final netlist at each grade's
+clocks, as follows.
 
 - A full-rate workload of 1,024 primitives runs first, and the block is then
   powered down through the handshake. Once pwr_ack is high, every output of the
@@ -625,24 +628,31 @@ of a standby simulated on the final netlist at each grade's clocks, as follows.
   capacitance of the extracted layout.
 
 The power at each corner and grade is given in the following table, in
-microwatts. The corners are those of section 2.1.
+microwatts, with the figures of release 1.1 under the same simulated standby
+(run standby-3) beside them. The corners are those of section 2.1.
 
-=======  ==================  =======  ========  =========  =======
-Corner   Core / AXI clock    Leakage  Internal  Switching  Total
-=======  ==================  =======  ========  =========  =======
-SS       937.5 / 468.75 MHz  74.3     1,233.0   313.9      1,621.2
-SS       1000 / 500 MHz      74.3     1,315.2   334.8      1,724.3
-TT       937.5 / 468.75 MHz  9.5      1,549.1   404.4      1,963.1
-TT       1000 / 500 MHz      9.5      1,652.4   431.4      2,093.3
-FF       937.5 / 468.75 MHz  5.9      1,996.5   520.5      2,522.9
-FF       1000 / 500 MHz      5.9      2,129.6   555.2      2,690.7
-=======  ==================  =======  ========  =========  =======
+=======  ==================  =======  ========  =========  =======  ===========
+Corner   Core / AXI clock    Leakage  Internal  Switching  Total    Release 1.1
+=======  ==================  =======  ========  =========  =======  ===========
+SS       937.5 / 468.75 MHz  42.8     143.5     63.3       249.6    1,621.2
+SS       1000 / 500 MHz      42.8     153.1     67.5       263.4    1,724.3
+TT       937.5 / 468.75 MHz  4.4      173.6     80.4       258.4    1,963.1
+TT       1000 / 500 MHz      4.4      185.1     85.8       275.3    2,093.3
+FF       937.5 / 468.75 MHz  2.7      238.6     101.8      343.0    2,522.9
+FF       1000 / 500 MHz      2.7      254.5     108.6      365.7    2,690.7
+=======  ==================  =======  ========  =========  =======  ===========
+
+The specification's limits are 300 uW at TT at 937.5 MHz, 320 uW at 1000 MHz
+and 40 uW of leakage at SS. The TT figures are within them. The leakage at SS
+is 2.8 uW over its limit and stands on the block's pending list. The figures
+rest on the Liberty of the kit's cells, on the extraction of the final layout
+and on a simulation without cell delays, so glitches are not counted.
 
 The clock power grows with the clock frequency, by 1000 / 937.5 from one grade
 to the other, and leakage does not depend on the grade. Leakage is highest at
 SS because its Liberty is at 100 C, while the FF Liberty is at 0 C. The kit has
 no fast corner at a high temperature, so the leakage of a fast die when hot is
-not given here. An idle state assumed rather than simulated, with every input
-of a cell at 1 half of the time, gave about 6% less power and 28% less leakage
-on the same layout (run standby-2), because the leakage and the clock energy of
-the kit's cells depend on the states that their inputs hold (run standby-3).
+not given here. On the release 1.1 layout, an idle state assumed rather than simulated, with
+every input of a cell at 1 half of the time, gave about 6% less power and 28%
+less leakage (run standby-2), because the leakage and the clock energy of the
+kit's cells depend on the states that their inputs hold (run standby-3).

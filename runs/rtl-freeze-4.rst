@@ -270,8 +270,15 @@ The figures of the layout follow in the row below.
 =======================================================  ===========  ===========
 Figure (layout of the RTL of commit 28ecea9)             937.5 MHz    1000 MHz
 =======================================================  ===========  ===========
-Workload power, TT, the sign-off power check (mW)
+Workload power, TT, the sign-off power check (mW)          33.014       35.219
+Standby power on VDD_AO, TT, simulated standby (mW)       0.258        0.275
 =======================================================  ===========  ===========
+
+The layout figures are those of runs signoff-8 and standby-4. The workload
+power came out 0.5 mW above the estimate, 0.014 and 0.019 mW over the limits
+(run power-2). The estimate left out the buffers that balance the gated banks'
+clocks, about 0.16 mW (run layout-gates-1), and the ECO's hold buffers. The
+rest of the difference was not traced.
 
 7. Checks
 ---------

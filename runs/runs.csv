@@ -68,3 +68,6 @@ layout-gates-1,2026-12-21,079c940,place,0.0189,0.0,,,,,,clock-gating RTL of rtl-
 layout-gates-1,2026-12-21,079c940,cts,0.0176,0.0,0.0232,,,6384.7,45335,gates at the tree buffers' threshold; 114 gated banks trimmed by an inserted buffer and 14 by a size; macro clock buffers spread over parent nets
 layout-gates-1,2026-12-21,079c940,route,0.0137,0.0,0.0248,0,0,6512.0,47386,global-route estimate after repair
 layout-gates-1,2026-12-21,079c940,eco,0.0351,0.0,0.0250,0,0,6578.9,48531,sign-off slack electrical and clocks pass at 1000 MHz (937.5 MHz: +101.8 ps); clock-tree check fails on the always-on trees (clk_ao 12.4/9.0 ps and clk_axi 7.7/4.6 ps at SS/FF); workload 33.03/35.23 mW against 33.0/35.2
+power-2,2026-12-21,00c009e,eco,,,0.0229,0,0,6607.2,49495,request register behind a gate: the ECO's repair reached +6.9 ps at 1000 MHz in the flow's extraction against the 25 ps margin; gate taken out at 23707e8; power not measured
+signoff-8,2026-12-21,23707e8,eco,0.0325,0.0,0.0248,0,0,6578.9,48531,record run of the release 1.2 layout at both grades on the checks that give the recorded figures: +99.1 and +32.5 ps setup; 33.014 and 35.219 mW against 33.0 and 35.2 mW (goals fail); routing rules item killed for memory
+standby-4,2026-12-21,23707e8,eco,,,,,,,,simulated standby of the release 1.2 layout: 258.4 and 275.3 uW at TT against 300 and 320; SS leakage 42.77 uW against 40 uW

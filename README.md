@@ -10,45 +10,52 @@ tells the driver which data are in memory. It is one flat block on ASAP7 with te
 register-file macros, a switched supply VDD_SO for the data path and an always-on
 supply VDD_AO for the registers that the driver keeps, in an L-shaped region along
 the south and east edges. One layout serves two speed grades: a core clock of
-937.5 MHz for 30 Gb/s GDDR7 parts and 1000 MHz for 32 Gb/s parts.
+937.5 MHz for 30 Gb/s GDDR7 parts and 1000 MHz for 32 Gb/s parts. Release 1.2
+clock-gates the always-on register banks and the rarely loaded banks of the data
+path, so that the block draws about 0.26 mW on VDD_AO in its common standby
+state, with VDD_SO off and the driver polling.
 
 ![Routed layout: the always-on L along the south and east edges, the keep-out at the north-east corner, the staging and metadata register files in columns at the north-west](doc/layout_routed.png)
 
-The picture is the routed design of runs signoff-7 and release-1.1, before the
-ECO adds its hold buffers (`make routed-picture`). The placed design is in
+The picture is the routed design of release 1.2 (commit 23707e8, run
+signoff-8), before the ECO adds its hold buffers (`make routed-picture`). The placed design is in
 doc/layout_placed.png.
 
 ## Targets and results
 
-The figures below come from run signoff-7 (`make signoff-grades
-SIGNOFF_FLAGS=--record` at commit 7723936), which gave SIGNOFF PASS with 30
-checks at each grade on the same GDS, with the own checks passing 9 of 9,
-unless the row names another run. The release run release-1.1 rebuilt the same
-layout from a clean checkout of that commit. Run records are in [runs/](runs/),
-with the run table in runs/runs.csv.
+The figures below are those of the layout of release 1.2, built at commit
+23707e8. Timing, power, size and routing come from run signoff-8, which ran the
+checks that give the recorded figures at both grades on the same GDS. Standby
+comes from run standby-4, the clock trees from run layout-gates-1 and the
+gating tests from run gating-tests-1. Rows marked 1.1 had not been run on the
+release 1.2 layout when these lines were written and give the release 1.1
+figures of run signoff-7. Run records are in [runs/](runs/), with the run table
+in runs/runs.csv. A figure in bold misses its limit and stands in
+signoff/pending.
 
-| Target (the specification's) | 937.5 MHz | 1000 MHz | Check |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV in func / so_off / shift | +108.1 / +108.1 / +678.3 ps | +41.4 / +41.4 / +678.3 ps | sign-off slack |
-| Hold in every mode at SS, TT and FF | +25.0 ps (FF), +55.2 ps (SS) | the same | sign-off slack |
-| Clocks: core, AXI4-Lite divided by two, scan shift 100 MHz | 1.0667, 2.1333, 10 ns | 1.0, 2.0, 10 ns | sign-off sdc |
-| Port budgets in ps, skew at port registers | met, port skew 14.3 ps | met, port skew 14.3 ps | sign-off slack, clocks |
-| Clamp enable to the l2_ outputs (486.7 / 420 ps) | +169.8 ps | +103.1 ps | sign-off slack, runs/signoff-7.rst |
-| SLVT at most 35% of cells | 4.6% (2,159 of 47,226) | the same | own check-vt |
-| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.27%, VDD_AO 1.21%, VSS 1.24% at 34.76 mW | VDD_SO 1.35%, VDD_AO 1.29%, VSS 1.32% at 37.09 mW | sign-off power, ir |
-| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 25,090 switched cells and 10 macros, 8,175 always-on cells (1,526 flops), 725 clamps, no unclamped load | the same | own check-domains |
-| DRC and LVS with both rails | 0 markers beyond the stock rules, 0 opens of 48,399 nets, 0 shorts | the same | sign-off drc, lvs |
-| Power-cycle simulation on the final netlist | 6 of 6 four-state tests pass, 725 of 725 clamp inputs forced | the same netlist | own power-sim |
-| Memory BIST on all ten macros on the final netlist | passes, 2,566 cycles | passes, 2,566 cycles | sign-off gatesim, own power-sim |
-| Sustained throughput 32 B per cycle | 32.0 aligned, 32.0 misaligned | 32.0 aligned, 32.0 misaligned | sign-off bench |
-| First L2 request within 8 cycles of a completion at an empty head | 7 cycles | 7 cycles | sign-off bench |
-| Open line sent within the age bound of 64 credit cycles (68 with the wait) | 65 credit cycles | 65 credit cycles | sign-off bench |
-| Scan chains within one domain and clock | 24 chains of 318 to 388 flops, shift passes | the same | own check-scan |
-| Clock trees (clk, switched domain, SS) | 328.5 to 351.6 ps, skew 23.2 ps | the same | own check-clock-tree at each grade |
-| Outline at 52% utilization, 1.2 times as tall as wide, die at most 17,400 um2 | 51.9% at the floorplan, 120.2 x 144.2 um, 17,331 um2 | the same | own check-floorplan, sign-off goals |
-| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,612 synthesized, 47,226 placed (planned size corrected to about 40,000) | the same | sign-off size |
-| Coverage and mutants | lines 98.6%, branches 98.7%, mutants 100% and 90% | the same | sign-off coverage, mutants |
-| Standby power on VDD_AO with VDD_SO off, simulated standby, SS / TT / FF | 1.62 / 1.96 / 2.52 mW | 1.72 / 2.09 / 2.69 mW | own standby-power, run standby-3 |
+| Target (the specification's) | 937.5 MHz | 1000 MHz | Release 1.1, 937.5 / 1000 MHz | Check |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C with 5% OCV in func / so_off / shift | +99.1 / +99.1 / +670.5 ps | +32.5 / +32.5 / +670.5 ps | +108.1 / +41.4 ps in func | sign-off slack |
+| Hold in every mode at SS, TT and FF | +24.8 ps (FF), +60.5 ps (SS) | the same | +25.0 ps (FF) | sign-off slack |
+| Workload power at TT, at most 33.0 / 35.2 mW | **33.014 mW** | **35.219 mW** | 34.76 / 37.09 mW | sign-off power, goals |
+| Standby power on VDD_AO at TT, simulated standby, at most 0.30 / 0.32 mW | 0.258 mW | 0.275 mW | 1.963 / 2.093 mW (run standby-3) | own check-standby |
+| Standby leakage on VDD_AO at SS, 100 C, at most 40 uW | **42.77 uW** | **42.77 uW** | 74.32 uW (run standby-3) | own check-standby |
+| Standby power at SS / FF | 0.250 / 0.343 mW | 0.263 / 0.366 mW | 1.621 / 2.523, 1.724 / 2.691 mW | own check-standby |
+| Clock skew of clk over both trees, across the offset loop and the clamps, SS / FF | 21.6 / 16.8 ps | the same | 23.2 / 19.6 ps | own check-clock-tree |
+| Clock skew of the always-on tree of clk and of clk_axi, SS / FF, at most release 1.1's | **12.4 / 9.0 ps, 7.7 / 4.6 ps** | the same | 9.9 / 5.8 ps, 4.3 / 3.2 ps | own check-clock-tree |
+| Clocks: core, AXI4-Lite divided by two, scan shift 100 MHz | 1.0667, 2.1333, 10 ns | 1.0, 2.0, 10 ns | the same | sign-off sdc (1.1) |
+| Port budgets in ps, skew at port registers | 1.1 | 1.1 | met, port skew 14.3 ps | sign-off slack, clocks |
+| Clamp enable to the l2_ outputs (486.7 / 420 ps) | 1.1 | 1.1 | +169.8 / +103.1 ps | sign-off slack |
+| SLVT at most 35% of cells | 1.1 | 1.1 | 4.6% | own check-vt |
+| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | 1.1 | 1.1 | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
+| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 1.1 | 1.1 | 1,526 always-on flops, 725 clamps | own check-domains |
+| DRC and LVS with both rails | 1.1 | 1.1 | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
+| Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL | the same | not applicable | own gating-tests |
+| Power-cycle simulation and memory BIST on the final netlist | 1.1 | 1.1 | 6 of 6, BIST 2,566 cycles | own power-sim, sign-off gatesim |
+| Sustained throughput 32 B per cycle, first request within 8 cycles, age bound | 32.0, 7 cycles, 65 credit cycles (run rtl-freeze-4) | the same | the same | sign-off bench |
+| Outline at 52% utilization, die at most 17,400 um2 | 120.2 x 144.2 um, 17,331 um2 | the same | the same | sign-off goals |
+| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,886 synthesized, 48,531 after the ECO | the same | 34,612, 47,226 | sign-off size |
+| Coverage and mutants | lines 98.6%, branches 98.5%, mutants 100% and 85% (run rtl-freeze-4) | the same | 98.6 / 98.7%, 100 / 90% | sign-off coverage, mutants |
 
 ## Releases
 
@@ -61,6 +68,15 @@ checkout of its commit. The releases are listed below.
 | 1.0-rc1, withdrawn | f9a3a33 | release-1.0-rc1 | 937.5 MHz, before its timing models failed the readback |
 | 1.0 | 4d658a3 | release-1.0 | 937.5 MHz |
 | 1.1 | 7723936 | release-1.1 | 937.5 MHz and 1000 MHz |
+| 1.2 | 01963c6 | release-1.2 | Not signed off: five misses stand in signoff/pending |
+
+For release 1.2, a clean clone of commit 01963c6 with an empty build folder
+and an empty HOME runs `make signoff SYNTH_THREADS=8 PNR_THREADS=8
+SIGNOFF_FLAGS=--release` and then `make handoff-check`, and another clean clone
+of the same commit rebuilds the stages up to the hand-off views with four
+threads, for comparison (runs/release-1.2.rst). The release cannot pass the
+release bar, since five items are open (below). Later commits change only
+documents and run records.
 
 For release 1.1, a clean clone with an empty build folder and an empty HOME ran
 `make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release`. It rebuilt
@@ -108,19 +124,33 @@ block's flat timing.
 
 ## What is closed and what is open
 
-Closed at commit 7723936: every exit criterion of the specification above at
-both speed grades on one layout, and every view of the hand-off, written and
-read back at both grades. Each grade's release-bar sign-off passed with none
-failed, the own checks passed at both grades, `make handoff-check` passed, and
-the pending list is empty. The 1000 MHz grade closed on the first layout built
-for it and gained margin with the RTL of the third freeze and a setup margin in
-repair (runs/speed-1.rst, runs/speed-2.rst). The speed grade review's three
-cases each have a fix and a check, and the third RTL freeze was reviewed case
-by case without a failing case (Antshrike-SO Design Review, sections 4 and 5).
-The RTL is frozen at commit 40c20b8, and runs/rtl-freeze-3.rst gives the reason
-for each change since the second freeze.
+Release 1.2 adds the clock gating of the Antshrike-SO Specification, section
+15. Its plan was reviewed twice before the RTL, and each fault found has a fix
+and a test or run (Antshrike-SO Design Review, section 6). The RTL is frozen at
+commit 28ecea9 (runs/rtl-freeze-4.rst), with 20 always-on gates and 37 in the
+switched domain. The locked testbench passes unchanged, and the own gating
+tests, written from the specification, pass 6 of 6 on the RTL and catch each of
+the three planted faults of the review and the two control mutants that the
+locked bench misses. Standby on VDD_AO fell from 1.96 to 0.26 mW at TT, within
+its limits at both grades, and the workload power from 34.76 to 33.01 mW.
 
-Open or estimated:
+Open at commit 01963c6, each in signoff/pending with its figure:
+
+- Workload power at TT is 33.014 and 35.219 mW against 33.0 and 35.2 mW. A gate
+  on the request register, tried for the rest, cost the 25 ps setup margin at
+  1000 MHz, so it was taken out again. Two attempts were made, not three
+  (runs/power-2.rst).
+- Standby leakage on VDD_AO at SS is 42.77 uW against 40 uW. The ECO put 1,384
+  always-on cells back to RVT, and the 542 others keep the setup margin with
+  LVT or SLVT (runs/standby-4.rst, runs/leakage-1.rst).
+- The always-on tree of clk and the clk_axi tree have 12.4 / 9.0 and 7.7 / 4.6
+  ps of skew at SS / FF, over release 1.1's 9.9 / 5.8 and 4.3 / 3.2 ps. The skew
+  of clk across the offset loop and the clamps is within release 1.1's
+  (runs/layout-gates-1.rst).
+- The release run, which gives the remaining rows of the table, is recorded in
+  runs/release-1.2.rst once it has ended.
+
+Open or estimated as before:
 
 - The register files have typical-only timing views, so every timing figure that
   rests on them is an estimate. Their delays are derated by 1.67 late and 0.65
@@ -128,29 +158,18 @@ Open or estimated:
   (Antshrike-SO Specification, section 11), and their sign-off views carry the
   specification's power only (section 12), scaled by 1000/937.5 at the faster
   grade (section 14).
-- The committed views and the recorded figures come from builds with eight
-  threads for synthesis and layout. Release 1.0 showed a clean build at four
-  threads to give the same netlist, layouts and views; that was not repeated
-  for release 1.1.
 - The timing models are compared with flat timing only at the ports' own
-  conditions (zero input and clock slew, 10 fF load), and the move of their arcs
-  is the same at every table point. The clock ports are left out of the
-  comparison, the asynchronous ports are compared with their bounds counting
-  the clock latency (runs/handoff-models-2.rst), and the three SPEF corners are
-  equal because the kit has one set of extraction rules.
-- Mutants that survive the benches, both in the control draw: the BIST flush
-  state, which only a faulty register file shows (the stuck-bit run of the own
-  power tests catches it, as a fault entry of sign-off), and bit 17 of the
-  WRITTEN_HI increment of stream 3 stuck at 0, which shows only when bits 16:0
-  of WRITTEN_HI are all ones as a carry comes in. The testbench is locked for
-  this release and reaches neither. The formal comparison of the third RTL
-  freeze with the released RTL covers that increment (Antshrike-SO Design
-  Review, section 5).
-- The standby power of this layout, from a simulated standby, is above the
-  limits that the specification sets for release 1.2 (1.96 / 2.09 mW at TT
-  against 0.30 / 0.32 mW, and 74.3 uW of leakage at SS against 40 uW), and both
-  standby checks stand in signoff/pending. The kit's fast corner is at 0 C, so
-  the leakage of a hot fast die is not given (runs/standby-3.rst).
+  conditions (zero input and clock slew, 10 fF load). The clock ports are left
+  out of the comparison, and the three SPEF corners are equal because the kit
+  has one set of extraction rules.
+- Mutants that survive the locked testbench, all in the control draw: the BIST
+  flush state, which only a faulty register file shows, and two of the fourth
+  freeze that show only with the gates closed (a lost WRITTEN_HI write of
+  stream 3 in standby, and a counter shadow that loads on every read). The own
+  gating tests catch both of these (runs/gating-tests-1.rst), and the locked
+  bench needs such a test in a later functional release.
+- The standby figures come from a simulation without cell delays, so glitches
+  are not counted, and the kit has no hot fast corner.
 - Flat timing across a hierarchy does not apply: the block is one level with no
   hardened sub-block.
 
@@ -164,15 +183,16 @@ It checks that the generated design file of the 1000 MHz grade
 (signoff/antshrike_so_1000.design.json, written from design.json by `make
 grade-design`) is current, and runs the sign-off command's lock, design, bench,
 coverage and mutants checks, its design and bench checks at the 1000 MHz grade,
-the reference model's tests, the four-state simulations on the RTL, synthesis, the layout flow
-through placement, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout and the floorplan check, in about 17 minutes. `make
+the reference model's tests, the four-state power simulations and clock-gating
+tests on the RTL, synthesis, the layout flow through placement, equivalence of
+the placed netlist with the RTL, the early sign-off of the placed layout and the
+floorplan check, in about 17 minutes (17 min 7 s at commit c4d20a7). `make
 signoff` rebuilds every stage from a clean checkout to GDS, the ECO and the
 hand-off views included. It then runs the whole sign-off at 937.5 MHz
 (signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
 after the other on the same layout, and the project's own checks (scan shift,
 domains, clock trees, threshold mix, flat timing, power-cycle simulations,
-standby power, floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
+clock-gating tests on the final netlist, standby power, floorplan). It fails when either sign-off run ends in SIGNOFF FAIL or ERROR, or an
 own check fails, but only after all of them have run. `make signoff-grades` runs
 that part alone on the layout in build/, where check-floorplan first rebuilds the
 placement if its inputs have changed (run make-signoff-1). The clock-tree and flat-timing checks run
@@ -182,7 +202,10 @@ integrator's views (GDS, LEF, Liberty for each power state, UPF, netlists, SPEF,
 SDC) to build/handoff/, and `make handoff-check` reads them back. `make
 standby-power` simulates a standby on the final netlist at each grade, reports
 the power drawn on VDD_AO at each corner from that simulation, and fails above
-the specification's standby limits (Antshrike-SO Integration Notes, section 12). `make model`
+the specification's standby limits (Antshrike-SO Integration Notes, section 12).
+`make gating-faults` plants the review's gating faults in a copy of the RTL and
+expects each to fail its test, and `make power-breakdown` writes the power
+tables of run power-1. `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
@@ -204,7 +227,7 @@ repository.
 | flow/ | Layout stages: floorplan, pins, grid, scan, placement, clock tree, routing, finish, ECO |
 | upf/ | Power intent of the two domains |
 | signoff/ | Sign-off configuration, locked limits, the own checks' make fragment and the pending list |
-| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power tests, model tests, standby power, and their own test inputs in tests/cases/ |
+| tests/ | Own checks: floorplan, scan shift, domains, clock trees, four-state power and clock-gating tests, model tests, standby power, and their own test inputs in tests/cases/ |
 | handoff/ | Scripts that write and read back the integrator's views, and the committed LEF and Liberty in handoff/views/ |
 | tools/ | Everything that names the team's tools |
 | doc/ | Specification, interface specification, integration notes, design review, protocol models |
