@@ -649,10 +649,11 @@ rest on the Liberty of the kit's cells, on the extraction of the final layout
 and on a simulation without cell delays, so glitches are not counted.
 
 The clock power grows with the clock frequency, by 1000 / 937.5 from one grade
-to the other, and leakage does not depend on the grade. Leakage is highest at
-SS because its Liberty is at 100 C, while the FF Liberty is at 0 C. The kit has
-no fast corner at a high temperature, so the leakage of a fast die when hot is
-not given here. On the release 1.1 layout, an idle state assumed rather than simulated, with
-every input of a cell at 1 half of the time, gave about 6% less power and 28%
-less leakage (run standby-2), because the leakage and the clock energy of the
-kit's cells depend on the states that their inputs hold (run standby-3).
+to the other, and leakage does not depend on the grade. Leakage is highest at SS
+because its Liberty is at 100 C, while the FF Liberty is at 0 C. The kit has no
+fast corner at a high temperature, so the leakage of a fast die when hot is not
+given here. On the release 1.1 layout, an idle state assumed rather than
+simulated, with every input of a cell at 1 half of the time, gave about 6% less
+power and 28% less leakage (run standby-2), because the leakage and the clock
+energy of the kit's cells depend on the states that their inputs hold (run
+standby-3).
