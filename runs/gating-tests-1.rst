@@ -120,10 +120,13 @@ The locked testbench needs, in a later functional release, a register test that
 writes the counter halves while the updates are closed (VDD_SO off) and reads a
 high half after other reads between it and its low half, as standby_poll does.
 
+The final netlist of release 1.2 (the ECO netlist of the layout of commit
+23707e8) ran the tests with `make gating-tests-netlist` after the layout was
+built, and passed 6 of 6 (7 to 21 s a test, with the machine loaded).
+
 5. Not checked
 --------------
 
-- The final netlist of the gated RTL, which needs its layout.
 - That the gates are closed when BIST starts or in standby. The tests check
   function only, and the gate activity is left to the simulated standby.
 - That BIST reaches all ten macros. It passes with the project's macro models,

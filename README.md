@@ -50,7 +50,7 @@ signoff/pending.
 | Static IR at most 3% at 1.25 times workload power (2.4% at its own) | 1.1 | 1.1 | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
 | Every switched cell in its region, every clamp and always-on flop on VDD_AO | 1.1 | 1.1 | 1,526 always-on flops, 725 clamps | own check-domains |
 | DRC and LVS with both rails | 1.1 | 1.1 | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
-| Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL | the same | not applicable | own gating-tests |
+| Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL and on the final netlist | the same netlist | not applicable | own gating-tests |
 | Power-cycle simulation and memory BIST on the final netlist | 1.1 | 1.1 | 6 of 6, BIST 2,566 cycles | own power-sim, sign-off gatesim |
 | Sustained throughput 32 B per cycle, first request within 8 cycles, age bound | 32.0, 7 cycles, 65 credit cycles (run rtl-freeze-4) | the same | the same | sign-off bench |
 | Outline at 52% utilization, die at most 17,400 um2 | 120.2 x 144.2 um, 17,331 um2 | the same | the same | sign-off goals |
