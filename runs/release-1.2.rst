@@ -20,7 +20,42 @@ signoff/pending (the workload power goal, the standby leakage at both grades and
 the always-on clock skews at both grades). The run gives the remaining figures
 of the README's table.
 
-2. Result
+2. Thread count
+---------------
+
+The four-thread clone finished its stages at 08:12 UTC. Its synthesized netlist,
+routed layout and ECO layout equal those of the eight-thread release build and
+of the main working tree's build of commit 23707e8 byte for byte::
+
+   cad948c9aedc  synth/antshrike_so.v           (both clones and the working tree)
+   0b5a635351fb  layout/final/antshrike_so.def  (the same)
+   cc3ac15341a6  layout/eco/antshrike_so.def    (the same)
+
+Of the hand-off views, the LEF, the six Liberty models, both netlists, the UPF
+and the SDC files are equal in the two clones and to the committed views. The
+SPEF files differ only in their ``*DATE`` line and the GDS in the date records of
+its header.
+
+3. Sign-off at 937.5 MHz
+------------------------
+
+The rebuilt views passed (``rebuilt``, 7 of 7). The sign-off of
+signoff/antshrike_so.toml with the release bar ended::
+
+   FAIL  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL antshrike_so (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+The failing item is the power goal, 33.014 mW against 33.0 mW, which stands in
+signoff/pending. The release bar counts an item on the pending list as open, so
+the verdict is FAIL rather than OPEN. Among the passing checks, IR drop was
+1.32% on VDD_SO, 1.24% on VDD_AO and 1.35% on VSS against 2.4%, port skew 11.9
+ps, the deck found no marker beyond the 41,302 of rules that stock blocks also
+break, LVS found no short and every port labelled, coverage was 98.6% of lines
+and 98.5% of branches, and mutants 100% and 85% (17 of 20 control mutants; the
+survivors are the BIST flush state and mutants 101 and 102 of
+runs/gating-tests-1.rst).
+
+4. Result
 ---------
 
 Both runs started at 07:48 UTC. Their results had not come in when this record
