@@ -55,8 +55,19 @@ and 98.5% of branches, and mutants 100% and 85% (17 of 20 control mutants; the
 survivors are the BIST flush state and mutants 101 and 102 of
 runs/gating-tests-1.rst).
 
-4. Result
----------
+4. Sign-off at 1000 MHz
+-----------------------
+
+The sign-off of signoff/antshrike_so_1000.toml on the same GDS ended the same
+way, with the power goal, 35.219 mW against 35.2 mW, as the only failure::
+
+   SIGNOFF FAIL antshrike_so_1000 (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+IR drop was 1.40% on VDD_SO, 1.32% on VDD_AO and 1.44% on VSS against 2.4%,
+setup +32.5 ps and hold +24.8 ps.
+
+5. Own checks and read-back
+---------------------------
 
 Both runs started at 07:48 UTC. Their results had not come in when this record
 was first written.

@@ -27,8 +27,8 @@ The figures below are those of the layout of release 1.2, built at commit
 23707e8 and again, byte for byte, by the release run release-1.2 at commit
 01963c6. Timing, power, size and routing come from run signoff-8, which ran the
 checks that give the recorded figures at both grades on the same GDS, and the
-sign-off rows at 937.5 MHz from the release run, whose sign-off at that grade
-passed 30 checks and failed the power goal alone. Standby
+other sign-off rows from the release run, whose sign-off passed 30 checks at
+each grade and failed the power goal alone. Standby
 comes from run standby-4, the clock trees from run layout-gates-1 and the
 gating tests from run gating-tests-1. Rows marked 1.1 had not been run on the
 release 1.2 layout when these lines were written and give the release 1.1
@@ -47,10 +47,10 @@ signoff/pending.
 | Clock skew of clk over both trees, across the offset loop and the clamps, SS / FF | 21.6 / 16.8 ps | the same | 23.2 / 19.6 ps | own check-clock-tree |
 | Clock skew of the always-on tree of clk and of clk_axi, SS / FF, at most release 1.1's | **12.4 / 9.0 ps, 7.7 / 4.6 ps** | the same | 9.9 / 5.8 ps, 4.3 / 3.2 ps | own check-clock-tree |
 | Clocks: core, AXI4-Lite divided by two, scan shift 100 MHz | 1.0667, 2.1333, 10 ns | 1.0, 2.0, 10 ns | the same | sign-off sdc |
-| Port budgets in ps, skew at port registers | met, port skew 11.9 ps | 1.1 | met, port skew 14.3 ps | sign-off slack, clocks |
+| Port budgets in ps, skew at port registers | met, port skew 11.9 ps | met, port skew 11.9 ps | met, port skew 14.3 ps | sign-off slack, clocks |
 | Clamp enable to the l2_ outputs (486.7 / 420 ps) | met: every output path has at least +129.8 ps at SS | met: at least +63.1 ps (run signoff-8) | +169.8 / +103.1 ps | sign-off slack |
 | SLVT at most 35% of cells | 1.1 | 1.1 | 4.6% | own check-vt |
-| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.32%, VDD_AO 1.24%, VSS 1.35% at 33.01 mW | 1.1 | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
+| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.32%, VDD_AO 1.24%, VSS 1.35% at 33.01 mW | VDD_SO 1.40%, VDD_AO 1.32%, VSS 1.44% at 35.22 mW | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
 | Every switched cell in its region, every clamp and always-on flop on VDD_AO | 1.1 | 1.1 | 1,526 always-on flops, 725 clamps | own check-domains |
 | DRC and LVS with both rails | 0 markers beyond the stock rules, 0 shorts, every port labelled | the same GDS | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
 | Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL and on the final netlist | the same netlist | not applicable | own gating-tests |
