@@ -69,5 +69,17 @@ setup +32.5 ps and hold +24.8 ps.
 5. Own checks and read-back
 ---------------------------
 
-Both runs started at 07:48 UTC. Their results had not come in when this record
-was first written.
+The own checks ran after both sign-offs and ended with 8 passed and 4 failed,
+the four that stand in signoff/pending::
+
+   own checks: check-clock-tree-antshrike_so failed
+   own checks: check-clock-tree-antshrike_so_1000 failed
+   own checks: check-standby-antshrike_so failed
+   own checks: check-standby-antshrike_so_1000 failed
+   own checks: 8 passed, 4 failed
+
+Scan (24 chains, 7,887 flops, shift passes), domains (1,527 always-on flops,
+725 clamps, no unclamped load), the threshold mix (SLVT 4.1%, 1,429 cells),
+flat timing at both grades, the power-cycle tests and the clock-gating tests on
+the final netlist, and the floorplan passed. The clock-tree and standby figures
+equal those of runs layout-gates-1 and standby-4.

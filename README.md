@@ -30,9 +30,7 @@ checks that give the recorded figures at both grades on the same GDS, and the
 other sign-off rows from the release run, whose sign-off passed 30 checks at
 each grade and failed the power goal alone. Standby
 comes from run standby-4, the clock trees from run layout-gates-1 and the
-gating tests from run gating-tests-1. Rows marked 1.1 had not been run on the
-release 1.2 layout when these lines were written and give the release 1.1
-figures of run signoff-7. Run records are in [runs/](runs/), with the run table
+gating tests from run gating-tests-1. The own checks come from the release run too. Run records are in [runs/](runs/), with the run table
 in runs/runs.csv. A figure in bold misses its limit and stands in
 signoff/pending.
 
@@ -49,12 +47,13 @@ signoff/pending.
 | Clocks: core, AXI4-Lite divided by two, scan shift 100 MHz | 1.0667, 2.1333, 10 ns | 1.0, 2.0, 10 ns | the same | sign-off sdc |
 | Port budgets in ps, skew at port registers | met, port skew 11.9 ps | met, port skew 11.9 ps | met, port skew 14.3 ps | sign-off slack, clocks |
 | Clamp enable to the l2_ outputs (486.7 / 420 ps) | met: every output path has at least +129.8 ps at SS | met: at least +63.1 ps (run signoff-8) | +169.8 / +103.1 ps | sign-off slack |
-| SLVT at most 35% of cells | 1.1 | 1.1 | 4.6% | own check-vt |
+| SLVT at most 35% of cells | 4.1% (1,429) | the same | 4.6% | own check-vt |
 | Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.32%, VDD_AO 1.24%, VSS 1.35% at 33.01 mW | VDD_SO 1.40%, VDD_AO 1.32%, VSS 1.44% at 35.22 mW | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
-| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 1.1 | 1.1 | 1,526 always-on flops, 725 clamps | own check-domains |
+| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 24,610 switched cells and 10 macros, 8,337 always-on cells (1,527 flops), 725 clamps, no unclamped load | the same | 1,526 always-on flops, 725 clamps | own check-domains |
 | DRC and LVS with both rails | 0 markers beyond the stock rules, 0 shorts, every port labelled | the same GDS | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
 | Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL and on the final netlist | the same netlist | not applicable | own gating-tests |
-| Power-cycle simulation and memory BIST on the final netlist | 1.1 | 1.1 | 6 of 6, BIST 2,566 cycles | own power-sim, sign-off gatesim |
+| Power-cycle simulation and memory BIST on the final netlist | passes, BIST 2,566 cycles | the same netlist | 6 of 6, BIST 2,566 cycles | own power-sim, sign-off gatesim |
+| Scan chains within one domain and clock | 24 chains, 7,887 flops, up to 389 a chain, shift passes | the same | 24 chains of 318 to 388 flops | own check-scan |
 | Sustained throughput 32 B per cycle, first request within 8 cycles, age bound | 32.0, 7 cycles, 65 credit cycles (run rtl-freeze-4) | the same | the same | sign-off bench |
 | Outline at 52% utilization, die at most 17,400 um2 | 120.2 x 144.2 um, 17,331 um2 | the same | the same | sign-off goals |
 | About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,886 synthesized, 48,531 after the ECO | the same | 34,612, 47,226 | sign-off size |
