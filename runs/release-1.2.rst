@@ -15,7 +15,8 @@ up to the hand-off views with the default thread counts (four for synthesis and
 layout), so that its synthesized netlist, routed and ECO layouts and views can
 be compared with those of the eight-thread build.
 
-The release cannot pass the release bar, since five items stand in
+``make signoff`` took 80 min 46 s and exited with 2, after both sign-offs and
+all own checks had run. The release cannot pass the release bar, since five items stand in
 signoff/pending (the workload power goal, the standby leakage at both grades and
 the always-on clock skews at both grades). The run gives the remaining figures
 of the README's table.
