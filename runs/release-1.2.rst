@@ -84,3 +84,18 @@ Scan (24 chains, 7,887 flops, shift passes), domains (1,527 always-on flops,
 flat timing at both grades, the power-cycle tests and the clock-gating tests on
 the final netlist, and the floorplan passed. The clock-tree and standby figures
 equal those of runs layout-gates-1 and standby-4.
+
+``make handoff-check`` then read the views back at both grades in 5 min 1 s and
+passed, every state and corner at both grades within its bounds of the block's
+flat timing::
+
+   readback: timing so_off fast at 1000 MHz PASS
+   handoff-check exit 0
+
+6. Not run or open
+------------------
+
+The five pending items are the only failures of the run. The timing models are
+still compared with flat timing only at the ports' own conditions. Glitch power
+and a hot fast corner are not in the standby figures.
+

@@ -73,11 +73,14 @@ checkout of its commit. The releases are listed below.
 | 1.2 | 01963c6 | release-1.2 | Not signed off: five misses stand in signoff/pending |
 
 For release 1.2, a clean clone of commit 01963c6 with an empty build folder
-and an empty HOME runs `make signoff SYNTH_THREADS=8 PNR_THREADS=8
-SIGNOFF_FLAGS=--release` and then `make handoff-check`, and another clean clone
-of the same commit rebuilds the stages up to the hand-off views with four
-threads, for comparison (runs/release-1.2.rst). The release cannot pass the
-release bar, since five items are open (below). Later commits change only
+and an empty HOME ran `make signoff SYNTH_THREADS=8 PNR_THREADS=8
+SIGNOFF_FLAGS=--release` in 81 minutes. Both sign-offs passed 30 checks and
+failed the power goal, which is on the pending list, so neither is SIGNOFF
+PASS. The own checks passed 8 of 12, the other four being the pending clock-tree
+and standby items, and `make handoff-check` passed at both grades. Another clean
+clone of the same commit rebuilt the stages up to the hand-off views with four
+threads, and its netlist, layouts and views equalled those of the release build
+byte for byte, but for dates (runs/release-1.2.rst). Later commits change only
 documents and run records.
 
 For release 1.1, a clean clone with an empty build folder and an empty HOME ran
@@ -149,8 +152,6 @@ Open at commit 01963c6, each in signoff/pending with its figure:
   ps of skew at SS / FF, over release 1.1's 9.9 / 5.8 and 4.3 / 3.2 ps. The skew
   of clk across the offset loop and the clamps is within release 1.1's
   (runs/layout-gates-1.rst).
-- The release run, which gives the remaining rows of the table, is recorded in
-  runs/release-1.2.rst once it has ended.
 
 Open or estimated as before:
 
