@@ -18,10 +18,13 @@
 prepare_design() {
   if [ -n "$NETLIST" ]; then
     python3 tests/power/cell_variants.py "$OUT/cells" "$CELLS"/asap7sc7p5t_*RVT*.v "$CELLS/empty.v" || return 1
-    python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/forces.log" || return 1
+    python3 tests/power/clamp_forces.py "$NETLIST" "$OUT/clamp_forces.svh" > "$OUT/forces.log"
   else
-    python3 tests/power/core_forces.py rtl/so_core.sv "$OUT/core_forces.svh" > "$OUT/forces.log" || return 1
-  fi
+    python3 tests/power/core_forces.py rtl/so_core.sv "$OUT/core_forces.svh" > "$OUT/forces.log"
+  fi || {
+    cat "$OUT/forces.log"
+    return 1
+  }
 }
 
 # =============================================================================

@@ -12,7 +12,7 @@ import sys
 import time
 from pathlib import Path
 
-from standby_window import WindowError, check_window
+from standby_window import SCOPE, WindowError, check_window
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 FIGURES = ("clk_ps", "clk_axi_ps", "clk_dump_ps", "clk_axi_dump_ps", "cells", "physical", "pins", "pins_dumped",
@@ -140,7 +140,7 @@ def main():
     parser.add_argument("--period-ps", required=True)
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--sim-log", required=True)
-    parser.add_argument("--scope", default="so_standby_tb/dut")
+    parser.add_argument("--scope", default=SCOPE)
     parser.add_argument("--min-cycles", type=int, required=True)
     parser.add_argument("--min-annotated-pct", type=float, required=True)
     parser.add_argument("--limit-uw", type=float, required=True)

@@ -9,7 +9,8 @@ import re
 import sys
 from pathlib import Path
 
-WINDOW = re.compile(r"^standby: window from_ns (\S+) to_ns (\S+) clk_cycles (\d+) period_ns (\S+)")
+SCOPE   = "so_standby_tb/tb/dut"
+WINDOW  = re.compile(r"^standby: window from_ns (\S+) to_ns (\S+) clk_cycles (\d+) period_ns (\S+)")
 UNIT_PS = {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}
 
 
@@ -145,7 +146,7 @@ def main():
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--scope", default="so_standby_tb/dut")
+    parser.add_argument("--scope", default=SCOPE)
     parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--min-cycles", type=int, default=20000)
     args = parser.parse_args()
