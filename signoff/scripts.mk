@@ -109,6 +109,11 @@ check-domains:
 TREE_CORNERS     := slow fast
 TREE_LOG         := $(OWN_DIR)/clock_tree_$(GRADE)
 
+# Release 1.1's skews of the registers in ps (Specification, section 15.5),
+# which the layout's clock trim also aims under
+CLOCK_SKEW_LIMITS := clk:slow=23.2 clk_so:slow=23.2 clk_ao:slow=9.9 clk_axi:slow=4.3 \
+                     clk:fast=19.6 clk_so:fast=18.0 clk_ao:fast=5.8 clk_axi:fast=3.2
+
 # Sign-off's extraction of a corner where it exists, else the flow's. Sign-off
 # names its files by process corner (corner_process, in handoff/handoff.mk).
 corner_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(call corner_process,$(1)).spef) $(VIEW_SPEF))
@@ -128,6 +133,7 @@ check-clock-tree:
 	    echo "check-clock-tree: $(GRADE) at $(GRADE_PERIOD_PS) ps, $(corner) corner with $(call corner_spef,$(corner))"; \
 	    $(LAYOUT_ENV) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) MACRO_VIEW_DIR=$(abspath $(MACRO_VIEW_DIR)) PROJECT=$(CURDIR) \
 	    CORNER=$(corner) VIEW_DEF=$(abspath $(VIEW_DEF)) VIEW_SPEF=$(abspath $(call corner_spef,$(corner))) \
+	    CLOCK_SKEW_LIMITS="$(CLOCK_SKEW_LIMITS)" \
 	    $(PNR) -exit tests/timing/clock_tree.tcl > $(TREE_LOG)_$(corner).log 2>&1 \
 	        || { grep -v STA-1212 $(TREE_LOG)_$(corner).log | tail -10; status=1; }; \
 	    grep -E '^(Clock period|Clock pins|Clock tree|Clock skew|Utilization)' $(TREE_LOG)_$(corner).log >> $(TREE_LOG).log || true;) \

@@ -92,16 +92,18 @@ foreach tree {clk_so clk_ao clk_axi} {
 lassign [spread [concat $arrivals(clk_so,registers) $arrivals(clk_ao,registers)]] low mean high
 set skew(clk,registers) [expr {$high - $low}]
 
-# Release 1.1's skews at each corner, in ps (Specification, section 15.5)
-array set skew_limit {
-  slow,clk       23.2
-  slow,clk_so    23.2
-  slow,clk_ao     9.9
-  slow,clk_axi    4.3
-  fast,clk       19.6
-  fast,clk_so    18.0
-  fast,clk_ao     5.8
-  fast,clk_axi    3.2
+# Limits as TREE:CORNER=PS, one for each tree at each corner
+array set skew_limit {}
+foreach item $::env(CLOCK_SKEW_LIMITS) {
+  if {![regexp {^(clk|clk_so|clk_ao|clk_axi):(slow|fast)=([0-9.]+)$} $item -> tree limit_corner value]} {
+    error "cannot read the skew limit '$item'"
+  }
+  set skew_limit($limit_corner,$tree) $value
+}
+foreach tree {clk clk_so clk_ao clk_axi} {
+  if {![info exists skew_limit($corner,$tree)]} {
+    error "no skew limit for $tree at the $corner corner"
+  }
 }
 
 # Figures are judged as printed, to 0.1 ps.
