@@ -1129,8 +1129,30 @@ and every cycle at the ports stay as sections 8 and 9 give them.
 Each always-on gate is placed in the always-on region beside the bank that it
 clocks, and each switched-domain gate next to its bank. The clock trees balance
 gated and free sinks, so the skew across the offset loop and the clamps, on clk
-and on clk_axi, stays within that of release 1.1, which the project's
-clock-tree check holds.
+and on clk_axi, stays within that of release 1.1. The project's clock-tree check
+holds the register skews of the following table, measured on sign-off's
+extraction without OCV derates, one corner a session.
+
+===============================================  ===========  ===========
+Registers                                        SS (ps)      FF (ps)
+===============================================  ===========  ===========
+clk, switched and always-on trees together       23.2         19.6
+clk, switched tree (u_core)                      23.2         18.0
+clk, always-on tree                              9.9          5.8
+clk_axi                                          4.3          3.2
+===============================================  ===========  ===========
+
+The tree builder balances a gated branch only coarsely. After the tree, each
+gated bank is trimmed to the mean arrival of its tree's free registers at both
+corners. The trim takes, in the order of the clock power that it adds, a size of
+the bank's first buffer, the bank's buffers at RVT, or a buffer inserted below
+the gate, and keeps the first that comes within 0.5 ps of the nearest option.
+The trims rest on the placement's wire estimate, so the ECO trims the always-on
+trees once more on sign-off's extraction of the routed layout. Each always-on
+clock buffer and gate may take another threshold or size there, chosen from
+each corner's arrivals in a session of its own, so that the largest share of a
+limit above is least, at 90% of each limit at most where that can be reached.
+Among equal choices the RVT flavour is kept for its leakage.
 
 15.6 Leakage
 ------------
@@ -1141,10 +1163,10 @@ standby-1 and standby-2). The simulated standby of release 1.1 reads 74.3 uW
 (run standby-3), because the cells' leakage depends on the state that they hold.
 The rise is traced by cell type and threshold voltage over the always-on cells
 in run power-1. In the ECO stage every always-on logic cell that is not RVT is
-put back to RVT where the slow corner at 1000 MHz keeps the 25 ps repair margin
-on every path through it, and hold stays met at the fast corner. Clock buffers
-and clock gates lie on no data path and are left as the tree built them, so the
-skew of section 15.5 is unchanged by the swap. The RVT, LVT and SLVT cells of
+put back to RVT, or an SLVT cell to LVT, where the slow corner at 1000 MHz keeps
+the 25 ps repair margin on every path through it, and hold stays met at the fast
+corner. Clock buffers and clock gates lie on no data path and take their
+thresholds from the trim of section 15.5 instead. The RVT, LVT and SLVT cells of
 ASAP7 share one footprint, so the swap needs no routing change.
 
 15.7 Verification

@@ -94,12 +94,27 @@ routed-picture: $(ROUTED_PICTURE)
 # The ECO starts from the routed database, repairs what sign-off's parasitics
 # show, routes the touched nets again and writes its own views.
 $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/7_finish.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/finish.sha256 flow/eco.tcl flow/eco.py $(BACKEND_COMMON) \
-	    $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef),eco $(ECO_SIGNOFF))
+	$(call content_stamp,$(LAYOUT_DIR)/finish.sha256 flow/eco.tcl flow/eco.py flow/clock_trim.tcl flow/clock_trim.py \
+	    $(BACKEND_COMMON) $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef),eco $(ECO_SIGNOFF) $(CLOCK_SKEW_LIMITS))
+
+# The always-on clock cells take the thresholds that bring their trees' skew
+# closest to a share of the limits, from each corner's arrivals in a session
+# of its own.
+CLOCK_TRIM_SHARE := 0.9
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	python3 flow/eco.py plan --signoff "$(ECO_SIGNOFF)" --layout $(FINAL_DEF) --out $(LAYOUT_DIR)/eco_plan.tcl
-	$(call backend_stage,eco,8_eco,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl)
+	@echo "layout: clock trim tables"
+	@for corner in slow fast; do \
+	    $(LAYOUT_ENV) LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl TRIM_CORNER=$$corner \
+	    TRIM_TABLE=$(LAYOUT_DIR)/clock_trim_$$corner.txt $(PNR) -exit flow/clock_trim.tcl \
+	    > $(LAYOUT_DIR)/clock_trim_$$corner.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/clock_trim_*.log; exit 1; fi
+	@grep -h "^Clock trim:" $(LAYOUT_DIR)/clock_trim_slow.log $(LAYOUT_DIR)/clock_trim_fast.log
+	python3 flow/clock_trim.py --slow $(LAYOUT_DIR)/clock_trim_slow.txt --fast $(LAYOUT_DIR)/clock_trim_fast.txt \
+	    --limits "$(CLOCK_SKEW_LIMITS)" --share $(CLOCK_TRIM_SHARE) --out $(LAYOUT_DIR)/clock_trim.tcl
+	$(call backend_stage,eco,8_eco,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl LAYOUT_CLOCK_TRIM=$(LAYOUT_DIR)/clock_trim.tcl)
 
 $(LAYOUT_DIR)/9_eco_finish.odb $(ECO_DEF) &: $(LAYOUT_DIR)/8_eco.odb
 	$(call backend_stage,finish,9_eco_finish,LAYOUT_FINISH_FROM=8_eco LAYOUT_FINISH_STAGE=9_eco_finish LAYOUT_FINAL=$(ECO_DIR))

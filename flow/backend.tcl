@@ -14,10 +14,12 @@ set cts(root_buffer)       BUFx16f_ASAP7_75t_L
 set cts(max_skew)          30
 
 # Buffers that trim a gated bank's clock, as a size of the bank's first buffer
-# or inserted below its gate, and the miss in ps that needs no trim
+# or inserted below its gate, the miss in ps that needs no trim, and how far in
+# ps past the nearest trim a trim of less clock power may land
 set cts(trim_cells)        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                             BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(trim_tolerance)    1.0
+set cts(trim_power_slack)  0.5
 
 # Sign-off's extraction read the scan inputs' hold up to 20 ps below the flow's
 # own, so repair keeps 25 ps; 35 ps added enough buffers to overflow routing.
@@ -141,6 +143,20 @@ proc pins_without_access {message} {
     }
   }
   lsort -unique $nets
+}
+
+# =============================================================================
+# Extraction
+# =============================================================================
+
+# The routed wires, written once and read at both corners
+proc extract_wires {spef} {
+  global kit
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # =============================================================================

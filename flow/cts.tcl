@@ -268,10 +268,38 @@ proc insert_trim {gate cell} {
   return $buffer
 }
 
+# Clock buffers below a gate, down to its registers
+proc bank_buffers {gate} {
+  set buffers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc set_flavour {buffers flavour} {
+  foreach buffer $buffers {
+    set name [regsub {_[A-Z]+$} [[$buffer getMaster] getName] _$flavour]
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+  }
+}
+
 # Each tree's target is the mean arrival of its free registers, those behind
 # no gate but the switched domain's own. A bank that misses it by more than the
-# tolerance tries every size of its first buffer, where the gate drives one, and
-# when early every buffer inserted below its gate, and keeps the nearest.
+# tolerance tries every size of its first buffer, where the gate drives one, its
+# buffers at RVT, and when early every buffer inserted below its gate, alone and
+# with the RVT buffers. The trims draw clock power whenever their gates are
+# open, so the first of these within the tolerance of the nearest is kept, in
+# the order of their power: sizes, RVT, then inserted buffers from the smallest.
 proc trim_gated_banks {so_gate} {
   global cts
   set block [ord::get_db_block]
@@ -331,41 +359,61 @@ proc trim_gated_banks {so_gate} {
     if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
       set first [lindex $loads 0]
     }
+    set buffers [bank_buffers $gate]
+    regexp {_([A-Z]+)$} $cts(root_buffer) -> tree_flavour
 
-    set best [list $before kept {}]
+    # Options in the order of their power, each as {miss action cell}
+    set options {}
     if {$first ne {}} {
       set original [$first getMaster]
       foreach cell $cts(trim_cells) {
         $first swapMaster [$db findMaster $cell]
         estimate_parasitics -placement
-        set miss [trim_miss $pins $target($tree)]
-        if {$miss < [lindex $best 0]} {
-          set best [list $miss sized $cell]
-        }
+        lappend options [list [trim_miss $pins $target($tree)] sized $cell]
       }
       $first swapMaster $original
     }
     if {$early} {
-      foreach cell $cts(trim_cells) {
-        set buffer [insert_trim $gate $cell]
-        estimate_parasitics -placement
-        set miss [trim_miss $pins $target($tree)]
-        if {$miss < [lindex $best 0]} {
-          set best [list $miss inserted $cell]
+      set_flavour $buffers R
+      estimate_parasitics -placement
+      lappend options [list [trim_miss $pins $target($tree)] regular {}]
+      set_flavour $buffers $tree_flavour
+      foreach flavour [list $tree_flavour R] action {inserted inserted_regular} {
+        set_flavour $buffers $flavour
+        foreach cell $cts(trim_cells) {
+          set buffer [insert_trim $gate $cell]
+          estimate_parasitics -placement
+          lappend options [list [trim_miss $pins $target($tree)] $action $cell]
+          remove_inserted_buffer $buffer
         }
-        remove_inserted_buffer $buffer
+        set_flavour $buffers $tree_flavour
+      }
+    }
+
+    set nearest $before
+    foreach option $options {
+      set nearest [expr {min($nearest, [lindex $option 0])}]
+    }
+    set best [list $before kept {}]
+    if {$nearest < $before} {
+      foreach option $options {
+        if {[lindex $option 0] <= max($cts(trim_tolerance), $nearest + $cts(trim_power_slack))} {
+          set best $option
+          break
+        }
       }
     }
 
     lassign $best miss action cell
-    if {$action eq "sized"} {
-      $first swapMaster [$db findMaster $cell]
-    } elseif {$action eq "inserted"} {
-      insert_trim $gate $cell
+    switch $action {
+      sized            { $first swapMaster [$db findMaster $cell] }
+      regular          { set_flavour $buffers R }
+      inserted         { insert_trim $gate $cell }
+      inserted_regular { set_flavour $buffers R; insert_trim $gate $cell }
     }
     estimate_parasitics -placement
-    lappend lines [format "%-52s %-8s %4d registers, miss %5.1f ps, %5.1f after (%s %s)" \
-                     $name $tree [llength $pins] $before $miss $action $cell]
+    lappend lines [format "%-52s %-8s %4d registers, miss %5.1f ps, %5.1f after, nearest %5.1f (%s %s)" \
+                     $name $tree [llength $pins] $before $miss $nearest $action $cell]
   }
   return $lines
 }

@@ -20,18 +20,36 @@ set block [ord::get_db_block]
 # corner.
 define_process_corner -ext_model_index 0 X
 if {$eco(spef,slow) eq "" || $eco(spef,fast) eq ""} {
-  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-  write_spef $layout_dir/8_eco_before.spef
-  foreach corner {slow fast} {
-    if {$eco(spef,$corner) eq ""} {
-      set eco(spef,$corner) $layout_dir/8_eco_before.spef
-    }
-  }
+  extract_wires $layout_dir/8_eco_before.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco(spef,$corner)
+  if {$eco(spef,$corner) ne ""} {
+    read_spef -corner $corner $eco(spef,$corner)
+  }
 }
 report_stage 8_eco_before
+
+# =============================================================================
+# Clock trim
+# =============================================================================
+
+# Sizes and thresholds of the always-on clock cells that clock_trim.py chose
+# for skew, from each corner's arrivals on these parasitics. A new threshold
+# keeps the pin shapes, so it goes in before the net record and its wires stay.
+# A new size is placed again and its nets are routed again.
+source $::env(LAYOUT_CLOCK_TRIM)
+set resized {}
+foreach swap $clock_trim {
+  lassign $swap name master
+  set inst [$block findInst $name]
+  if {[regsub {_[A-Z]+$} $master ""] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    lappend resized [list $inst $master]
+  }
+}
+puts "Clock trim: [expr {[llength $clock_trim] - [llength $resized]}] always-on clock cells change threshold,\
+      [llength $resized] size"
 
 # =============================================================================
 # Net record
@@ -74,6 +92,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+foreach entry $resized {
+  lassign $entry inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setPlacementStatus PLACED
+}
+report_stage 8_eco_trim
 
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
@@ -129,11 +154,7 @@ puts "ECO route: $violations violations, $fixed_violations of them between suppl
 
 # The kit's threshold flavours of a cell share their pin shapes, so the swap
 # runs on the routed wires, extracted as the finish stage does.
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $layout_dir/8_eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/8_eco_routed.spef
-}
+extract_wires $layout_dir/8_eco_routed.spef
 
 # Worst setup and hold slack of the paths through a cell, through the nets that
 # drive it and through its loads, since a slower output slew also reaches the
@@ -170,7 +191,7 @@ proc threshold_slacks {inst} {
 # Always-on LVT and SLVT cells outside the clock tree, largest leakage first
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![is_always_on $inst] || ![regexp {^(.+)_(L|SL)$} [[$inst getMaster] getName] -> base]} {
+  if {![is_always_on $inst] || ![regexp {^(.+)_(L|SL)$} [[$inst getMaster] getName] -> base flavour]} {
     continue
   }
   set clock_cell 0
@@ -179,12 +200,15 @@ foreach inst [$block getInsts] {
       set clock_cell 1
     }
   }
-  set regular [[ord::get_db] findMaster ${base}_R]
-  if {$clock_cell || $regular eq "NULL"} {
+  set flavours [list [[ord::get_db] findMaster ${base}_R]]
+  if {$flavour eq "SL"} {
+    lappend flavours [[ord::get_db] findMaster ${base}_L]
+  }
+  if {$clock_cell || "NULL" in $flavours} {
     continue
   }
   set leakage [lindex [sta::instance_power [sta::db_inst_to_sta $inst] [sta::cmd_scene]] 2]
-  lappend candidates [list $inst $regular $leakage]
+  lappend candidates [list $inst $flavours $leakage]
 }
 
 set setup_before [worst_slack -max -corner slow]
@@ -192,19 +216,28 @@ set hold_before  [worst_slack -min -corner fast]
 set slew_before  [sta::max_slew_violation_count]
 set cap_before   [sta::max_capacitance_violation_count]
 
-# One pass: a cell stays RVT only if every path through it keeps the setup
-# margin and its hold slack stays above the hold margin, or where it was.
-set swapped 0
+# One pass: a cell takes RVT, or an SLVT cell LVT, only if every path through
+# it keeps the setup margin and its hold slack stays above the hold margin, or
+# where it was.
+set swapped    0
+set to_regular 0
 foreach candidate [lsort -real -decreasing -index 2 $candidates] {
-  lassign $candidate inst regular
-  set flavour [$inst getMaster]
+  lassign $candidate inst flavours
+  set original [$inst getMaster]
   set hold_floor [expr {min([lindex [threshold_slacks $inst] 1], $cts(hold_margin))}]
-  $inst swapMaster $regular
-  lassign [threshold_slacks $inst] setup hold
-  if {$setup < $cts(setup_margin) || $hold < $hold_floor} {
+  foreach flavour $flavours {
     $inst swapMaster $flavour
-  } else {
+    lassign [threshold_slacks $inst] setup hold
+    if {$setup >= $cts(setup_margin) && $hold >= $hold_floor} {
+      break
+    }
+    $inst swapMaster $original
+  }
+  if {[$inst getMaster] ne $original} {
     incr swapped
+    if {[string match *_R [[$inst getMaster] getName]]} {
+      incr to_regular
+    }
   }
 }
 
@@ -213,9 +246,9 @@ set setup_after [worst_slack -max -corner slow]
 set hold_after  [worst_slack -min -corner fast]
 set slew_after  [sta::max_slew_violation_count]
 set cap_after   [sta::max_capacitance_violation_count]
-puts [format "Threshold recovery: %d of %d always-on cells to RVT, setup %.1f to %.1f ps, hold %.1f to %.1f ps,\
-              slew violations %d to %d, capacitance violations %d to %d" $swapped [llength $candidates] \
-        $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after $cap_before $cap_after]
+puts [format "Threshold recovery: %d of %d always-on cells to a higher threshold, %d to RVT, setup %.1f to %.1f ps,\
+              hold %.1f to %.1f ps, slew violations %d to %d, capacitance violations %d to %d" \
+        $swapped [llength $candidates] $to_regular $setup_before $setup_after $hold_before $hold_after $slew_before $slew_after $cap_before $cap_after]
 set timing_failed [expr {$setup_after < min($setup_before, $cts(setup_margin)) || $hold_after < min($hold_before, 0.0) ||
                          $slew_after > $slew_before || $cap_after > $cap_before}]
 

@@ -98,10 +98,7 @@ write_verilog -include_pwr_gnd -remove_cells [list $kit(tap_cell) {*}$finish(fil
 # =============================================================================
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $final_dir/antshrike_so.spef
-read_spef -corner slow $final_dir/antshrike_so.spef
-read_spef -corner fast $final_dir/antshrike_so.spef
+extract_wires $final_dir/antshrike_so.spef
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
