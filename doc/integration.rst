@@ -604,8 +604,8 @@ register banks are clock-gated (Antshrike-SO Specification, section 15.2), so in
 standby only the power controller, the synchronizers, the AXI4-Lite handshake
 state, the gates and the clock trees up to them are clocked. The figures are for
 one instance. They come from the standby check of ``make signoff`` on the ECO
-layout of release 1.2 with the extraction of each corner (run standby-4). The
-activity is that of a standby simulated on the final netlist at each grade's
+layout of commit 38eb149, which the views come from, with the extraction of
+each corner (run layout-trim-1). The activity is that of a standby simulated on the final netlist at each grade's
 clocks, as follows.
 
 - A full-rate workload of 1,024 primitives runs first, and the block is then
@@ -634,17 +634,17 @@ microwatts, with the figures of release 1.1 under the same simulated standby
 =======  ==================  =======  ========  =========  =======  ===========
 Corner   Core / AXI clock    Leakage  Internal  Switching  Total    Release 1.1
 =======  ==================  =======  ========  =========  =======  ===========
-SS       937.5 / 468.75 MHz  42.8     143.5     63.3       249.6    1,621.2
-SS       1000 / 500 MHz      42.8     153.1     67.5       263.4    1,724.3
-TT       937.5 / 468.75 MHz  4.4      173.6     80.4       258.4    1,963.1
-TT       1000 / 500 MHz      4.4      185.1     85.8       275.3    2,093.3
-FF       937.5 / 468.75 MHz  2.7      238.6     101.8      343.0    2,522.9
-FF       1000 / 500 MHz      2.7      254.5     108.6      365.7    2,690.7
+SS       937.5 / 468.75 MHz  41.3     147.7     65.6       254.6    1,621.2
+SS       1000 / 500 MHz      41.3     157.6     70.0       268.8    1,724.3
+TT       937.5 / 468.75 MHz  4.0      176.9     83.3       264.2    1,963.1
+TT       1000 / 500 MHz      4.0      188.7     88.8       281.5    2,093.3
+FF       937.5 / 468.75 MHz  2.5      243.1     105.2      350.8    2,522.9
+FF       1000 / 500 MHz      2.5      259.3     112.3      374.0    2,690.7
 =======  ==================  =======  ========  =========  =======  ===========
 
 The specification's limits are 300 uW at TT at 937.5 MHz, 320 uW at 1000 MHz
 and 40 uW of leakage at SS. The TT figures are within them. The leakage at SS
-is 2.8 uW over its limit and stands on the block's pending list. The figures
+is 1.3 uW over its limit and stands on the block's pending list. The figures
 rest on the Liberty of the kit's cells, on the extraction of the final layout
 and on a simulation without cell delays, so glitches are not counted.
 
