@@ -17,33 +17,34 @@ state, with VDD_SO off and the driver polling.
 
 ![Routed layout: the always-on L along the south and east edges, the keep-out at the north-east corner, the staging and metadata register files in columns at the north-west](doc/layout_routed.png)
 
-The picture is the routed design of release 1.2 (commit 23707e8, run
-signoff-8), before the ECO adds its hold buffers (`make routed-picture`). The placed design is in
+The picture is the routed design of commit 38eb149 (run layout-trim-1), before
+the ECO adds its hold buffers (`make routed-picture`). The placed design is in
 doc/layout_placed.png.
 
 ## Targets and results
 
-The figures below are those of the layout of release 1.2, built at commit
-23707e8 and again, byte for byte, by the release run release-1.2 at commit
-01963c6. Timing, power, size and routing come from run signoff-8, which ran the
-checks that give the recorded figures at both grades on the same GDS, and the
-other sign-off rows from the release run, whose sign-off passed 30 checks at
-each grade and failed the power goal alone. Standby
-comes from run standby-4, the clock trees from run layout-gates-1 and the
-gating tests from run gating-tests-1. The own checks come from the release run too. Run records are in [runs/](runs/), with the run table
-in runs/runs.csv. A figure in bold misses its limit and stands in
-signoff/pending.
+The figures below are those of the layout of commit 38eb149, which the
+committed hand-off views come from, where a row names run layout-trim-1. That
+run took setup, hold, electrical, clocks and power of sign-off at both grades,
+the clock-tree check and the simulated standby on that layout, which is not a
+release. Every other row is that of release 1.2 (commit 01963c6, layout of
+commit 23707e8): routing, size and IR from run signoff-8, the other sign-off
+and own checks from the release run release-1.2, and the gating tests from run
+gating-tests-1. Those were not run again on the newer layout. Run records are
+in [runs/](runs/), with the run table in runs/runs.csv. A figure in bold misses
+its limit and stands in signoff/pending.
 
 | Target (the specification's) | 937.5 MHz | 1000 MHz | Release 1.1, 937.5 / 1000 MHz | Check |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV in func / so_off / shift | +99.1 / +99.1 / +670.5 ps | +32.5 / +32.5 / +670.5 ps | +108.1 / +41.4 ps in func | sign-off slack |
-| Hold in every mode at SS, TT and FF | +24.8 ps (FF), +60.5 ps (SS) | the same | +25.0 ps (FF) | sign-off slack |
-| Workload power at TT, at most 33.0 / 35.2 mW | **33.014 mW** | **35.219 mW** | 34.76 / 37.09 mW | sign-off power, goals |
-| Standby power on VDD_AO at TT, simulated standby, at most 0.30 / 0.32 mW | 0.258 mW | 0.275 mW | 1.963 / 2.093 mW (run standby-3) | own check-standby |
-| Standby leakage on VDD_AO at SS, 100 C, at most 40 uW | **42.77 uW** | **42.77 uW** | 74.32 uW (run standby-3) | own check-standby |
-| Standby power at SS / FF | 0.250 / 0.343 mW | 0.263 / 0.366 mW | 1.621 / 2.523, 1.724 / 2.691 mW | own check-standby |
-| Clock skew of clk over both trees, across the offset loop and the clamps, SS / FF | 21.6 / 16.8 ps | the same | 23.2 / 19.6 ps | own check-clock-tree |
-| Clock skew of the always-on tree of clk and of clk_axi, SS / FF, at most release 1.1's | **12.4 / 9.0 ps, 7.7 / 4.6 ps** | the same | 9.9 / 5.8 ps, 4.3 / 3.2 ps | own check-clock-tree |
+| Setup at SS, 0.63 V, 100 C with 5% OCV in func (run layout-trim-1) | +96.8 ps | +30.2 ps | +108.1 / +41.4 ps | sign-off slack |
+| Setup in so_off / shift (release 1.2) | +99.1 / +670.5 ps | +32.5 / +670.5 ps | | sign-off slack |
+| Hold in every mode at FF (run layout-trim-1) | +24.7 ps | the same | +25.0 ps | sign-off slack |
+| Workload power at TT, at most 33.0 / 35.2 mW (run layout-trim-1) | 32.996 mW | **35.200 mW, at the limit as printed** | 34.76 / 37.09 mW | sign-off power, goals |
+| Standby power on VDD_AO at TT, simulated standby, at most 0.30 / 0.32 mW (run layout-trim-1) | 0.264 mW | 0.282 mW | 1.963 / 2.093 mW (run standby-3) | own check-standby |
+| Standby leakage on VDD_AO at SS, 100 C, at most 40 uW (run layout-trim-1) | **41.26 uW** | **41.26 uW** | 74.32 uW (run standby-3) | own check-standby |
+| Standby power at SS / FF (run layout-trim-1) | 0.255 / 0.351 mW | 0.269 / 0.374 mW | 1.621 / 2.523, 1.724 / 2.691 mW | own check-standby |
+| Clock skew of clk over both trees, across the offset loop and the clamps, SS / FF (run layout-trim-1) | 20.1 / 14.0 ps | the same | 23.2 / 19.6 ps | own check-clock-tree |
+| Clock skew of the always-on tree of clk and of clk_axi, SS / FF, at most release 1.1's (run layout-trim-1) | **10.6 / 6.2 ps, 8.0 / 3.3 ps** | the same | 9.9 / 5.8 ps, 4.3 / 3.2 ps | own check-clock-tree |
 | Clocks: core, AXI4-Lite divided by two, scan shift 100 MHz | 1.0667, 2.1333, 10 ns | 1.0, 2.0, 10 ns | the same | sign-off sdc |
 | Port budgets in ps, skew at port registers | met, port skew 11.9 ps | met, port skew 11.9 ps | met, port skew 14.3 ps | sign-off slack, clocks |
 | Clamp enable to the l2_ outputs (486.7 / 420 ps) | met: every output path has at least +129.8 ps at SS | met: at least +63.1 ps (run signoff-8) | +169.8 / +103.1 ps | sign-off slack |
@@ -56,7 +57,7 @@ signoff/pending.
 | Scan chains within one domain and clock | 24 chains, 7,887 flops, up to 389 a chain, shift passes | the same | 24 chains of 318 to 388 flops | own check-scan |
 | Sustained throughput 32 B per cycle, first request within 8 cycles, age bound | 32.0, 7 cycles, 65 credit cycles (run rtl-freeze-4) | the same | the same | sign-off bench |
 | Outline at 52% utilization, die at most 17,400 um2 | 120.2 x 144.2 um, 17,331 um2 | the same | the same | sign-off goals |
-| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,886 synthesized, 48,531 after the ECO | the same | 34,612, 47,226 | sign-off size |
+| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,886 synthesized, 48,439 after the ECO (run layout-trim-1) | the same | 34,612, 47,226 | sign-off size |
 | Coverage and mutants | lines 98.6%, branches 98.5%, mutants 100% and 85% | the same RTL | 98.6 / 98.7%, 100 / 90% | sign-off coverage, mutants |
 
 ## Releases
@@ -80,8 +81,10 @@ PASS. The own checks passed 8 of 12, the other four being the pending clock-tree
 and standby items, and `make handoff-check` passed at both grades. Another clean
 clone of the same commit rebuilt the stages up to the hand-off views with four
 threads, and its netlist, layouts and views equalled those of the release build
-byte for byte, but for dates (runs/release-1.2.rst). Later commits change only
-documents and run records.
+byte for byte, but for dates (runs/release-1.2.rst). The later commits
+change the clock trims of the layout, the ECO's threshold recovery and the
+standby bench (run layout-trim-1). Their layout, built at commit 38eb149, has
+no release run.
 
 For release 1.1, a clean clone with an empty build folder and an empty HOME ran
 `make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release`. It rebuilt
@@ -139,19 +142,32 @@ the three planted faults of the review and the two control mutants that the
 locked bench misses. Standby on VDD_AO fell from 1.96 to 0.26 mW at TT, within
 its limits at both grades, and the workload power from 34.76 to 33.01 mW.
 
-Open at commit 01963c6, each in signoff/pending with its figure:
+After release 1.2, the tree stage chooses its gated-bank trims by clock power,
+the ECO trims the always-on clock trees on sign-off's extraction of the routed
+layout, and its threshold recovery tries LVT for an SLVT cell that cannot take
+RVT (runs/layout-trim-1.rst). The standby testbench wraps the locked testbench
+instead of repeating it.
 
-- Workload power at TT is 33.014 and 35.219 mW against 33.0 and 35.2 mW. A gate
-  on the request register, tried for the rest, cost the 25 ps setup margin at
-  1000 MHz, so it was taken out again. Two attempts were made, not three
-  (runs/power-2.rst).
-- Standby leakage on VDD_AO at SS is 42.77 uW against 40 uW. The ECO put 1,384
-  always-on cells back to RVT, and the 542 others keep the setup margin with
-  LVT or SLVT (runs/standby-4.rst, runs/leakage-1.rst).
-- The always-on tree of clk and the clk_axi tree have 12.4 / 9.0 and 7.7 / 4.6
-  ps of skew at SS / FF, over release 1.1's 9.9 / 5.8 and 4.3 / 3.2 ps. The skew
-  of clk across the offset loop and the clamps is within release 1.1's
-  (runs/layout-gates-1.rst).
+Open at commit 38eb149, each in signoff/pending with its figure from run
+layout-trim-1:
+
+- Workload power at TT is 32.996 mW at 937.5 MHz, within 33.0 mW, and 35.200
+  mW as printed at 1000 MHz against 35.2 mW, so that goal passes or fails on the
+  fourth decimal. Three attempts were made: the gates, a gate on the request
+  register that cost the 25 ps setup margin (runs/power-2.rst), and trims
+  chosen by clock power, which saved 0.019 mW.
+- Standby leakage on VDD_AO at SS is 41.26 uW against 40 uW, from 42.77 uW in
+  release 1.2. The standby power at TT rose from 0.258 to 0.264 mW at 937.5 MHz
+  and from 0.275 to 0.282 mW at 1000 MHz with the resized always-on clock
+  buffers, within its limits.
+- The always-on tree of clk and the clk_axi tree have 10.6 / 6.2 and 8.0 / 3.3
+  ps of skew at SS / FF, over release 1.1's 9.9 / 5.8 and 4.3 / 3.2 ps. The
+  ECO's clock trim predicted 5.3 / 4.7 and 4.3 / 3.0 ps, but its new sizes are
+  placed and routed again after the prediction. The skew of clk across the
+  offset loop and the clamps is within release 1.1's.
+- The layout of commit 38eb149 had no whole sign-off: DRC, LVS, IR, routing,
+  the goals and the function and logic checks were not run on it, and
+  runs/signoff.csv still holds the figures of run signoff-8.
 
 Open or estimated as before:
 
