@@ -120,6 +120,11 @@ alone, the same search on the release layout predicted only 11.0 / 6.7 and
 improved at both corners and clk_axi at FF, but clk_axi at SS lost 0.3 ps, and
 no figure of these two trees meets its limit.
 
+The tree stage evaluates up to 22 options for each early bank, each with a new
+wire estimate of the whole layout, and took about 55 minutes of this run, where
+the whole flow from synthesis to the ECO had taken about 15 minutes. The trims
+need a cheaper estimate before the next release run.
+
 6. Not run
 ----------
 

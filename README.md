@@ -165,6 +165,9 @@ layout-trim-1:
   ECO's clock trim predicted 5.3 / 4.7 and 4.3 / 3.0 ps, but its new sizes are
   placed and routed again after the prediction. The skew of clk across the
   offset loop and the clamps is within release 1.1's.
+- The tree stage's trims by power evaluate each option on a new wire estimate
+  of the whole layout and took about 55 minutes of run layout-trim-1, so `make
+  signoff` is that much longer until they are made cheaper.
 - The layout of commit 38eb149 had no whole sign-off: DRC, LVS, IR, routing,
   the goals and the function and logic checks were not run on it, and
   runs/signoff.csv still holds the figures of run signoff-8.
