@@ -245,11 +245,12 @@ endef
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
-# The ECO reads sign-off's own parasitics of the routed layout, then sign-off
-# judges the layout that the ECO wrote. The hand-off views come first, since
-# sign-off compares them with the committed ones. The parasitics keep the
-# routed DEF's sha256, which the ECO checks.
-PRE_ECO_SIGNOFF := $(BUILD)/signoff/pre_eco
+# The ECO reads sign-off's own parasitics of the routed layout, and the clock
+# trim those of the ECO layout. Sign-off then judges the layout that they wrote.
+# The hand-off views come first, since sign-off compares them with the committed
+# ones. Each set of parasitics keeps its DEF's sha256, which the stage checks.
+PRE_ECO_SIGNOFF  := $(BUILD)/signoff/pre_eco
+POST_ECO_SIGNOFF := $(BUILD)/signoff/post_eco
 
 signoff:
 	$(MAKE) synth
@@ -259,6 +260,10 @@ signoff:
 	signoff run $(SIGNOFF_CFG) -D layout=final --only parasitics --out $(PRE_ECO_SIGNOFF)
 	sha256sum $(FINAL_DEF) > $(PRE_ECO_SIGNOFF)/layout.sha256
 	$(MAKE) eco ECO_SIGNOFF=$(PRE_ECO_SIGNOFF)
+	rm -rf $(POST_ECO_SIGNOFF)
+	signoff run $(SIGNOFF_CFG) --only parasitics --out $(POST_ECO_SIGNOFF)
+	sha256sum $(ECO_DEF) > $(POST_ECO_SIGNOFF)/layout.sha256
+	$(MAKE) trim TRIM_SIGNOFF=$(POST_ECO_SIGNOFF)
 	$(MAKE) handoff
 	$(MAKE) --no-print-directory signoff-grades
 

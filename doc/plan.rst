@@ -1145,14 +1145,17 @@ clk_axi                                          4.3          3.2
 The tree builder balances a gated branch only coarsely. After the tree, each
 gated bank is trimmed to the mean arrival of its tree's free registers at both
 corners. The trim takes, in the order of the clock power that it adds, a size of
-the bank's first buffer, the bank's buffers at RVT, or a buffer inserted below
-the gate, and keeps the first that comes within 0.5 ps of the nearest option.
-The trims rest on the placement's wire estimate, so the ECO trims the always-on
-trees once more on sign-off's extraction of the routed layout. Each always-on
-clock buffer and gate may take another threshold or size there, chosen from
-each corner's arrivals in a session of its own, so that the largest share of a
-limit above is least, at 90% of each limit at most where that can be reached.
-Among equal choices the RVT flavour is kept for its leakage.
+the bank's first buffer or a buffer inserted below the gate, each from the
+smallest, and keeps the first that comes within 0.5 ps of the nearest option.
+The trims rest on the placement's wire estimate, so the always-on trees are
+trimmed twice more on sign-off's extraction, before the ECO's repair and after
+the ECO with its new cells routed. Each always-on clock buffer and gate may
+take the other of RVT and LVT, which leaves every wire in place. SLVT is left
+out for its leakage in standby. Both choices come from each corner's arrivals,
+read in a session of its own, and make the largest share of a limit above
+least, aiming at 90% of each limit. A cell above more than half of its tree
+keeps its threshold, so the tree does not move against the other clock or the
+ports. Among equal choices RVT is kept for its leakage.
 
 15.6 Leakage
 ------------

@@ -102,18 +102,28 @@ $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/7_finish.odb FORCE
 # of its own.
 CLOCK_TRIM_SHARE := 0.9
 
+# Arrival tables of both corners from a stage's database, one session each,
+# and the trim chosen from them: $(1) stage, $(2) plan with the parasitics,
+# $(3) name of the trim. SLVT is left out, since the always-on cells' leakage
+# in standby has a limit of its own.
+CLOCK_TRIM_FLAVOURS := R L
+
+define clock_trim
+	@echo "layout: clock trim tables of $(1)"
+	@for corner in slow fast; do \
+	    $(LAYOUT_ENV) LAYOUT_ECO_PLAN=$(2) TRIM_STAGE=$(1) TRIM_FLAVOURS="$(CLOCK_TRIM_FLAVOURS)" \
+	    TRIM_CORNER=$$corner TRIM_TABLE=$(LAYOUT_DIR)/$(3)_$$corner.txt $(PNR) -exit flow/clock_trim.tcl \
+	    > $(LAYOUT_DIR)/$(3)_$$corner.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/$(3)_*.log; exit 1; fi
+	@grep -h "^Clock trim:" $(LAYOUT_DIR)/$(3)_slow.log $(LAYOUT_DIR)/$(3)_fast.log
+	python3 flow/clock_trim.py --slow $(LAYOUT_DIR)/$(3)_slow.txt --fast $(LAYOUT_DIR)/$(3)_fast.txt \
+	    --limits "$(CLOCK_SKEW_LIMITS)" --share $(CLOCK_TRIM_SHARE) --out $(LAYOUT_DIR)/$(3).tcl
+endef
+
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	python3 flow/eco.py plan --signoff "$(ECO_SIGNOFF)" --layout $(FINAL_DEF) --out $(LAYOUT_DIR)/eco_plan.tcl
-	@echo "layout: clock trim tables"
-	@for corner in slow fast; do \
-	    $(LAYOUT_ENV) LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl TRIM_CORNER=$$corner \
-	    TRIM_TABLE=$(LAYOUT_DIR)/clock_trim_$$corner.txt $(PNR) -exit flow/clock_trim.tcl \
-	    > $(LAYOUT_DIR)/clock_trim_$$corner.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/clock_trim_*.log; exit 1; fi
-	@grep -h "^Clock trim:" $(LAYOUT_DIR)/clock_trim_slow.log $(LAYOUT_DIR)/clock_trim_fast.log
-	python3 flow/clock_trim.py --slow $(LAYOUT_DIR)/clock_trim_slow.txt --fast $(LAYOUT_DIR)/clock_trim_fast.txt \
-	    --limits "$(CLOCK_SKEW_LIMITS)" --share $(CLOCK_TRIM_SHARE) --out $(LAYOUT_DIR)/clock_trim.tcl
+	$(call clock_trim,7_finish,$(LAYOUT_DIR)/eco_plan.tcl,clock_trim)
 	$(call backend_stage,eco,8_eco,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl LAYOUT_CLOCK_TRIM=$(LAYOUT_DIR)/clock_trim.tcl)
 
 $(LAYOUT_DIR)/9_eco_finish.odb $(ECO_DEF) &: $(LAYOUT_DIR)/8_eco.odb
@@ -124,13 +134,39 @@ $(ECO_GDS): $(ECO_DEF) flow/stream.py
 	$(call stream_gds,$(ECO_DEF),$@)
 
 # =============================================================================
+# Clock trim of the ECO layout
+# =============================================================================
+
+# The ECO's new sizes and its hold buffers are routed after its clock trim
+# read the arrivals, so the always-on trees are trimmed once more, by threshold
+# alone, on sign-off's extraction of the ECO layout. The stage rewrites the
+# ECO layout's DEF and netlists.
+TRIM_SIGNOFF    ?=
+
+# The stage follows the ECO's stamp, not its targets, so that a call without
+# the ECO's own settings does not start the ECO again.
+$(LAYOUT_DIR)/trim.sha256: FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/eco.sha256 flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py \
+	    $(BACKEND_COMMON) $(wildcard $(TRIM_SIGNOFF)/parasitics/*.spef),trim $(TRIM_SIGNOFF) $(CLOCK_SKEW_LIMITS))
+
+$(LAYOUT_DIR)/10_trim.odb: $(LAYOUT_DIR)/trim.sha256
+	@test -n "$(TRIM_SIGNOFF)" || { echo "trim: TRIM_SIGNOFF names no sign-off folder"; exit 1; }
+	@test -s $(LAYOUT_DIR)/9_eco_finish.odb || { echo "trim: no ECO layout in $(LAYOUT_DIR)"; exit 1; }
+	python3 flow/eco.py plan --signoff "$(TRIM_SIGNOFF)" --layout $(ECO_DEF) --out $(LAYOUT_DIR)/trim_plan.tcl
+	$(call clock_trim,9_eco_finish,$(LAYOUT_DIR)/trim_plan.tcl,clock_trim_eco)
+	$(call backend_stage,trim,10_trim,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/trim_plan.tcl \
+	    LAYOUT_CLOCK_TRIM=$(LAYOUT_DIR)/clock_trim_eco.tcl LAYOUT_FINAL=$(ECO_DIR))
+	$(call stream_gds,$(ECO_DEF),$(ECO_GDS))
+
+# =============================================================================
 # Targets
 # =============================================================================
 
-.PHONY: cts route finish final final-ir eco
+.PHONY: cts route finish final final-ir eco trim
 final-ir: $(LAYOUT_DIR)/7_finish_ir.rpt
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_route.odb
 finish: $(LAYOUT_DIR)/7_finish.odb
 final: $(FINAL_GDS) $(FINAL_DIR)/route.png
 eco: $(ECO_GDS)
+trim: $(LAYOUT_DIR)/10_trim.odb

@@ -13,6 +13,7 @@ import numpy
 CORNERS = ("slow", "fast")
 FIGURES = ("clk", "clk_so", "clk_ao", "clk_axi")
 TRIMMED = ("clk_ao", "clk_axi")
+LEAKAGE_RANK = {"R": 0, "L": 1, "SL": 2}
 
 
 def fail(message):
@@ -71,6 +72,30 @@ class Trees:
                      for corner in CORNERS}
             self.moves[key] = (master, where, shift)
         self.original = {cell: master for (cell, _), (master, _, _) in self.moves.items()}
+        # A cell above most of its tree would move the tree against the other
+        # clock and the ports, so it keeps its master.
+        self.by_cell = {}
+        sizes = {name: int(self.members[name].sum()) for name in TRIMMED}
+        for key, (_, where, _) in self.moves.items():
+            tree = next(name for name in TRIMMED if self.members[name][where].all())
+            if len(where) <= sizes[tree] // 2:
+                self.by_cell.setdefault(key[0], []).append(key)
+        self.pins_of = {cell: set(int(index) for key in keys for index in self.moves[key][1])
+                        for cell, keys in self.by_cell.items()}
+
+    def reaches(self, cell):
+        return self.pins_of[cell]
+
+    # Registers at either end of the trimmed trees at either corner
+    def ends(self, arrivals):
+        found = set()
+        for corner in CORNERS:
+            for name in TRIMMED:
+                indices = numpy.flatnonzero(self.members[name])
+                values = arrivals[corner][indices]
+                found.add(int(indices[values.argmin()]))
+                found.add(int(indices[values.argmax()]))
+        return found
 
     def arrivals(self, choice):
         result = {corner: self.base[corner].copy() for corner in CORNERS}
@@ -93,13 +118,14 @@ class Trees:
         return figures
 
     # The worst share of a goal first, then the sum of shares over the trimmed
-    # trees, then the count of cells off RVT, which leak more
+    # trees, then the cells' thresholds, each step lower leaking more. A share
+    # within its goal counts as the goal, so the room left buys leakage.
     def cost(self, arrivals, choice):
         figures = self.skews(arrivals)
-        shares = [figures[key] / self.goals[key] for key in figures]
-        trimmed = sum(figures[(name, corner)] / self.goals[(name, corner)]
+        shares = [max(1.0, figures[key] / self.goals[key]) for key in figures]
+        trimmed = sum(max(1.0, figures[(name, corner)] / self.goals[(name, corner)])
                       for name in TRIMMED for corner in CORNERS)
-        leaky = sum(1 for master in choice.values() if not master.endswith("_R"))
+        leaky = sum(LEAKAGE_RANK[master.rsplit("_", 1)[1]] for master in choice.values())
         return (round(max(shares), 4), round(trimmed, 4), leaky), figures
 
 
@@ -113,24 +139,49 @@ def search(trees):
     cost, figures = trees.cost(current, choice)
     start = figures
     steps = 0
+
+    def alternatives(cell):
+        return [flavour for flavour in {trees.original[cell]} | {key[1] for key in trees.by_cell[cell]}
+                if flavour != choice[cell]]
+
+    def apply(arrivals, cell, flavour):
+        trial = {corner: arrivals[corner].copy() for corner in CORNERS}
+        trees.shift(trial, cell, choice[cell], -1.0)
+        trees.shift(trial, cell, flavour, 1.0)
+        return trial
+
+    # Single changes while one helps, then pairs whose first change moves a
+    # register at either end of a trimmed tree
     while True:
         best = None
-        for (cell, master) in trees.moves:
-            for flavour in (master, trees.original[cell]):
-                if flavour == choice[cell]:
-                    continue
-                trial = {corner: current[corner].copy() for corner in CORNERS}
-                trees.shift(trial, cell, choice[cell], -1.0)
-                trees.shift(trial, cell, flavour, 1.0)
-                trial_choice = dict(choice)
-                trial_choice[cell] = flavour
-                trial_cost, trial_figures = trees.cost(trial, trial_choice)
+        for cell in trees.by_cell:
+            for flavour in alternatives(cell):
+                trial = apply(current, cell, flavour)
+                trial_cost, trial_figures = trees.cost(trial, {**choice, cell: flavour})
                 if trial_cost < cost and (best is None or trial_cost < best[0]):
-                    best = (trial_cost, trial_figures, cell, flavour, trial)
+                    best = (trial_cost, trial_figures, [(cell, flavour)], trial)
+        if best is None:
+            ends = trees.ends(current)
+            firsts = [cell for cell in trees.by_cell if trees.reaches(cell) & ends]
+            for first in firsts:
+                for first_flavour in alternatives(first):
+                    middle = apply(current, first, first_flavour)
+                    saved = choice[first]
+                    choice[first] = first_flavour
+                    for cell in trees.by_cell:
+                        if cell == first:
+                            continue
+                        for flavour in alternatives(cell):
+                            trial = apply(middle, cell, flavour)
+                            trial_cost, trial_figures = trees.cost(trial, {**choice, cell: flavour})
+                            if trial_cost < cost and (best is None or trial_cost < best[0]):
+                                best = (trial_cost, trial_figures, [(first, first_flavour), (cell, flavour)], trial)
+                    choice[first] = saved
         if best is None:
             break
-        cost, figures, cell, flavour, current = best
-        choice[cell] = flavour
+        cost, figures, changes, current = best
+        for cell, flavour in changes:
+            choice[cell] = flavour
         steps += 1
     return choice, start, figures, steps
 
@@ -171,7 +222,7 @@ def main():
     for _, master in swaps:
         flavour = master.rsplit("_", 1)[1]
         flavours[flavour] = flavours.get(flavour, 0) + 1
-    print(f"clock-trim: {len(swaps)} of {len(trees.original)} always-on clock cells change size or threshold "
+    print(f"clock-trim: {len(swaps)} of {len(trees.original)} always-on clock cells change threshold "
           f"({', '.join(f'{count} now {flavour}' for flavour, count in sorted(flavours.items()))}) in {steps} steps")
 
 

@@ -13,7 +13,7 @@ set corner $::env(TRIM_CORNER)
 array set process {slow SS fast FF}
 read_kit_lefs
 read_kit_libraries $process($corner)
-read_db $layout_dir/7_finish.odb
+read_db $layout_dir/$::env(TRIM_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 if {$eco(spef,$corner) eq ""} {
@@ -78,9 +78,8 @@ foreach port {clk clk_axi} {
 # =============================================================================
 
 # Cells whose registers all lie on one always-on tree can move without
-# touching the switched tree. Every cell may take another flavour, whose pin
-# shapes are the same, so no wire moves, or another size in its own flavour,
-# which the ECO places and whose nets it routes again.
+# touching the switched tree. Each may take another of the given flavours,
+# whose pin shapes are the same, so no wire moves.
 set table [open $::env(TRIM_TABLE) w]
 foreach pin $sinks {
   puts $table [format "pin %s %s %.3f" [dict get $tree_of_pin $pin] $pin \
@@ -88,22 +87,15 @@ foreach pin $sinks {
 }
 
 proc alternatives {cell} {
-  global cts
-  set db [ord::get_db]
   regexp {^(.+)_([A-Z]+)$} [[$cell getMaster] getName] -> stem flavour
-  set names [lmap other {R L SL} {expr {$other eq $flavour ? [continue] : "${stem}_$other"}}]
-  if {[string match BUF* $stem]} {
-    set sizes $cts(trim_cells)
-  } else {
-    set sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
-  }
-  foreach size $sizes {
-    set name [regsub {_[A-Z]+$} $size _$flavour]
-    if {$name ne [[$cell getMaster] getName]} {
-      lappend names $name
+  set masters {}
+  foreach other $::env(TRIM_FLAVOURS) {
+    set master [[ord::get_db] findMaster ${stem}_$other]
+    if {$other ne $flavour && $master ne "NULL"} {
+      lappend masters $master
     }
   }
-  lmap name $names {expr {[$db findMaster $name] eq "NULL" ? [continue] : [$db findMaster $name]}}
+  return $masters
 }
 
 set candidates 0

@@ -268,38 +268,13 @@ proc insert_trim {gate cell} {
   return $buffer
 }
 
-# Clock buffers below a gate, down to its registers
-proc bank_buffers {gate} {
-  set buffers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $buffers
-}
-
-proc set_flavour {buffers flavour} {
-  foreach buffer $buffers {
-    set name [regsub {_[A-Z]+$} [[$buffer getMaster] getName] _$flavour]
-    $buffer swapMaster [[ord::get_db] findMaster $name]
-  }
-}
-
 # Each tree's target is the mean arrival of its free registers, those behind
 # no gate but the switched domain's own. A bank that misses it by more than the
-# tolerance tries every size of its first buffer, where the gate drives one, its
-# buffers at RVT, and when early every buffer inserted below its gate, alone and
-# with the RVT buffers. The trims draw clock power whenever their gates are
-# open, so the first of these within the tolerance of the nearest is kept, in
-# the order of their power: sizes, RVT, then inserted buffers from the smallest.
+# tolerance tries every size of its first buffer, where the gate drives one, and
+# when early every buffer inserted below its gate. The trims draw clock power
+# whenever their gates are open, so the first of these, sizes before inserted
+# buffers and each from the smallest, that comes within the power slack of the
+# nearest is kept.
 proc trim_gated_banks {so_gate} {
   global cts
   set block [ord::get_db_block]
@@ -359,8 +334,6 @@ proc trim_gated_banks {so_gate} {
     if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
       set first [lindex $loads 0]
     }
-    set buffers [bank_buffers $gate]
-    regexp {_([A-Z]+)$} $cts(root_buffer) -> tree_flavour
 
     # Options in the order of their power, each as {miss action cell}
     set options {}
@@ -374,19 +347,11 @@ proc trim_gated_banks {so_gate} {
       $first swapMaster $original
     }
     if {$early} {
-      set_flavour $buffers R
-      estimate_parasitics -placement
-      lappend options [list [trim_miss $pins $target($tree)] regular {}]
-      set_flavour $buffers $tree_flavour
-      foreach flavour [list $tree_flavour R] action {inserted inserted_regular} {
-        set_flavour $buffers $flavour
-        foreach cell $cts(trim_cells) {
-          set buffer [insert_trim $gate $cell]
-          estimate_parasitics -placement
-          lappend options [list [trim_miss $pins $target($tree)] $action $cell]
-          remove_inserted_buffer $buffer
-        }
-        set_flavour $buffers $tree_flavour
+      foreach cell $cts(trim_cells) {
+        set buffer [insert_trim $gate $cell]
+        estimate_parasitics -placement
+        lappend options [list [trim_miss $pins $target($tree)] inserted $cell]
+        remove_inserted_buffer $buffer
       }
     }
 
@@ -405,11 +370,10 @@ proc trim_gated_banks {so_gate} {
     }
 
     lassign $best miss action cell
-    switch $action {
-      sized            { $first swapMaster [$db findMaster $cell] }
-      regular          { set_flavour $buffers R }
-      inserted         { insert_trim $gate $cell }
-      inserted_regular { set_flavour $buffers R; insert_trim $gate $cell }
+    if {$action eq "sized"} {
+      $first swapMaster [$db findMaster $cell]
+    } elseif {$action eq "inserted"} {
+      insert_trim $gate $cell
     }
     estimate_parasitics -placement
     lappend lines [format "%-52s %-8s %4d registers, miss %5.1f ps, %5.1f after, nearest %5.1f (%s %s)" \
@@ -421,9 +385,11 @@ proc trim_gated_banks {so_gate} {
 # The trims are judged without the OCV derates, as the clock-tree check judges
 # skew, and the constraints are read once more after them.
 unset_timing_derate
+set trim_start [clock seconds]
 foreach line [trim_gated_banks $so_gate] {
   puts "Gated bank trim: $line"
 }
+puts "Gated bank trims: [expr {[clock seconds] - $trim_start}] s"
 read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 

@@ -33,23 +33,20 @@ report_stage 8_eco_before
 # Clock trim
 # =============================================================================
 
-# Sizes and thresholds of the always-on clock cells that clock_trim.py chose
-# for skew, from each corner's arrivals on these parasitics. A new threshold
-# keeps the pin shapes, so it goes in before the net record and its wires stay.
-# A new size is placed again and its nets are routed again.
+# Thresholds of the always-on clock cells that clock_trim.py chose for skew,
+# from each corner's arrivals on these parasitics. A new threshold keeps the pin
+# shapes, so it goes in before the net record and the wires stay.
 source $::env(LAYOUT_CLOCK_TRIM)
-set resized {}
 foreach swap $clock_trim {
   lassign $swap name master
   set inst [$block findInst $name]
-  if {[regsub {_[A-Z]+$} $master ""] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  } else {
-    lappend resized [list $inst $master]
+  if {[regsub {_[A-Z]+$} $master ""] ne [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
+    error "the clock trim may change thresholds only, not $name to $master"
   }
+  $inst swapMaster [[ord::get_db] findMaster $master]
 }
-puts "Clock trim: [expr {[llength $clock_trim] - [llength $resized]}] always-on clock cells change threshold,\
-      [llength $resized] size"
+puts "Clock trim: [llength $clock_trim] always-on clock cells change threshold"
+report_stage 8_eco_trim
 
 # =============================================================================
 # Net record
@@ -92,13 +89,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-
-foreach entry $resized {
-  lassign $entry inst master
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setPlacementStatus PLACED
-}
-report_stage 8_eco_trim
 
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
