@@ -128,6 +128,7 @@ $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.sha256
 
 $(LAYOUT_DIR)/9_eco_finish.odb $(ECO_DEF) &: $(LAYOUT_DIR)/8_eco.odb
 	$(call backend_stage,finish,9_eco_finish,LAYOUT_FINISH_FROM=8_eco LAYOUT_FINISH_STAGE=9_eco_finish LAYOUT_FINAL=$(ECO_DIR))
+	cp $(ECO_DEF) $(LAYOUT_DIR)/9_eco_finish.def
 	python3 flow/eco.py compare --before $(LAYOUT_DIR)/7_finish.metrics --after $(LAYOUT_DIR)/9_eco_finish.metrics
 
 $(ECO_GDS): $(ECO_DEF) flow/stream.py
@@ -140,7 +141,8 @@ $(ECO_GDS): $(ECO_DEF) flow/stream.py
 # The ECO's new sizes and its hold buffers are routed after its clock trim
 # read the arrivals, so the always-on trees are trimmed once more, by threshold
 # alone, on sign-off's extraction of the ECO layout. The stage rewrites the
-# ECO layout's DEF and netlists.
+# ECO layout's DEF and netlists, so the ECO's own DEF is kept beside its
+# database for the parasitics' check.
 TRIM_SIGNOFF    ?=
 
 # The stage follows the ECO's stamp, not its targets, so that a call without
@@ -151,8 +153,10 @@ $(LAYOUT_DIR)/trim.sha256: FORCE
 
 $(LAYOUT_DIR)/10_trim.odb: $(LAYOUT_DIR)/trim.sha256
 	@test -n "$(TRIM_SIGNOFF)" || { echo "trim: TRIM_SIGNOFF names no sign-off folder"; exit 1; }
-	@test -s $(LAYOUT_DIR)/9_eco_finish.odb || { echo "trim: no ECO layout in $(LAYOUT_DIR)"; exit 1; }
-	python3 flow/eco.py plan --signoff "$(TRIM_SIGNOFF)" --layout $(ECO_DEF) --out $(LAYOUT_DIR)/trim_plan.tcl
+	@test -s $(LAYOUT_DIR)/9_eco_finish.odb -a -s $(LAYOUT_DIR)/9_eco_finish.def || \
+	    { echo "trim: no ECO layout in $(LAYOUT_DIR)"; exit 1; }
+	python3 flow/eco.py plan --signoff "$(TRIM_SIGNOFF)" --layout $(LAYOUT_DIR)/9_eco_finish.def \
+	    --out $(LAYOUT_DIR)/trim_plan.tcl
 	$(call clock_trim,9_eco_finish,$(LAYOUT_DIR)/trim_plan.tcl,clock_trim_eco)
 	$(call backend_stage,trim,10_trim,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/trim_plan.tcl \
 	    LAYOUT_CLOCK_TRIM=$(LAYOUT_DIR)/clock_trim_eco.tcl LAYOUT_FINAL=$(ECO_DIR))
