@@ -4,8 +4,8 @@ Clock trims by power and by sign-off's extraction
 1. Cause
 --------
 
-Release 1.2 (commit 01963c6) missed three of its targets (runs release-1.2,
-layout-gates-1 and standby-4). The workload power was 33.014 and 35.219 mW
+Release candidate 1.2-rc1 (commit 01963c6) missed three of its targets (runs
+release-1.2-rc1, layout-gates-1 and standby-4). The workload power was 33.014 and 35.219 mW
 against 33.0 and 35.2 mW. The always-on tree of clk had 12.4 / 9.0 ps of skew at
 SS / FF against 9.9 / 5.8 ps, and clk_axi 7.7 / 4.6 ps against 4.3 / 3.2 ps.
 The always-on leakage in standby was 42.77 uW at SS against 40 uW.

@@ -1,11 +1,13 @@
-Release 1.2 run
-===============
+Release 1.2-rc1 run
+===================
 
 1. Run
 ------
 
-Release 1.2 is commit 01963c6. A clean clone of that commit, with an empty
-build folder and an empty HOME, runs::
+Release candidate 1.2-rc1 is commit 01963c6, first named release 1.2. It is
+not signed off, and candidate 1.2-rc2 (runs/release-1.2-rc2.rst) supersedes
+it. A clean clone of that commit, with an empty build folder and an empty
+HOME, runs::
 
    make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release
    make handoff-check
