@@ -80,7 +80,25 @@ their routing the setup slack at the 1000 MHz slow corner was 23.6 ps, below
 the 25 ps repair margin, where the release layout had 31.0 ps. The change was
 not committed, and the step-by-step search stays.
 
-4. Results
+4. Skew bound of the tree builder
+---------------------------------
+
+The tree stage gives the tree builder a skew bound of 30 ps, which no run had
+changed. A bound of 5 ps was tried in the same working tree, from the tree stage
+through the post-ECO trim, with `signoff run signoff/antshrike_so_1000.toml
+--only parasitics,slack` and the clock-tree check of that grade after it. The
+builder reported the same latencies and skews as before (317.6 to 328.8 ps on
+clk, 3.2 ps on clk_axi), and the check read::
+
+   Clock skew clk_ao   slow  registers   11.0 ps, limit   9.9 ps: FAIL
+   Clock skew clk_axi  slow  registers    7.5 ps, limit   4.3 ps: FAIL
+   Clock skew clk_ao   fast  registers    6.2 ps, limit   5.8 ps: FAIL
+   Clock skew clk_axi  fast  registers    4.7 ps, limit   3.2 ps: FAIL
+
+with setup +31.2 ps and hold +24.2 ps at 1000 MHz. The builder does not reach
+5 ps on the gated nets either, so the bound was left at 30 ps.
+
+5. Results
 ----------
 
 ========================================  ===============  =================  ===============
@@ -98,7 +116,7 @@ both (clk_axi). This is the third attempt on the always-on skews, after the
 trims of runs layout-trim-1 and layout-trim-2, and both trees stay on the
 pending list with the release candidate's figures.
 
-5. Not run
+6. Not run
 ----------
 
 The bound rests on the sum of the moves' shifts, which the trims of runs
