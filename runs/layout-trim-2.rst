@@ -104,7 +104,7 @@ The standby check of the 937.5 MHz grade read on this layout::
 ----------
 
 The figures are given below, skews at SS / FF. The sign-off figures of the
-second layout are those of the release run (runs/release-1.2-rc2.rst).
+second layout are those of the release run (runs/release-1.2.rst).
 
 =====================================  ===============  ===============  ===============
 Figure                                 Release 1.2      First layout     Second layout

@@ -19,7 +19,7 @@ of the post-ECO trim and solves the choice of thresholds exactly with SCIP
 (/opt/or-tools/bin/scip), for the same moves and the same rule that keeps the
 cells above more than half of a tree. It minimises the largest share of the
 specification's limits, first over each always-on tree alone and then over
-both. On the tables of the release candidate 1.2-rc2 layout, equal in the
+both. On the tables of the release 1.2 layout, equal in the
 eight- and four-thread builds, it printed::
 
    Trees judged        Share  Changes  clk_ao SS / FF (ps)   clk_axi SS / FF (ps)
@@ -61,7 +61,7 @@ long banks.
 
 The exact search was then tried as the trim's own search, in a working tree
 of commit 0225127 with four threads, on a copy of the four-thread build of the
-release run (runs/release-1.2-rc2.rst). It aimed at 90% of each limit, as the
+release run (runs/release-1.2.rst). It aimed at 90% of each limit, as the
 step-by-step search does, then at the sum of the shares, then at the fewest
 LVT cells. The ECO's trim printed::
 
@@ -102,7 +102,7 @@ with setup +31.2 ps and hold +24.2 ps at 1000 MHz. The builder does not reach
 ----------
 
 ========================================  ===============  =================  ===============
-Figure                                    Release 1.2-rc2  Exact search, ECO  Best reachable
+Figure                                    Release 1.2      Exact search, ECO  Best reachable
 ========================================  ===============  =================  ===============
 Skew, always-on tree of clk, SS / FF      9.3 / 6.9 ps     11.3 / 5.3 ps      10.92 / 6.25 ps
 Skew, clk_axi, SS / FF                    7.7 / 4.8 ps     5.2 / 3.7 ps       5.19 / 3.73 ps

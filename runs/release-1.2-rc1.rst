@@ -5,7 +5,7 @@ Release 1.2-rc1 run
 ------
 
 Release candidate 1.2-rc1 is commit 01963c6, first named release 1.2. It is
-not signed off, and candidate 1.2-rc2 (runs/release-1.2-rc2.rst) supersedes
+not signed off, and release 1.2 (runs/release-1.2.rst) supersedes
 it. A clean clone of that commit, with an empty build folder and an empty
 HOME, runs::
 
