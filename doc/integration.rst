@@ -603,10 +603,10 @@ While VDD_SO is off, the block draws power only on VDD_AO. The always-on
 register banks are clock-gated (Antshrike-SO Specification, section 15.2), so in
 standby only the power controller, the synchronizers, the AXI4-Lite handshake
 state, the gates and the clock trees up to them are clocked. The figures are for
-one instance. They come from the standby check of ``make signoff`` on the ECO
-layout of commit 38eb149, which the views come from, with the extraction of
-each corner (run layout-trim-1). The activity is that of a standby simulated on the final netlist at each grade's
-clocks, as follows.
+one instance. They come from the standby check of ``make signoff`` in the
+release run of release 1.2, on the ECO layout of commit 8d94fec, which the views
+come from, with sign-off's extraction of each corner. The activity is that of a
+standby simulated on the final netlist at each grade's clocks, as follows.
 
 - A full-rate workload of 1,024 primitives runs first, and the block is then
   powered down through the handshake. Once pwr_ack is high, every output of the
@@ -634,17 +634,17 @@ microwatts, with the figures of release 1.1 under the same simulated standby
 =======  ==================  =======  ========  =========  =======  ===========
 Corner   Core / AXI clock    Leakage  Internal  Switching  Total    Release 1.1
 =======  ==================  =======  ========  =========  =======  ===========
-SS       937.5 / 468.75 MHz  41.3     147.7     65.6       254.6    1,621.2
-SS       1000 / 500 MHz      41.3     157.6     70.0       268.8    1,724.3
-TT       937.5 / 468.75 MHz  4.0      176.9     83.3       264.2    1,963.1
-TT       1000 / 500 MHz      4.0      188.7     88.8       281.5    2,093.3
-FF       937.5 / 468.75 MHz  2.5      243.1     105.2      350.8    2,522.9
-FF       1000 / 500 MHz      2.5      259.3     112.3      374.0    2,690.7
+SS       937.5 / 468.75 MHz  39.8     142.8     63.7       246.2    1,621.2
+SS       1000 / 500 MHz      39.8     152.3     67.9       260.0    1,724.3
+TT       937.5 / 468.75 MHz  3.9      172.8     80.9       257.6    1,963.1
+TT       1000 / 500 MHz      3.9      184.3     86.3       274.5    2,093.3
+FF       937.5 / 468.75 MHz  2.4      237.2     102.3      341.9    2,522.9
+FF       1000 / 500 MHz      2.4      253.0     109.2      364.6    2,690.7
 =======  ==================  =======  ========  =========  =======  ===========
 
 The specification's limits are 300 uW at TT at 937.5 MHz, 320 uW at 1000 MHz
-and 40 uW of leakage at SS. The TT figures are within them. The leakage at SS
-is 1.3 uW over its limit and stands on the block's pending list. The figures
+and 40 uW of leakage at SS. Every figure is within them, the leakage at SS by
+0.2 uW. The figures
 rest on the Liberty of the kit's cells, on the extraction of the final layout
 and on a simulation without cell delays, so glitches are not counted.
 

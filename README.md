@@ -12,52 +12,48 @@ supply VDD_AO for the registers that the driver keeps, in an L-shaped region alo
 the south and east edges. One layout serves two speed grades: a core clock of
 937.5 MHz for 30 Gb/s GDDR7 parts and 1000 MHz for 32 Gb/s parts. Release 1.2
 clock-gates the always-on register banks and the rarely loaded banks of the data
-path, so that the block draws about 0.26 mW on VDD_AO in its common standby
+path, so that the block draws 0.26 mW on VDD_AO at TT in its common standby
 state, with VDD_SO off and the driver polling.
 
 ![Routed layout: the always-on L along the south and east edges, the keep-out at the north-east corner, the staging and metadata register files in columns at the north-west](doc/layout_routed.png)
 
-The picture is the routed design of commit 38eb149 (run layout-trim-1), before
-the ECO adds its hold buffers (`make routed-picture`). The placed design is in
-doc/layout_placed.png.
+The picture is the routed design of release 1.2 (layout of commit 8d94fec),
+before the ECO adds its hold buffers (`make routed-picture`). The placed design
+is in doc/layout_placed.png.
 
 ## Targets and results
 
-The figures below are those of the layout of commit 38eb149, which the
-committed hand-off views come from, where a row names run layout-trim-1. That
-run took setup, hold, electrical, clocks and power of sign-off at both grades,
-the clock-tree check and the simulated standby on that layout, which is not a
-release. Every other row is that of release 1.2 (commit 01963c6, layout of
-commit 23707e8): routing, size and IR from run signoff-8, the other sign-off
-and own checks from the release run release-1.2, and the gating tests from run
-gating-tests-1. Those were not run again on the newer layout. Run records are
-in [runs/](runs/), with the run table in runs/runs.csv. A figure in bold misses
-its limit and stands in signoff/pending.
+The figures below are those of release 1.2 (commit 0225127, layout of commit
+8d94fec, which the committed hand-off views come from), from its release run
+(runs/release-1.2.rst), but the gating tests on the RTL, which come from run
+gating-tests-1 and run again in CI. Run records
+are in [runs/](runs/), with the run table in runs/runs.csv. A figure in bold
+misses its limit and stands in signoff/pending.
 
 | Target (the specification's) | 937.5 MHz | 1000 MHz | Release 1.1, 937.5 / 1000 MHz | Check |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV in func (run layout-trim-1) | +96.8 ps | +30.2 ps | +108.1 / +41.4 ps | sign-off slack |
-| Setup in so_off / shift (release 1.2) | +99.1 / +670.5 ps | +32.5 / +670.5 ps | | sign-off slack |
-| Hold in every mode at FF (run layout-trim-1) | +24.7 ps | the same | +25.0 ps | sign-off slack |
-| Workload power at TT, at most 33.0 / 35.2 mW (run layout-trim-1) | 32.996 mW | **35.200 mW, at the limit as printed** | 34.76 / 37.09 mW | sign-off power, goals |
-| Standby power on VDD_AO at TT, simulated standby, at most 0.30 / 0.32 mW (run layout-trim-1) | 0.264 mW | 0.282 mW | 1.963 / 2.093 mW (run standby-3) | own check-standby |
-| Standby leakage on VDD_AO at SS, 100 C, at most 40 uW (run layout-trim-1) | **41.26 uW** | **41.26 uW** | 74.32 uW (run standby-3) | own check-standby |
-| Standby power at SS / FF (run layout-trim-1) | 0.255 / 0.351 mW | 0.269 / 0.374 mW | 1.621 / 2.523, 1.724 / 2.691 mW | own check-standby |
-| Clock skew of clk over both trees, across the offset loop and the clamps, SS / FF (run layout-trim-1) | 20.1 / 14.0 ps | the same | 23.2 / 19.6 ps | own check-clock-tree |
-| Clock skew of the always-on tree of clk and of clk_axi, SS / FF, at most release 1.1's (run layout-trim-1) | **10.6 / 6.2 ps, 8.0 / 3.3 ps** | the same | 9.9 / 5.8 ps, 4.3 / 3.2 ps | own check-clock-tree |
+| Setup at SS, 0.63 V, 100 C with 5% OCV in func | +98.2 ps | +31.6 ps | +108.1 / +41.4 ps | sign-off slack |
+| Setup in so_off / shift | +98.2 / +668.6 ps | +31.6 / +668.6 ps | | sign-off slack |
+| Hold in every mode at FF | +25.0 ps | the same | +25.0 ps | sign-off slack |
+| Workload power at TT, at most 33.0 / 35.2 mW | 32.959 mW | 35.161 mW | 34.76 / 37.09 mW | sign-off power, goals |
+| Standby power on VDD_AO at TT, simulated standby, at most 0.30 / 0.32 mW | 0.258 mW | 0.275 mW | 1.963 / 2.093 mW (run standby-3) | own check-standby |
+| Standby leakage on VDD_AO at SS, 100 C, at most 40 uW | 39.77 uW | the same | 74.32 uW (run standby-3) | own check-standby |
+| Standby power at SS / FF | 0.246 / 0.342 mW | 0.260 / 0.365 mW | 1.621 / 2.523, 1.724 / 2.691 mW | own check-standby |
+| Clock skew of clk over both trees, across the offset loop and the clamps, SS / FF | 21.4 / 16.5 ps | the same | 23.2 / 19.6 ps | own check-clock-tree |
+| Clock skew of the always-on tree of clk and of clk_axi, SS / FF, at most release 1.1's | 9.3 / **6.9 ps**, **7.7 / 4.8 ps** | the same | 9.9 / 5.8 ps, 4.3 / 3.2 ps | own check-clock-tree |
 | Clocks: core, AXI4-Lite divided by two, scan shift 100 MHz | 1.0667, 2.1333, 10 ns | 1.0, 2.0, 10 ns | the same | sign-off sdc |
-| Port budgets in ps, skew at port registers | met, port skew 11.9 ps | met, port skew 11.9 ps | met, port skew 14.3 ps | sign-off slack, clocks |
-| Clamp enable to the l2_ outputs (486.7 / 420 ps) | met: every output path has at least +129.8 ps at SS | met: at least +63.1 ps (run signoff-8) | +169.8 / +103.1 ps | sign-off slack |
-| SLVT at most 35% of cells | 4.1% (1,429) | the same | 4.6% | own check-vt |
-| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.32%, VDD_AO 1.24%, VSS 1.35% at 33.01 mW | VDD_SO 1.40%, VDD_AO 1.32%, VSS 1.44% at 35.22 mW | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
-| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 24,610 switched cells and 10 macros, 8,337 always-on cells (1,527 flops), 725 clamps, no unclamped load | the same | 1,526 always-on flops, 725 clamps | own check-domains |
-| DRC and LVS with both rails | 0 markers beyond the stock rules, 0 shorts, every port labelled | the same GDS | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
+| Port budgets in ps, skew at port registers | met, port skew 10.8 ps | met, port skew 10.8 ps | met, port skew 14.3 ps | sign-off slack, clocks |
+| Clamp enable to the l2_ outputs (486.7 / 420 ps) | met: every output path has at least +136.3 ps at SS | met: at least +69.6 ps | +169.8 / +103.1 ps | sign-off slack |
+| SLVT at most 35% of cells | 2.1% (1,000) | the same | 4.6% | own check-vt |
+| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.30%, VDD_AO 1.22%, VSS 1.34% at 32.96 mW | VDD_SO 1.39%, VDD_AO 1.31%, VSS 1.42% at 35.16 mW | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
+| Every switched cell in its region, every clamp and always-on flop on VDD_AO | 24,605 switched cells and 10 macros, 8,338 always-on cells (1,527 flops), 725 clamps, no unclamped load | the same | 1,526 always-on flops, 725 clamps | own check-domains |
+| DRC and LVS with both rails | 0 markers beyond the stock rules, 0 shorts, 0 opens, every port labelled | the same GDS | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
 | Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL and on the final netlist | the same netlist | not applicable | own gating-tests |
-| Power-cycle simulation and memory BIST on the final netlist | passes, BIST 2,566 cycles | the same netlist | 6 of 6, BIST 2,566 cycles | own power-sim, sign-off gatesim |
+| Power-cycle simulation and memory BIST on the final netlist | 6 of 6, BIST 2,566 cycles | the same netlist | 6 of 6, BIST 2,566 cycles | own power-sim, sign-off gatesim |
 | Scan chains within one domain and clock | 24 chains, 7,887 flops, up to 389 a chain, shift passes | the same | 24 chains of 318 to 388 flops | own check-scan |
-| Sustained throughput 32 B per cycle, first request within 8 cycles, age bound | 32.0, 7 cycles, 65 credit cycles (run rtl-freeze-4) | the same | the same | sign-off bench |
+| Sustained throughput 32 B per cycle, first request within 8 cycles, age bound | 32.0, 7 cycles, 65 credit cycles | the same | the same | sign-off bench |
 | Outline at 52% utilization, die at most 17,400 um2 | 120.2 x 144.2 um, 17,331 um2 | the same | the same | sign-off goals |
-| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,886 synthesized, 48,439 after the ECO (run layout-trim-1) | the same | 34,612, 47,226 | sign-off size |
+| About 50,000 cells, reorder depth within 32 to 80 | depth 80, 34,886 synthesized, 48,275 after the ECO | the same | 34,612, 47,226 | sign-off size |
 | Coverage and mutants | lines 98.6%, branches 98.5%, mutants 100% and 85% | the same RTL | 98.6 / 98.7%, 100 / 90% | sign-off coverage, mutants |
 
 ## Releases
@@ -71,20 +67,29 @@ checkout of its commit. The releases are listed below.
 | 1.0-rc1, withdrawn | f9a3a33 | release-1.0-rc1 | 937.5 MHz, before its timing models failed the readback |
 | 1.0 | 4d658a3 | release-1.0 | 937.5 MHz |
 | 1.1 | 7723936 | release-1.1 | 937.5 MHz and 1000 MHz |
-| 1.2 | 01963c6 | release-1.2 | Not signed off: five misses stand in signoff/pending |
+| 1.2-rc1 | 01963c6 | release-1.2-rc1 | Not signed off: five misses stood in signoff/pending |
+| 1.2 | 0225127 | release-1.2 | 937.5 MHz and 1000 MHz by the command; two own clock-tree checks fail (signoff/pending) |
 
-For release 1.2, a clean clone of commit 01963c6 with an empty build folder
-and an empty HOME ran `make signoff SYNTH_THREADS=8 PNR_THREADS=8
-SIGNOFF_FLAGS=--release` in 81 minutes. Both sign-offs passed 30 checks and
-failed the power goal, which is on the pending list, so neither is SIGNOFF
-PASS. The own checks passed 8 of 12, the other four being the pending clock-tree
-and standby items, and `make handoff-check` passed at both grades. Another clean
-clone of the same commit rebuilt the stages up to the hand-off views with four
-threads, and its netlist, layouts and views equalled those of the release build
-byte for byte, but for dates (runs/release-1.2.rst). The later commits
-change the clock trims of the layout, the ECO's threshold recovery and the
-standby bench (run layout-trim-1). Their layout, built at commit 38eb149, has
-no release run.
+For release 1.2, a clean clone of commit 0225127 with an empty build folder and
+an empty HOME ran `make signoff SYNTH_THREADS=8 PNR_THREADS=8
+SIGNOFF_FLAGS=--release`. It rebuilt every stage to GDS with the ECO, the clock
+trim of the ECO layout and the hand-off views, and `signoff run
+signoff/antshrike_so.toml --release` and `signoff run
+signoff/antshrike_so_1000.toml --release` both gave SIGNOFF PASS with 31
+checks. The own checks passed 10 of 12. The clock-tree check failed at both
+grades on the always-on skews, which stand in signoff/pending, so the release
+is not signed off as a whole. `make handoff-check` passed at both grades.
+Another clean clone of the same commit rebuilt the stages up to the hand-off
+views with four threads, and its netlist, layouts and views equalled those of
+the release build byte for byte, but for dates (runs/release-1.2.rst). Later
+commits change the pending list, the run records, the documents and the
+analysis of the clock trim (`make clock-trim-bound`), and none changes the
+design, the layout stages or the views.
+
+For candidate 1.2-rc1, a clean clone of commit 01963c6 ran the same command in
+81 minutes. Both sign-offs passed 30 checks and failed the power goal (33.014
+and 35.219 mW), the own checks passed 8 of 12, and a four-thread rebuild
+equalled the release build (runs/release-1.2-rc1.rst).
 
 For release 1.1, a clean clone with an empty build folder and an empty HOME ran
 `make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release`. It rebuilt
@@ -137,40 +142,34 @@ Release 1.2 adds the clock gating of the Antshrike-SO Specification, section
 and a test or run (Antshrike-SO Design Review, section 6). The RTL is frozen at
 commit 28ecea9 (runs/rtl-freeze-4.rst), with 20 always-on gates and 37 in the
 switched domain. The locked testbench passes unchanged, and the own gating
-tests, written from the specification, pass 6 of 6 on the RTL and catch each of
-the three planted faults of the review and the two control mutants that the
-locked bench misses. Standby on VDD_AO fell from 1.96 to 0.26 mW at TT, within
-its limits at both grades, and the workload power from 34.76 to 33.01 mW.
+tests, written from the specification, pass 6 of 6 on the RTL and on the final
+netlist and catch each of the three planted faults of the review and the two
+control mutants that the locked bench misses. Standby on VDD_AO fell from 1.96
+to 0.26 mW at TT, and the always-on leakage at SS from 74.3 to 39.8 uW, within
+their limits at both grades. The workload power fell from 34.76 to 32.96 mW at
+937.5 MHz and from 37.09 to 35.16 mW at 1000 MHz, within the goals, and both
+sign-offs of release 1.2 pass the release bar.
 
-After release 1.2, the tree stage chooses its gated-bank trims by clock power,
-the ECO trims the always-on clock trees on sign-off's extraction of the routed
-layout, and its threshold recovery tries LVT for an SLVT cell that cannot take
-RVT (runs/layout-trim-1.rst). The standby testbench wraps the locked testbench
-instead of repeating it.
+The clock trims that reached this (runs layout-trim-1 and layout-trim-2) choose
+the tree stage's trims of the gated banks by clock power, trim the always-on
+clock trees by threshold on sign-off's extraction of the routed layout in the
+ECO and again on that of the ECO layout, and let the ECO's threshold recovery
+try LVT for an SLVT cell that cannot take RVT.
 
-Open at commit 38eb149, each in signoff/pending with its figure from run
-layout-trim-1:
+Open in release 1.2, in signoff/pending:
 
-- Workload power at TT is 32.996 mW at 937.5 MHz, within 33.0 mW, and 35.200
-  mW as printed at 1000 MHz against 35.2 mW, so that goal passes or fails on the
-  fourth decimal. Three attempts were made: the gates, a gate on the request
-  register that cost the 25 ps setup margin (runs/power-2.rst), and trims
-  chosen by clock power, which saved 0.019 mW.
-- Standby leakage on VDD_AO at SS is 41.26 uW against 40 uW, from 42.77 uW in
-  release 1.2. The standby power at TT rose from 0.258 to 0.264 mW at 937.5 MHz
-  and from 0.275 to 0.282 mW at 1000 MHz with the resized always-on clock
-  buffers, within its limits.
-- The always-on tree of clk and the clk_axi tree have 10.6 / 6.2 and 8.0 / 3.3
-  ps of skew at SS / FF, over release 1.1's 9.9 / 5.8 and 4.3 / 3.2 ps. The
-  ECO's clock trim predicted 5.3 / 4.7 and 4.3 / 3.0 ps, but its new sizes are
-  placed and routed again after the prediction. The skew of clk across the
-  offset loop and the clamps is within release 1.1's.
-- The tree stage's trims by power evaluate each option on a new wire estimate
-  of the whole layout and took about 55 minutes of run layout-trim-1, so `make
-  signoff` is that much longer until they are made cheaper.
-- The layout of commit 38eb149 had no whole sign-off: DRC, LVS, IR, routing,
-  the goals and the function and logic checks were not run on it, and
-  runs/signoff.csv still holds the figures of run signoff-8.
+- The always-on tree of clk has 9.3 / 6.9 ps of skew at SS / FF against
+  release 1.1's 9.9 / 5.8 ps, and clk_axi 7.7 / 4.8 ps against 4.3 / 3.2 ps.
+  The own clock-tree check fails on them at both grades, so the release is not
+  signed off as a whole. Three attempts were made (runs layout-trim-1 to
+  layout-trim-3). `make clock-trim-bound` solves the trim's choice exactly and
+  shows that no choice of thresholds meets either tree on this layout: the best
+  are 10.92 / 6.25 ps for the always-on tree of clk and 5.19 / 3.73 ps for
+  clk_axi. The spread lies inside the gated banks, whose leaves the tree stage
+  does not balance: one counter bank spans 6.7 ps at FF on its own. The skew of
+  clk across the offset loop and the clamps is within release 1.1's.
+- The standby leakage at SS is 0.23 uW within its limit, so any later change
+  of the always-on cells' thresholds must be judged against it.
 
 Open or estimated as before:
 
@@ -192,6 +191,11 @@ Open or estimated as before:
   bench needs such a test in a later functional release.
 - The standby figures come from a simulation without cell delays, so glitches
   are not counted, and the kit has no hot fast corner.
+- The clock trims predict the skews as the sum of each threshold change's
+  shift, which the check read back exactly for up to 25 changed cells. Their
+  search goes step by step and left clk_axi at 7.7 ps at SS where 5.2 ps was
+  within reach, but the exact search, tried in the ECO, cost the 25 ps setup
+  margin (run layout-trim-3).
 - Flat timing across a hierarchy does not apply: the block is one level with no
   hardened sub-block.
 
@@ -209,8 +213,8 @@ the reference model's tests, the four-state power simulations and clock-gating
 tests on the RTL, synthesis, the layout flow through placement, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout and the
 floorplan check, in about 15 minutes (14 min 34 s at commit b8543f9). `make
-signoff` rebuilds every stage from a clean checkout to GDS, the ECO and the
-hand-off views included. It then runs the whole sign-off at 937.5 MHz
+signoff` rebuilds every stage from a clean checkout to GDS, the ECO, the clock
+trim of the ECO layout and the hand-off views included. It then runs the whole sign-off at 937.5 MHz
 (signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
 after the other on the same layout, and the project's own checks (scan shift,
 domains, clock trees, threshold mix, flat timing, power-cycle simulations,
@@ -227,7 +231,10 @@ the power drawn on VDD_AO at each corner from that simulation, and fails above
 the specification's standby limits (Antshrike-SO Integration Notes, section 12).
 `make gating-faults` plants the review's gating faults in a copy of the RTL and
 expects each to fail its test, and `make power-breakdown` writes the power
-tables of run power-1. `make model`
+tables of run power-1. `make clock-trim-bound` solves the clock trim's choice of
+thresholds exactly on the ECO layout's arrival tables, with SCIP from the
+machine's OR-Tools (/opt/or-tools/bin/scip, or CLOCK_TRIM_SOLVER), and prints
+the best skews that thresholds can reach (run layout-trim-3). `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
