@@ -33,8 +33,9 @@ No choice of RVT and LVT for the trim's cells meets either tree's limits on
 this layout. The step-by-step search had reached 9.3 / 6.9 and 7.7 / 4.8 ps,
 so it left about 2.5 ps of clk_axi at SS unused, but not a pass.
 
-The spread lies inside the gated banks. Taken from the same tables, the banks
-span, relative to the earliest register of their tree:
+The spread lies inside the gated banks. Read from the same tables by a one-off
+script that is not kept, the banks span, relative to the earliest register of
+their tree:
 
 ==================================  =========  ==============  ==============
 Bank                                Registers  SS (ps)         FF (ps)
@@ -47,14 +48,15 @@ Write data, clk_axi                 36         6.6 to 7.5      2.2 to 2.8
 Free registers, clk_axi             13         6.6 to 7.9      2.3 to 3.2
 ==================================  =========  ==============  ==============
 
-The counter banks of streams 1 and 3 alone span more than the 5.8 ps limit of
-the always-on tree at FF, over their ten leaves along the bar. The tree builder
+The counter bank of stream 1 alone spans 6.7 ps at FF, more than the 5.8 ps
+limit of the always-on tree, over its leaves along the bar. The tree builder
 gives the ten read-address registers a BUFx16f and three leaf buffers, and the
 four on the BUFx8 leaf are clocked 4.2 ps after the six on the BUFx4 leaves at
-SS. A threshold moves a whole branch by about the same share at both corners,
-so none of this is reachable by the trim. The cure lies in the tree stage:
-fewer, equally loaded leaves below the small gates, and leaves placed along the
-long banks.
+SS but only 0.9 ps after them at FF. The leaf buffers are among the trim's
+cells, but a change of threshold shifts a leaf by a share of its delay at each
+corner, so it cannot correct spreads whose corners disagree like these. The
+cure lies in the tree stage: fewer, equally loaded leaves below the small
+gates, and leaves balanced along the long banks.
 
 3. Exact search in the layout
 -----------------------------
