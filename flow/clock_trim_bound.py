@@ -99,6 +99,31 @@ def solve(solver, model, solution, seconds):
 # Report
 # =============================================================================
 
+# Each register goes with the clock gate whose move shifts it, or with the free
+# registers of its tree where none does.
+def bank_spans(tables, trees):
+    gate_of = {}
+    for (cell, _), (_, changes) in tables["slow"][3].items():
+        if cell.endswith("u_icg"):
+            for pin in changes:
+                gate_of[pin] = cell.removesuffix(".u_icg")
+    pins = tables["slow"][0]
+    lines = [f"{'Bank':<48} {'Tree':<8} {'Registers':>9}  {'SS (ps)':<14} {'FF (ps)':<14}"]
+    for tree in TRIMMED:
+        indices = numpy.flatnonzero(trees.members[tree])
+        banks = {}
+        for index in indices:
+            banks.setdefault(gate_of.get(pins[index], "free registers"), []).append(index)
+        for bank, members in sorted(banks.items()):
+            spans = []
+            for corner in CORNERS:
+                base = trees.base[corner]
+                values = base[members] - base[indices].min()
+                spans.append(f"{values.min():5.1f} to {values.max():5.1f}")
+            lines.append(f"{bank:<48} {tree:<8} {len(members):>9}  {spans[0]:<14} {spans[1]:<14}")
+    return lines
+
+
 def row(label, share, changes, figures):
     skews = "  ".join(f"{figures[(tree, 'slow')]:6.2f} / {figures[(tree, 'fast')]:5.2f}     " for tree in TRIMMED)
     return f"{label:<18} {share:>6} {changes:>8}  {skews}"
@@ -146,6 +171,8 @@ def main():
             met.append(share <= 1.0)
             lines.append(row(" and ".join(case), f"{share:.3f}", changes, figures))
 
+    lines += ["", "Spans of the banks from the earliest register of their tree, as routed"]
+    lines += bank_spans(tables, trees)
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     verdict = "within" if met[-1] else "beyond"
