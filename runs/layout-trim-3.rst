@@ -33,9 +33,9 @@ No choice of RVT and LVT for the trim's cells meets either tree's limits on
 this layout. The step-by-step search had reached 9.3 / 6.9 and 7.7 / 4.8 ps,
 so it left about 2.5 ps of clk_axi at SS unused, but not a pass.
 
-The spread lies inside the gated banks. Read from the same tables by a one-off
-script that is not kept, the banks span, relative to the earliest register of
-their tree:
+The spread lies inside the gated banks. The same target prints the span of
+each bank from the earliest register of its tree, of which these lines are a
+part:
 
 ==================================  =========  ==============  ==============
 Bank                                Registers  SS (ps)         FF (ps)

@@ -234,7 +234,8 @@ expects each to fail its test, and `make power-breakdown` writes the power
 tables of run power-1. `make clock-trim-bound` solves the clock trim's choice of
 thresholds exactly on the ECO layout's arrival tables, with SCIP from the
 machine's OR-Tools (/opt/or-tools/bin/scip, or CLOCK_TRIM_SOLVER), and prints
-the best skews that thresholds can reach (run layout-trim-3). `make model`
+the best skews that thresholds can reach and the span of each gated bank (run
+layout-trim-3). `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
