@@ -82,9 +82,11 @@ is not signed off as a whole. `make handoff-check` passed at both grades.
 Another clean clone of the same commit rebuilt the stages up to the hand-off
 views with four threads, and its netlist, layouts and views equalled those of
 the release build byte for byte, but for dates (runs/release-1.2.rst). Later
-commits change the pending list, the run records, the documents and the
-analysis of the clock trim (`make clock-trim-bound`), and none changes the
-design, the layout stages or the views.
+commits change the pending list, the run records, the documents, the
+recorded sign-off figures in runs/signoff.csv, which a run with `--record` on
+the release layout wrote (run record-1.2), and the analysis of the clock trim
+(`make clock-trim-bound`). None changes the design, the layout stages or the
+views.
 
 For candidate 1.2-rc1, a clean clone of commit 01963c6 ran the same command in
 81 minutes. Both sign-offs passed 30 checks and failed the power goal (33.014
