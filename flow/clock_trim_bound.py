@@ -154,7 +154,6 @@ def main():
     lines = [f"{'Trees judged':<18} {'Share':>6} {'Changes':>8}  " +
              "  ".join(f"{tree + ' SS / FF (ps)':<20}" for tree in TRIMMED)]
     lines.append(row("none, as routed", "", 0, start))
-    met = []
     with tempfile.TemporaryDirectory() as folder:
         for case in CASES:
             model = pathlib.Path(folder) / "trim.lp"
@@ -168,14 +167,13 @@ def main():
             figures = trees.skews(trees.arrivals(choice))
             share = max(figures[(tree, corner)] / limits[(tree, corner)] for tree in case for corner in CORNERS)
             changes = sum(master != trees.original[cell] for cell, master in choice.items())
-            met.append(share <= 1.0)
             lines.append(row(" and ".join(case), f"{share:.3f}", changes, figures))
 
     lines += ["", "Spans of the banks from the earliest register of their tree, as routed"]
     lines += bank_spans(tables, trees)
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    verdict = "within" if met[-1] else "beyond"
+    verdict = "within" if share <= 1.0 else "beyond"
     print(f"clock-trim-bound: the limits of both trees are {verdict} the reach of the trim's moves")
 
 
