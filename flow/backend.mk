@@ -91,39 +91,19 @@ routed-picture: $(ROUTED_PICTURE)
 # ECO
 # =============================================================================
 
+include flow/clock_trim.mk
+
 # The ECO starts from the routed database, repairs what sign-off's parasitics
 # show, routes the touched nets again and writes its own views.
 $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/7_finish.odb FORCE
 	$(call content_stamp,$(LAYOUT_DIR)/finish.sha256 flow/eco.tcl flow/eco.py flow/clock_trim.tcl flow/clock_trim.py \
-	    $(BACKEND_COMMON) $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef),eco $(ECO_SIGNOFF) $(CLOCK_SKEW_LIMITS))
-
-# The always-on clock cells take the thresholds that bring their trees' skew
-# closest to a share of the limits, from each corner's arrivals in a session
-# of its own.
-CLOCK_TRIM_SHARE := 0.9
-
-# Arrival tables of both corners from a stage's database, one session each,
-# and the trim chosen from them: $(1) stage, $(2) plan with the parasitics,
-# $(3) name of the trim. SLVT is left out, since the always-on cells' leakage
-# in standby has a limit of its own.
-CLOCK_TRIM_FLAVOURS := R L
-
-define clock_trim
-	@echo "layout: clock trim tables of $(1)"
-	@for corner in slow fast; do \
-	    $(LAYOUT_ENV) LAYOUT_ECO_PLAN=$(2) TRIM_STAGE=$(1) TRIM_FLAVOURS="$(CLOCK_TRIM_FLAVOURS)" \
-	    TRIM_CORNER=$$corner TRIM_TABLE=$(LAYOUT_DIR)/$(3)_$$corner.txt $(PNR) -exit flow/clock_trim.tcl \
-	    > $(LAYOUT_DIR)/$(3)_$$corner.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT_DIR)/$(3)_*.log; exit 1; fi
-	@grep -h "^Clock trim:" $(LAYOUT_DIR)/$(3)_slow.log $(LAYOUT_DIR)/$(3)_fast.log
-	python3 flow/clock_trim.py --slow $(LAYOUT_DIR)/$(3)_slow.txt --fast $(LAYOUT_DIR)/$(3)_fast.txt \
-	    --limits "$(CLOCK_SKEW_LIMITS)" --share $(CLOCK_TRIM_SHARE) --out $(LAYOUT_DIR)/$(3).tcl
-endef
+	    flow/clock_trim.mk \
+	    $(BACKEND_COMMON) $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef),eco $(ECO_SIGNOFF) $(CLOCK_SKEW_LIMITS) \
+	    $(CLOCK_TRIM_SIZES) $(CLOCK_TRIM_NODES))
 
 $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/eco.sha256
 	python3 flow/eco.py plan --signoff "$(ECO_SIGNOFF)" --layout $(FINAL_DEF) --out $(LAYOUT_DIR)/eco_plan.tcl
-	$(call clock_trim,7_finish,$(LAYOUT_DIR)/eco_plan.tcl,clock_trim)
+	$(call clock_trim,7_finish,$(LAYOUT_DIR)/eco_plan.tcl,clock_trim,$(CLOCK_TRIM_SIZES))
 	$(call backend_stage,eco,8_eco,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/eco_plan.tcl LAYOUT_CLOCK_TRIM=$(LAYOUT_DIR)/clock_trim.tcl)
 
 $(LAYOUT_DIR)/9_eco_finish.odb $(ECO_DEF) &: $(LAYOUT_DIR)/8_eco.odb
@@ -148,8 +128,9 @@ TRIM_SIGNOFF    ?=
 # The stage follows the ECO's stamp, not its targets, so that a call without
 # the ECO's own settings does not start the ECO again.
 $(LAYOUT_DIR)/trim.sha256: FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/eco.sha256 flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py \
-	    $(BACKEND_COMMON) $(wildcard $(TRIM_SIGNOFF)/parasitics/*.spef),trim $(TRIM_SIGNOFF) $(CLOCK_SKEW_LIMITS))
+	$(call content_stamp,$(LAYOUT_DIR)/eco.sha256 flow/trim.tcl flow/clock_trim.tcl flow/clock_trim.py flow/clock_trim.mk \
+	    $(BACKEND_COMMON) $(wildcard $(TRIM_SIGNOFF)/parasitics/*.spef),trim $(TRIM_SIGNOFF) $(CLOCK_SKEW_LIMITS) \
+	    $(CLOCK_TRIM_NODES))
 
 $(LAYOUT_DIR)/10_trim.odb: $(LAYOUT_DIR)/trim.sha256
 	@test -n "$(TRIM_SIGNOFF)" || { echo "trim: TRIM_SIGNOFF names no sign-off folder"; exit 1; }
@@ -157,7 +138,7 @@ $(LAYOUT_DIR)/10_trim.odb: $(LAYOUT_DIR)/trim.sha256
 	    { echo "trim: no ECO layout in $(LAYOUT_DIR)"; exit 1; }
 	python3 flow/eco.py plan --signoff "$(TRIM_SIGNOFF)" --layout $(LAYOUT_DIR)/9_eco_finish.def \
 	    --out $(LAYOUT_DIR)/trim_plan.tcl
-	$(call clock_trim,9_eco_finish,$(LAYOUT_DIR)/trim_plan.tcl,clock_trim_eco)
+	$(call clock_trim,9_eco_finish,$(LAYOUT_DIR)/trim_plan.tcl,clock_trim_eco,)
 	$(call backend_stage,trim,10_trim,LAYOUT_ECO_PLAN=$(LAYOUT_DIR)/trim_plan.tcl \
 	    LAYOUT_CLOCK_TRIM=$(LAYOUT_DIR)/clock_trim_eco.tcl LAYOUT_FINAL=$(ECO_DIR))
 	$(call stream_gds,$(ECO_DEF),$(ECO_GDS))

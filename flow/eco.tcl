@@ -33,19 +33,23 @@ report_stage 8_eco_before
 # Clock trim
 # =============================================================================
 
-# Thresholds of the always-on clock cells that clock_trim.py chose for skew,
-# from each corner's arrivals on these parasitics. A new threshold keeps the pin
-# shapes, so it goes in before the net record and the wires stay.
+# Thresholds and buffer sizes of the always-on clock cells that clock_trim.py
+# chose for skew, from each corner's arrivals on these parasitics. A new
+# threshold keeps the pin shapes, so it goes in before the net record and the
+# wires stay. A new size goes in after the record, so its nets are routed
+# again, and the cell is legalized with the repair's cells.
 source $::env(LAYOUT_CLOCK_TRIM)
+set resized {}
 foreach swap $clock_trim {
   lassign $swap name master
   set inst [$block findInst $name]
-  if {[regsub {_[A-Z]+$} $master ""] ne [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
-    error "the clock trim may change thresholds only, not $name to $master"
+  if {[regsub {_[A-Z]+$} $master ""] eq [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  } else {
+    lappend resized $swap
   }
-  $inst swapMaster [[ord::get_db] findMaster $master]
 }
-puts "Clock trim: [llength $clock_trim] always-on clock cells change threshold"
+puts "Clock trim: [expr {[llength $clock_trim] - [llength $resized]}] always-on clock cells change threshold"
 report_stage 8_eco_trim
 
 # =============================================================================
@@ -89,6 +93,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+foreach swap $resized {
+  lassign $swap name master
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setPlacementStatus PLACED
+}
+puts "Clock trim: [llength $resized] always-on clock buffers change size"
 
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)

@@ -33,6 +33,7 @@ set hold_before  [worst_slack -min -corner fast]
 foreach swap $clock_trim {
   lassign $swap name master
   set inst [$block findInst $name]
+  set original($name) [[$inst getMaster] getName]
   if {[regsub {_[A-Z]+$} $master ""] ne [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]} {
     error "the clock trim of the ECO layout may change thresholds only, not $name to $master"
   }
@@ -42,6 +43,38 @@ set setup_after [worst_slack -max -corner slow]
 set hold_after  [worst_slack -min -corner fast]
 puts [format "Clock trim: %d always-on clock cells change threshold, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
         [llength $clock_trim] $setup_before $setup_after $hold_before $hold_after]
+
+# A later clock at a launching register can cost setup. While the worst slack
+# lies below the bound, the swap whose undoing gains the most slack is undone.
+set setup_floor [expr {min($setup_before, $cts(setup_margin))}]
+set hold_floor  [expr {min($hold_before, 0.0)}]
+set kept $clock_trim
+while {([worst_slack -max -corner slow] < $setup_floor || [worst_slack -min -corner fast] < $hold_floor)
+       && [llength $kept] > 0} {
+  set best {}
+  set best_gain -1e30
+  foreach swap $kept {
+    lassign $swap name master
+    set inst [$block findInst $name]
+    set now  [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $original($name)]
+    set gain [expr {min([worst_slack -max -corner slow] - $setup_floor, [worst_slack -min -corner fast] - $hold_floor)}]
+    $inst swapMaster $now
+    if {$gain > $best_gain} {
+      set best      $swap
+      set best_gain $gain
+    }
+  }
+  lassign $best name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $original($name)]
+  set kept [lsearch -all -inline -not -exact $kept $best]
+  puts [format "Clock trim: %s keeps %s for timing, setup %.1f ps, hold %.1f ps" $name $original($name) \
+          [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+set setup_after [worst_slack -max -corner slow]
+set hold_after  [worst_slack -min -corner fast]
+puts [format "Clock trim: %d of %d threshold changes kept, setup %.1f ps, hold %.1f ps" \
+        [llength $kept] [llength $clock_trim] $setup_after $hold_after]
 
 report_stage 10_trim
 save_stage 10_trim

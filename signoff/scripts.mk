@@ -148,19 +148,6 @@ check-clock-tree:
 	    || { echo "check-clock-tree: FAIL, clk was not timed at $(GRADE_PERIOD_PS) ps"; exit 1; }
 	@echo "check-clock-tree: PASS"
 
-# The best skews that the clock trim's moves could reach on the ECO layout's
-# tables, solved exactly by SCIP. This is a reading for the trim's record, not
-# an own check.
-CLOCK_TRIM_SOLVER ?= /opt/or-tools/bin/scip
-
-.PHONY: clock-trim-bound
-clock-trim-bound:
-	$(call need_file,$(LAYOUT_DIR)/clock_trim_eco_slow.txt,clock-trim-bound)
-	$(call need_file,$(LAYOUT_DIR)/clock_trim_eco_fast.txt,clock-trim-bound)
-	python3 flow/clock_trim_bound.py --slow $(LAYOUT_DIR)/clock_trim_eco_slow.txt \
-	    --fast $(LAYOUT_DIR)/clock_trim_eco_fast.txt --limits "$(CLOCK_SKEW_LIMITS)" \
-	    --solver $(CLOCK_TRIM_SOLVER) --out $(LAYOUT_DIR)/clock_trim_bound.txt
-
 # =============================================================================
 # Flat timing
 # =============================================================================
