@@ -84,9 +84,11 @@ views with four threads, and its netlist, layouts and views equalled those of
 the release build byte for byte, but for dates (runs/release-1.2.rst). Later
 commits change the pending list, the run records, the documents, the
 recorded sign-off figures in runs/signoff.csv, which a run with `--record` on
-the release layout wrote (run record-1.2), and the analysis of the clock trim
-(`make clock-trim-bound`). None changes the design, the layout stages or the
-views.
+the release layout wrote (run record-1.2), and the analysis of the clock trim.
+None of those changes the design, the layout stages or the views. Commit
+ed34a94 then changed the clock trims of the layout (run layout-trim-4), and the
+views were renewed from its layout; that head is not a release (section What
+is closed and what is open).
 
 For candidate 1.2-rc1, a clean clone of commit 01963c6 ran the same command in
 81 minutes. Both sign-offs passed 30 checks and failed the power goal (33.014
@@ -163,13 +165,22 @@ Open in release 1.2, in signoff/pending:
 - The always-on tree of clk has 9.3 / 6.9 ps of skew at SS / FF against
   release 1.1's 9.9 / 5.8 ps, and clk_axi 7.7 / 4.8 ps against 4.3 / 3.2 ps.
   The own clock-tree check fails on them at both grades, so the release is not
-  signed off as a whole. Three attempts were made (runs layout-trim-1 to
-  layout-trim-3). `make clock-trim-bound` solves the trim's choice exactly and
-  shows that no choice of thresholds meets either tree on this layout: the best
-  are 10.92 / 6.25 ps for the always-on tree of clk and 5.19 / 3.73 ps for
-  clk_axi. The spread lies inside the gated banks, whose leaves the tree stage
-  does not balance: one counter bank spans 6.7 ps at FF on its own. The skew of
-  clk across the offset loop and the clamps is within release 1.1's.
+  signed off as a whole. Run layout-trim-3 showed that no choice of thresholds
+  meets either tree on that layout: the spread lies inside the gated banks,
+  leaf by leaf. The skew of clk across the offset loop and the clamps is within
+  release 1.1's.
+
+After release 1.2, commit ed34a94 balances the always-on trees leaf by leaf
+(run layout-trim-4). The ECO's clock trim also gives the always-on clock
+buffers new sizes, and both trims choose exactly, with SCIP from the machine's
+OR-Tools, under each register's setup and hold slack. In a working build of
+that commit, with sign-off's parasitics of each layout, the always-on tree of
+clk read 8.8 / 6.5 ps and clk_axi 3.8 / 3.4 ps: both trees now meet release
+1.1's figures at SS and still miss at FF, by 0.7 and 0.2 ps, so the two rows
+stay in signoff/pending with these figures. The counter banks of streams 1 and
+3 hang on 48 um driver nets, which the ECO routes again when one of their
+leaves takes a new size; that is where the prediction missed. No sign-off run
+or standby simulation of this layout had been read when this was written.
 - The standby leakage at SS is 0.23 uW within its limit, so any later change
   of the always-on cells' thresholds must be judged against it.
 
@@ -193,11 +204,11 @@ Open or estimated as before:
   bench needs such a test in a later functional release.
 - The standby figures come from a simulation without cell delays, so glitches
   are not counted, and the kit has no hot fast corner.
-- The clock trims predict the skews as the sum of each threshold change's
-  shift, which the check read back exactly for up to 25 changed cells. Their
-  search goes step by step and left clk_axi at 7.7 ps at SS where 5.2 ps was
-  within reach, but the exact search, tried in the ECO, cost the 25 ps setup
-  margin (run layout-trim-3).
+- The clock trims predict the skews as the sum of each move's shifts. The
+  trim of the ECO layout, by threshold alone, read back exactly (17 changes,
+  run layout-trim-4); the ECO's trim, whose new sizes are routed again, missed
+  by up to 1.3 ps at FF. The solver's searches end at a node limit of 5,000
+  where they cannot prove their optimum, so a better choice may exist.
 - Flat timing across a hierarchy does not apply: the block is one level with no
   hardened sub-block.
 
@@ -234,18 +245,19 @@ the power drawn on VDD_AO at each corner from that simulation, and fails above
 the specification's standby limits (Antshrike-SO Integration Notes, section 12).
 `make gating-faults` plants the review's gating faults in a copy of the RTL and
 expects each to fail its test, and `make power-breakdown` writes the power
-tables of run power-1. `make clock-trim-bound` solves the clock trim's choice of
-thresholds exactly on the ECO layout's arrival tables, with SCIP from the
-machine's OR-Tools (/opt/or-tools/bin/scip, or CLOCK_TRIM_SOLVER), and prints
-the best skews that thresholds can reach and the span of each gated bank (run
-layout-trim-3). `make model`
+tables of run power-1. The layout's clock trims solve their choice with SCIP
+from the machine's OR-Tools (/opt/or-tools/bin/scip, or CLOCK_TRIM_SOLVER) and
+write their predicted skews and the span of each gated bank to
+build/layout/clock_trim_report.txt and clock_trim_eco_report.txt (run
+layout-trim-4). `make model`
 runs the Murphi protocol models, and `make model-variants` the broken variants
 that each must fail, outside CI.
 
 The machine needs the `signoff` command, which is the project's sign-off, and the
 team's synthesis, place-and-route, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), with Verilator, Yosys, OpenROAD, KLayout,
-Python 3 and the ASAP7 platform of OpenROAD-flow-scripts. The Murphi models need
+Python 3 with NumPy, the ASAP7 platform of OpenROAD-flow-scripts, and the SCIP
+solver of OR-Tools, which the layout's clock trims call. The Murphi models need
 the Debian package rumur. build/ is a working folder and is not kept in the
 repository.
 
