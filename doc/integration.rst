@@ -627,6 +627,12 @@ standby simulated on the final netlist at each grade's clocks, as follows.
   in the states that the window holds, and switching power uses the
   capacitance of the extracted layout.
 
+The commits after release 1.2 that change the clock trims are not releases,
+and they come with views of their own layout. Run signoff-9 measured that layout's standby in the same way: 244.8 /
+258.5 uW at SS, 257.5 / 274.4 uW at TT and 341.4 / 364.0 uW at FF at 937.5 /
+1000 MHz, with 38.82 uW of leakage at SS. The table below stays that of
+release 1.2.
+
 The power at each corner and grade is given in the following table, in
 microwatts, with the figures of release 1.1 under the same simulated standby
 (run standby-3) beside them. The corners are those of section 2.1.

@@ -136,6 +136,17 @@ FF from their own leaves. A cure would keep the ECO from routing a bank's long
 driver net again, by trimming those leaves by threshold only, or would give
 the banks shorter leaf nets in the tree stage. Neither was tried in this run.
 
+Aiming lower does not help. A trim aimed at 80% of the limits instead of 90%
+(a working tree of commit ed34a94 with that one setting, four threads, not
+kept) predicted 7.9 / 4.6 and 3.6 / 2.5 ps in the ECO, but its ECO layout read
+10.3 / 6.0 and 6.7 / 5.0 ps: more new sizes routed more driver nets again.
+Its trim of the ECO layout then took setup from 29.7 to 17.0 ps in the trim
+stage's session, whose guard undid two of 39 changes (a clock gate and a
+buffer above it) to reach 27.5 ps, and the check read 11.1 / 5.8 and
+12.8 / 5.8 ps. The slack that the trim's tables read, one corner a session,
+did not foresee that loss; the gate's own enable check is not among the
+registers' slacks. This is a weakness of the trim's slack model.
+
 The figures come from a working build: the tree stage and the routed layout
 of commit 0225127 rebuilt with eight threads (equal to the release build), and
 the ECO, its extraction and the trim stage of commit ed34a94, with sign-off's

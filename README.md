@@ -173,14 +173,19 @@ Open in release 1.2, in signoff/pending:
 After release 1.2, commit ed34a94 balances the always-on trees leaf by leaf
 (run layout-trim-4). The ECO's clock trim also gives the always-on clock
 buffers new sizes, and both trims choose exactly, with SCIP from the machine's
-OR-Tools, under each register's setup and hold slack. In a working build of
-that commit, with sign-off's parasitics of each layout, the always-on tree of
-clk read 8.8 / 6.5 ps and clk_axi 3.8 / 3.4 ps: both trees now meet release
-1.1's figures at SS and still miss at FF, by 0.7 and 0.2 ps, so the two rows
-stay in signoff/pending with these figures. The counter banks of streams 1 and
-3 hang on 48 um driver nets, which the ECO routes again when one of their
-leaves takes a new size; that is where the prediction missed. No sign-off run
-or standby simulation of this layout had been read when this was written.
+OR-Tools, under each register's setup and hold slack. Commit 0a505ee holds it
+with the views of its layout. A clean clone of 0a505ee ran `make signoff
+SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release` (run signoff-9): both
+sign-offs gave SIGNOFF PASS with 31 checks (setup +98.2 / +31.6 ps, hold +24.4
+ps, workload power 32.961 / 35.163 mW within the goals, IR at most 1.42%), and
+the own clock-tree check read 8.8 / 6.5 ps for the always-on tree of clk and
+3.8 / 3.4 ps for clk_axi at both grades. Both trees now meet release 1.1's
+figures at SS and still miss at FF, by 0.7 and 0.2 ps, so the two rows stay in
+signoff/pending with these figures, and 0a505ee is not a release. The counter
+banks of streams 1 and 3 hang on 48 um driver nets, which the ECO routes again
+when one of their leaves takes a new size; that is where the ECO's prediction
+missed. The other own checks passed, standby included: 257.5 / 274.4 uW at
+TT and 38.82 uW of leakage at SS, 1.18 uW within its limit (runs/signoff-9.rst).
 - The standby leakage at SS is 0.23 uW within its limit, so any later change
   of the always-on cells' thresholds must be judged against it.
 
