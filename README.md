@@ -230,8 +230,8 @@ coverage and mutants checks, its design and bench checks at the 1000 MHz grade,
 the reference model's tests, the four-state power simulations and clock-gating
 tests on the RTL, synthesis, the layout flow through placement, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout and the
-floorplan check, in about 17 minutes (17 min 23 s at commit fe88669, alone on the
-machine, in a clean clone with an empty HOME). `make
+floorplan check, in about 17 minutes (17 min 31 s at commit 0a505ee, beside a
+sign-off run, in a clean clone with an empty HOME; 11 of 11 steps passed). `make
 signoff` rebuilds every stage from a clean checkout to GDS, the ECO, the clock
 trim of the ECO layout and the hand-off views included. It then runs the whole sign-off at 937.5 MHz
 (signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
