@@ -169,6 +169,8 @@ Open in release 1.2, in signoff/pending:
   meets either tree on that layout: the spread lies inside the gated banks,
   leaf by leaf. The skew of clk across the offset loop and the clamps is within
   release 1.1's.
+- The standby leakage at SS is 0.23 uW within its limit, so any later change
+  of the always-on cells' thresholds must be judged against it.
 
 After release 1.2, commit ed34a94 balances the always-on trees leaf by leaf
 (run layout-trim-4). The ECO's clock trim also gives the always-on clock
@@ -186,8 +188,6 @@ banks of streams 1 and 3 hang on 48 um driver nets, which the ECO routes again
 when one of their leaves takes a new size; that is where the ECO's prediction
 missed. The other own checks passed, standby included: 257.5 / 274.4 uW at
 TT and 38.82 uW of leakage at SS, 1.18 uW within its limit (runs/signoff-9.rst).
-- The standby leakage at SS is 0.23 uW within its limit, so any later change
-  of the always-on cells' thresholds must be judged against it.
 
 Open or estimated as before:
 
