@@ -205,6 +205,20 @@ check-grade-design:
 	    || { echo "check-grade-design: FAIL, $(GRADE_DESIGN) is stale (make grade-design)"; exit 1; }
 	@echo "check-grade-design: $(GRADE_DESIGN) is current"
 
+# Sign-off's feed points are written from the power grid stage's output, and CI
+# and the grading fail when the committed ones are not what that stage wrote.
+POWER_SOURCES      := signoff/antshrike_so.common.toml
+POWER_SOURCES_GRID := $(LAYOUT_DIR)/power_sources.toml
+
+.PHONY: power-sources check-power-sources
+power-sources:
+	$(call need_file,$(POWER_SOURCES_GRID),power-sources)
+	python3 signoff/power_sources.py --grid $(POWER_SOURCES_GRID) --config $(POWER_SOURCES) --out $(POWER_SOURCES)
+
+check-power-sources:
+	$(call need_file,$(POWER_SOURCES_GRID),check-power-sources)
+	python3 signoff/power_sources.py --grid $(POWER_SOURCES_GRID) --config $(POWER_SOURCES) --check
+
 .PHONY: bench early ci ci-bench ci-bench-1000 ci-model ci-equiv signoff
 
 bench: $(MACRO_VIEWS)
@@ -228,7 +242,7 @@ ci-equiv:
 
 # The design file is compared before ci-bench-1000 can write it again.
 CI_STEPS ?= check-grade-design ci-bench ci-bench-1000 ci-model power-sim-rtl gating-tests synth place ci-equiv \
-            early check-floorplan
+            early check-floorplan check-power-sources
 
 # Runs every target of a list, so one failure does not hide the next, and
 # counts them: $(call run_steps,LABEL,TARGETS)
@@ -274,7 +288,7 @@ signoff:
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
 .PHONY: signoff-grades own-checks
-signoff-grades: $(GRADE_DESIGN)
+signoff-grades: $(GRADE_DESIGN) check-power-sources
 	@mkdir -p $(dir $(SIGNOFF_FAILED))
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/antshrike_so.toml $(SIGNOFF_FLAGS) || echo "antshrike_so: exit $$?" >> $(SIGNOFF_FAILED)

@@ -8,12 +8,14 @@
 # =============================================================================
 
 # Workload window as the testbench prints it. Feed points are the crossings of
-# the M9 and M8 straps of each 50 um bump's net under its 16 um pad, as the power
-# grid stage writes them to build/layout/power_sources.toml.
+# the M9 and M8 straps of each 50 um bump's net under its 16 um pad. The three
+# power.sources lines are generated from the power grid stage's output by
+# make power-sources (signoff/power_sources.py), and make check-power-sources
+# fails when they differ from it.
 power.workload = "test=workload"
 power.from_ns  = "steady_from_ns"
 power.to_ns    = "steady_to_ns"
-power.sources.VDD_SO = [["M9", 17.580, 71.580], ["M9", 17.580, 65.580], ["M9", 17.580, 59.580], ["M9", 11.580, 71.580], ["M9", 11.580, 65.580], ["M9", 11.580, 59.580], ["M9", 5.580, 71.580], ["M9", 5.580, 65.580], ["M9", 5.580, 59.580], ["M9", 101.580, 71.580], ["M9", 101.580, 65.580], ["M9", 101.580, 59.580], ["M9", 65.580, 125.580], ["M9", 65.580, 119.580], ["M9", 65.580, 113.580], ["M9", 59.580, 125.580], ["M9", 59.580, 119.580], ["M9", 59.580, 113.580], ["M9", 53.580, 125.580], ["M9", 53.580, 119.580], ["M9", 53.580, 113.580]]
+power.sources.VDD_SO = [["M9", 17.580, 77.580], ["M9", 17.580, 71.580], ["M9", 17.580, 65.580], ["M9", 11.580, 77.580], ["M9", 11.580, 71.580], ["M9", 11.580, 65.580], ["M9", 5.580, 77.580], ["M9", 5.580, 71.580], ["M9", 5.580, 65.580], ["M9", 101.580, 77.580], ["M9", 101.580, 71.580], ["M9", 101.580, 65.580], ["M9", 65.580, 125.580], ["M9", 65.580, 119.580], ["M9", 65.580, 113.580], ["M9", 59.580, 125.580], ["M9", 59.580, 119.580], ["M9", 59.580, 113.580], ["M9", 53.580, 125.580], ["M9", 53.580, 119.580], ["M9", 53.580, 113.580]]
 power.sources.VDD_AO = [["M9", 65.580, 17.580], ["M9", 65.580, 11.580], ["M9", 59.580, 17.580], ["M9", 59.580, 11.580], ["M9", 53.580, 17.580], ["M9", 53.580, 11.580]]
 power.sources.VSS = [["M9", 14.580, 26.580], ["M9", 14.580, 20.580], ["M9", 14.580, 14.580], ["M9", 8.580, 26.580], ["M9", 8.580, 20.580], ["M9", 8.580, 14.580], ["M9", 2.580, 26.580], ["M9", 2.580, 20.580], ["M9", 2.580, 14.580], ["M9", 116.580, 26.580], ["M9", 116.580, 20.580], ["M9", 116.580, 14.580], ["M9", 110.580, 26.580], ["M9", 110.580, 20.580], ["M9", 110.580, 14.580], ["M9", 104.580, 26.580], ["M9", 104.580, 20.580], ["M9", 104.580, 14.580], ["M9", 68.580, 74.580], ["M9", 68.580, 68.580], ["M9", 68.580, 62.580], ["M9", 62.580, 74.580], ["M9", 62.580, 68.580], ["M9", 62.580, 62.580], ["M9", 56.580, 74.580], ["M9", 56.580, 68.580], ["M9", 56.580, 62.580], ["M9", 14.580, 122.580], ["M9", 14.580, 116.580], ["M9", 14.580, 110.580], ["M9", 8.580, 122.580], ["M9", 8.580, 116.580], ["M9", 8.580, 110.580], ["M9", 2.580, 122.580], ["M9", 2.580, 116.580], ["M9", 2.580, 110.580]]
 
