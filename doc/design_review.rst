@@ -178,7 +178,7 @@ change it caused and the test that covers it.
      - Serious
      - The controller leaves OFF only on a synchronized low request. The
        synchronizer has no reset and is clocked through rst_n, which must stay
-       low for at least three clk cycles, so it carries pwr_req's level when
+       low for at least six clk cycles, so it carries pwr_req's level when
        the reset ends.
      - test=reset_off, with rst_n pulses of 3, 6 and 20 cycles while powered
        down. The four-state run of rst_n while powered down.
@@ -478,8 +478,9 @@ written.
      - Serious
      - Each gate is opened by the reset that its own registers use, for the
        whole of that reset (section 15.2).
-     - The rst_n test at minimum width in standby and mid-traffic, checking
-       every always-on register, on RTL and the final netlist.
+     - The rst_n test with a pulse sampled at two clk edges, in standby and
+       mid-traffic, checking every always-on register, on RTL and the final
+       netlist.
       * - The switched-domain gates have no enable during the 16 cycles of
        so_rst, so after a restore the BIST flags keep the unknown values of
        the unpowered domain, mbist_done reaches its port unknown and a flag

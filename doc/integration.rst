@@ -161,8 +161,8 @@ outside the block and its minimum low time are given below.
 ==========  ==========  ===================  ===========================================
 Reset       Clock       Minimum low time     Must also reset
 ==========  ==========  ===================  ===========================================
-rst_n       clk         3 clk cycles         The L2 link and the front end
-rst_axi_n   clk_axi     2 clk_axi cycles     The AXI4-Lite master
+rst_n       clk         6 clk cycles         The L2 link and the front end
+rst_axi_n   clk_axi     4 clk_axi cycles     The AXI4-Lite master
 ==========  ==========  ===================  ===========================================
 
 rst_n is the chip reset. It closes the AXI4-Lite port, resets WRITE_OFFSET,
@@ -171,6 +171,9 @@ into its powered-down state with the clamps enabled and pwr_ack high. The
 switched domain is reset in the restore that follows, once rst_n has risen and
 pwr_req is low. The L2 link and the front end must be reset with it, so that the
 credit count and the tag and line accounting restart together on both sides.
+The block's outputs come to rest only at the fifth or sixth clk edge after the
+fall, so rst_n must stay low for six clk cycles to keep them at rest when the
+L2 link and the front end leave reset.
 rst_n alone leaves the AXI clock registers as they were, so BASE, SIZE and
 READ_OFFSET keep their values while WRITE_OFFSET restarts at 0. The driver must
 therefore write consistent offsets for each stream before work resumes
@@ -178,7 +181,9 @@ therefore write consistent offsets for each stream before work resumes
 
 rst_axi_n resets the AXI4-Lite slave, BASE, SIZE, READ_OFFSET and the counter
 shadows. A transfer in flight when it falls may or may not take effect and gets
-no response, which is why the AXI4-Lite master must be reset with it. rst_axi_n
+no response, which is why the AXI4-Lite master must be reset with it. It must
+stay low for four clk_axi cycles, so that the slave has entered reset, with
+axi_bvalid and axi_rvalid low, before the master leaves reset. rst_axi_n
 alone leaves the switched domain running. Primitives allocated before it are
 still written where they were placed, and every later primitive overflows,
 because SIZE is 0, until the driver configures the stream again.
@@ -354,11 +359,12 @@ never more than it has taken. It must return the credits in the order of the
 requests, each once the write of its request is visible to every reader of
 memory. The committed offsets rest on this rule.
 
-The unit writes 32 bytes per core cycle, the full rate, when every credit comes
-back within 32 core cycles of its request, since 16 requests of 64 bytes cover
-32 cycles at 32 bytes per cycle. A longer round trip lowers the rate in
-proportion. The link and its order of writes are specified in the Antshrike-SO
-Interface Specification, section 6.
+The unit writes 32 bytes per core cycle, the full rate, with every l2_credit
+pulse at the 29th clk rising edge after the edge at which its request is
+presented, or earlier. Both edges are those at which the signal is high. A pulse
+L edges after its request gives 1,024 / (L + 3) bytes per cycle. The link and
+its order of writes are specified in the Antshrike-SO Interface Specification,
+section 6.
 
 7.2 Committed offsets
 ---------------------
@@ -442,9 +448,9 @@ at their centres from the die's origin.
 ============  ============  ============  ================
 Row           x = 10.1 um   x = 60.1 um   x = 110.1 um
 ============  ============  ============  ================
-y = 118.48    VSS           VDD_SO        None (keep-out)
-y = 68.48     VDD_SO        VSS           VDD_SO
-y = 18.48     VSS           VDD_AO        VSS
+y = 119.02    VSS           VDD_SO        None (keep-out)
+y = 69.02     VDD_SO        VSS           VDD_SO
+y = 19.02     VSS           VDD_AO        VSS
 ============  ============  ============  ================
 
 Each bump feeds its net at every crossing of an M9 and an M8 strap of that net

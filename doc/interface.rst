@@ -119,7 +119,9 @@ them, and the record's tags are compared with its range in the next cycle.
 
 cmp_tag_free pulses once for each released tag, in tag order, at most once per
 cycle. A tag is released whether it carried data or not, and whether its
-primitive was written or overflowed. cmp_line_free pulses once for each staging
+primitive was written or overflowed. A tag's pulse can come before its
+primitive is allocated. The primitive is allocated before its first line is
+returned on cmp_line_free. cmp_line_free pulses once for each staging
 line returned to the free list, at most once per cycle. A line of a written
 primitive is returned once the writer has merged its data. A line of an
 overflowed primitive is returned once the writer has walked it. The first line
@@ -167,11 +169,15 @@ them is a protocol error, and the behaviour that follows is not specified.
 7. pwr_req is raised only when the front end holds every tag and every line and
    has nothing left to send. A request raised with tags or lines outstanding is
    a protocol error. Nothing is sent on the emit port or the completion port
-   while pwr_req or pwr_ack is high.
+   while pwr_req or pwr_ack is high. After a pwr_req that fell before pwr_ack
+   rose, the front end sends nothing until emit_ready and cmp_ready rise after
+   the restore, and then starts at tag 0.
 8. pwr_req is high whenever VDD_SO is not stable, also while rst_n is low and
    after it rises, until VDD_SO is stable.
 9. mbist_en is raised only under the same condition as pwr_req and while pwr_req
    and pwr_ack are low, and nothing is sent while mbist_en or mbist_done is high.
+   pwr_req is raised only while mbist_en and mbist_done are low, and mbist_en is
+   low while rst_n is low.
 
 6. L2 link
 ==========
@@ -257,8 +263,10 @@ fourth case keeps the latency bound of section 9.5 when further primitives follo
 the head primitive into the same line. Requests of different streams may be
 sent in any order.
 
-The age of an open line counts the cycles in which at least one credit is
-available since the line last took new data. New data start it again at 0. A
+A credit is available in a cycle when 16, less the requests presented up to and
+in that cycle, plus the l2_credit pulses up to two cycles before it, is above
+zero. The age of an open line counts the cycles in which a credit is available
+since the line last took new data. New data start it again at 0. A
 line whose age has reached the open-line bound of 64 has aged. An aged line is
 loaded into the request register in the next cycle in which a credit is
 available, ahead of the line that the merge would send and of every line that
@@ -273,12 +281,16 @@ holds also while other streams release in every cycle.
 6.4 Throughput
 --------------
 
-With both rails on, every credit returned within 32 core cycles of its
-request, and the front end offering one beat in every cycle, the unit writes 32
-bytes per core cycle on average. The bound follows from the pool, since 16
-requests of 64 bytes cover 32 cycles at 32 bytes per cycle. A longer round trip
-lowers the rate in proportion. This holds for four streams with one release per cycle, and for write
-offsets that are not 32-byte aligned.
+With both rails on and the front end offering one beat in every cycle, the unit
+writes 32 bytes per core cycle on average, with every l2_credit pulse at the
+29th clk rising edge after the edge at which its request is presented, or
+earlier. A request is presented at the edge at which l2_req_valid is high with
+it, and a pulse comes at the edge at which l2_credit is high. A pulse L edges
+after its request gives 1,024 / (L + 3) bytes per cycle. The writer registers
+l2_credit, counts the pulse at the next edge and loads a request only while its
+count is above zero, so a credit is used again L + 3 edges after the request
+that it returned. This holds for four streams with one release per cycle, and
+for write offsets that are not 32-byte aligned.
 
 7. AXI4-Lite port
 =================
@@ -317,9 +329,10 @@ axi_rresp     out  2      OKAY (00) for a mapped address, SLVERR (10) otherwise
 The slave handles one write and one read at a time. The write address and write
 data are accepted independently, and the write is performed once both have
 been accepted. axi_awready and axi_wready stay low from their handshake until
-the write response has been taken, and axi_bvalid rises within two cycles of
-the later of the two handshakes. axi_arready stays low from its handshake until
-the read data has been taken, and axi_rvalid rises within three cycles of it.
+the write response has been taken, and axi_bvalid rises within two clk_axi
+cycles of the later of the two handshakes. axi_arready stays low from its
+handshake until the read data has been taken, and axi_rvalid rises within three
+clk_axi cycles of it.
 While no transfer is pending, the ready outputs are high.
 
 An access to an unmapped address returns SLVERR. A write to it changes nothing,
@@ -367,8 +380,9 @@ Address              Name           Access  Clock     Reset  Fields
 
 Registers on clk_axi are reset by rst_axi_n and registers on clk by rst_n. Bits
 not named in the table read 0. STATUS reads ACTIVE = 1 while the SO domain runs
-with its clamps released, and PWR_ACK with the value of the pwr_ack port. In
-reset it reads ACTIVE = 0 and PWR_ACK = 1.
+with its clamps released, and PWR_ACK with the value of the pwr_ack port.
+ACTIVE falls two clk cycles before pwr_ack rises and rises one clk cycle before
+pwr_ack falls. In reset it reads ACTIVE = 0 and PWR_ACK = 1.
 
 8.2 Stream registers
 --------------------
@@ -523,6 +537,7 @@ all of these hold:
 - At least one credit is available.
 - The head tag carries data that fits its stream.
 - The last beat of the head primitive was accepted before cycle 1.
+- Every line of every earlier primitive has been returned on cmp_line_free.
 
 The bound holds also when the record covers further primitives, which follow the
 head primitive into the release pipeline and may fall into the same open line.
@@ -546,21 +561,24 @@ The ports of the other interfaces behave as follows in each step of the
 handshake. Operation is the state in which pwr_req and pwr_ack are both low. In
 the table, edge n is the n-th clk rising edge after pwr_req rises.
 
-=============================  =======  =======  ================  ================  ================
+=============================  =======  =======  ================  ================  ==============================
 Step                           pwr_req  pwr_ack  emit_ready,       l2_req_valid      l2_credit
                                                  cmp_ready
-=============================  =======  =======  ================  ================  ================
+=============================  =======  =======  ================  ================  ==============================
 Operation                      0        0        By flow           By work           Counted
 Request seen, drain            1        0        0 from edge 4,    Until every open  Counted
                                                  or from edge 5    line is sent
 Clamps enabled, clock stopped  1        0        0                 0                 Ignored
 Off                            1        1        0                 0                 Ignored
-Restore                        0        1        0                 0                 Ignored
+Restore                        0        1        0                 0                 Ignored, except at the edge
+                                                                                     at which pwr_ack falls and the
+                                                                                     edge before it. No credit is
+                                                                                     outstanding
 Operation again                0        0        High no earlier   By work           Counted from 16
                                                  than the cycle
                                                  after pwr_ack
                                                  falls
-=============================  =======  =======  ================  ================  ================
+=============================  =======  =======  ================  ================  ==============================
 
 pwr_req passes a two-flop synchronizer without reset. The controller sees the
 request after edge 2 and leaves operation at edge 3, and emit_ready and
@@ -599,12 +617,12 @@ registers leave reset at edge 5, or each one edge later. The port therefore
 reopens at least one clk cycle before the clk registers leave reset, and a
 transfer that it accepts then is written after they have left it.
 
-rst_n must stay low for at least three clk cycles. At least two edges then
-sample it low, so the ready outputs are low for at least one clk_axi cycle and
-the clk registers are held in reset for at least two clk cycles. Both flops of
-the pwr_req synchronizer, which has no reset either, then hold pwr_req's level
-when the reset ends, and the controller stays in the off state until the
-synchronized pwr_req is low.
+rst_n must stay low for at least six clk cycles. Until edge 5, or edge 6, the
+SO domain runs and its outputs can still present a request or pulse a tag or
+line. Six cycles put the outputs at rest before the L2 link and the front end,
+which rst_n also resets, leave reset. Both flops of the pwr_req synchronizer,
+which has no reset either, then hold pwr_req's level when the reset ends, and
+the controller stays in the off state until the synchronized pwr_req is low.
 
 When it takes effect, rst_n resets WRITE_OFFSET, COMMITTED, WRITTEN and NEEDED
 of every stream to 0 and puts the power controller into the off state of section 10,
@@ -619,10 +637,11 @@ transfer while the clk registers are in reset. A write of a clk register that
 was accepted up to the edge at which the ready outputs fall lands before the
 reset or at its first edge, and the register holds its reset value afterwards
 in both cases. A read of a clk register accepted then returns either the value
-before the reset or the reset value. When rst_n has risen and pwr_req is low, the
-controller runs the restore and pwr_ack falls within 24 clk cycles of the end
-of the reset. emit_ready and cmp_ready rise after that, and the first beat or
-record offered then is accepted.
+before the reset or the reset value. When rst_n has risen and pwr_req is low,
+the controller runs the restore and pwr_ack falls within 24 clk cycles after
+rst_n rises, or after pwr_req falls where that comes later. emit_ready and
+cmp_ready rise after that, and the first beat or record offered then is
+accepted.
 
 11.2 rst_axi_n alone
 --------------------
@@ -633,8 +652,9 @@ the first edge comes too close to the fall to sample it, and the clk_axi
 registers leave reset at the third or fourth clk_axi rising edge after it
 rises. The synchronized reset gates the ready outputs at once, so they are low
 from the second edge on and no transfer is accepted at the edge at which the
-slave enters reset. rst_axi_n must stay low for at least two clk_axi cycles, so that at least
-one edge samples it low. It resets BASE, SIZE and READ_OFFSET
+slave enters reset. rst_axi_n must stay low for at least four clk_axi cycles,
+so that the slave has entered reset, with axi_bvalid and axi_rvalid low, before
+the AXI4-Lite master leaves reset. It resets BASE, SIZE and READ_OFFSET
 of every stream, the counter shadows and the AXI4-Lite slave. A transfer in
 flight when it falls may or may not take effect, and its response is not given.
 rst_axi_n is also the reset of the AXI4-Lite master.
@@ -643,8 +663,9 @@ The SO domain keeps running. Primitives allocated before the reset are written
 where they were placed. Every later primitive overflows until software
 configures the stream again, because SIZE is 0. WRITE_OFFSET, COMMITTED, the
 counters and the power controller keep their state, and
-primitives allocated before the reset move COMMITTED when their credits return. The first transfer offered when the
-ready outputs rise after the reset is accepted.
+primitives allocated before the reset move COMMITTED when their credits return.
+The ready outputs rise at the clk_axi rising edge at which the clk_axi registers
+leave reset, so the first transfer is accepted at the next clk_axi rising edge.
 
 11.3 Rest values
 ----------------
@@ -704,9 +725,13 @@ of mbist_en to sample it. mbist_fail rises with mbist_done if any word of any of
 the ten macros read back a wrong value. emit_ready and cmp_ready rise again at
 the edge after mbist_done rises. mbist_done and mbist_fail stay high until
 mbist_en falls, and fall at the third clk rising edge after it falls, or at the
-fourth. If mbist_en falls before mbist_done rises, BIST stops, mbist_done stays
-low, and mbist_fail has no meaning until the next run ends. BIST overwrites the staging and metadata macros, which hold no live
-data under the rules of section 5. Tags, lines, credits, offsets and counters
+fourth. If mbist_en falls at least four clk cycles before mbist_done would rise,
+BIST stops and mbist_done stays low, and mbist_fail has no meaning until the
+next run ends. emit_ready and cmp_ready then rise at the fourth clk rising edge
+after mbist_en falls, or at the fifth when the first edge comes too close to the
+fall. A later fall can let the run end first, and mbist_done then rises and
+falls as above. BIST overwrites the staging and metadata macros, which hold no
+live data under the rules of section 5. Tags, lines, credits, offsets and counters
 are unchanged by it.
 
 13. Requests that meet
@@ -748,6 +773,7 @@ An aged line and new data of its stream in one     The data are merged and the l
 cycle                                              that cycle (6.3)
 Two primitives of one stream writing one byte      Enabled in two requests, in release order (6.3)
 Primitives of two streams writing one byte         Order and final value not specified (6.3)
-pwr_req falling before pwr_ack rises               The unit completes the power-down and then restores
+pwr_req falling before pwr_ack rises               The unit completes the power-down and then restores,
+                                                   and pwr_ack falls within 24 clk cycles after it rises
 rst_n and rst_axi_n together                       Each acts as when alone
 =================================================  ======================================================

@@ -493,11 +493,11 @@ SO east         Between the staging macros and the east    Allocator at its sout
 The strip holds the L2 clamps, their port buffers, iso_en_east and the write
 offsets. The bar holds every other always-on cell. Its height is the area of
 those cells, with 9% added for the buffers that placement and repair put there,
-divided by 55% of the core width and rounded up to whole rows. With the
-committed offsets, about 1,112 um2 of always-on cells give 18.9 um (70 rows of
-0.27 um), from signoff-5 on, so the bar's top edge lies at y = 19.98 um. The strip is 10.04 um wide, the
-10 um setting on the site grid, and about 96 um tall, from the bar's top edge to
-the keep-out at y = 114.18 um.
+divided by 55% of the core width and rounded up to an even number of rows. With
+the clock gates and their banks, about 1,131 um2 of always-on cells give
+19.44 um (72 rows of 0.27 um) in signoff-10, so the bar's top edge lies at
+y = 20.52 um. The strip is 10.04 um wide, the 10 um setting on the site grid,
+and 93.66 um tall, from the bar's top edge to the keep-out at y = 114.18 um.
 
 7.3 Macros
 ----------
@@ -506,7 +506,7 @@ Four staging macros stacked would be 134.4 um tall, and with the south bar they
 would need about 150 um, more than the outline gives. The staging macros are
 therefore placed in three columns of three, three and two macros, which are
 100.8 um tall at most. The columns stand against the north edge of the core and
-reach down to y = 42.3 um, about 24 um above the bar. Two of the columns face
+reach down to y = 42.3 um, about 22 um above the bar. Two of the columns face
 each other across one shared logic channel, and the third faces the SO east
 region. Every macro has all its pins on one edge on M4, and that edge faces a
 channel at least 8 um wide for the hold buffers on its pins. The two metadata
@@ -570,24 +570,26 @@ switched and ground grids. M6 and M7 at 3.6 and 2.7 um were tried there and
 dropped again, because they overflowed global routing on the rebuilt netlist.
 
 Bumps sit on a 50 um grid with 16 um pads, in three columns at x = 10.1, 60.1
-and 110.1 um. The south row lies at y = 18.48 um, 1.5 um inside the top edge of
+and 110.1 um. The south row lies at y = 19.02 um, 1.5 um inside the top edge of
 the bar, so the bump centres lie over the always-on bar and the pads reach 6.5 um
-above it. This brings the rows above as far north as the bar allows, at 68.48
-and 118.48 um. The nets of the bumps are given in the following table.
+above it. This brings the rows above as far north as the bar allows, at 69.02
+and 119.02 um. The nets of the bumps are given in the following table.
 
 ============  ============  ============  ================
 Row           x = 10.1 um   x = 60.1 um   x = 110.1 um
 ============  ============  ============  ================
-y = 118.48    VSS           VDD_SO        None (keep-out)
-y = 68.48     VDD_SO        VSS           VDD_SO
-y = 18.48     VSS           VDD_AO        VSS
+y = 119.02    VSS           VDD_SO        None (keep-out)
+y = 69.02     VDD_SO        VSS           VDD_SO
+y = 19.02     VSS           VDD_AO        VSS
 ============  ============  ============  ================
 
 The south row alternates VSS and VDD_AO, and the rows above alternate VSS and
 VDD_SO. A bump site whose pad would reach into the keep-out is left empty. Each
 bump feeds its net at every crossing of an M9 and an M8 strap of that net under
 its pad, since the pad covers those straps over their whole width. This gives
-21 feed points on VDD_SO, 36 on VSS and 3 on VDD_AO. The VDD_SO bump at x =
+21 feed points on VDD_SO, 36 on VSS and 6 on VDD_AO. The power grid stage
+writes the bumps and their feed points for each layout, and sign-off's feed
+points are generated from that list. The VDD_SO bump at x =
 110.1 um lies over the always-on strip and reaches only the VDD_SO strap at
 x = 101.58 um, at the west edge of its pad, with three feed points.
 
@@ -596,7 +598,10 @@ x = 101.58 um, at the west edge of its pad, with three feed points.
 
 A completion record that reaches an empty reorder head produces its first L2
 request within 8 core cycles. The exact condition is given in the
-Antshrike-SO Interface Specification, section 9.5. The cycles are spent as
+Antshrike-SO Interface Specification, section 9.5. It includes that every line
+of every earlier primitive has been returned on cmp_line_free, because the
+allocation stall below holds the head primitive while the writer still reads
+or walks earlier lines. The cycles are spent as
 follows, counting the cycle in which the record is accepted at the port as
 cycle 1.
 

@@ -869,9 +869,9 @@ module so_gating_tb;
     end
   endtask
 
-  // rst_n low across the given number of clk rising edges. Two edges is how
-  // a pulse of the minimum three clk cycles appears when both of its ends
-  // come too close to an edge to be sampled. The clk registers are in reset
+  // rst_n low across the given number of clk rising edges. Two edges, less
+  // than the minimum low time, is how a pulse of three clk cycles appears
+  // when both of its ends come too close to an edge to be sampled. The clk registers are in reset
   // from the fifth edge after the fall to the fourth after the rise, and are
   // checked in the clk cycle after that, the first out of reset. A write and
   // a read are offered in that cycle. phase moves the pulse by one clk cycle
@@ -993,8 +993,9 @@ module so_gating_tb;
   // rst_axi_n alone
   // ===========================================================================
 
-  // rst_axi_n low across one clk_axi rising edge, which is how a pulse of the
-  // minimum two clk_axi cycles appears when its ends are not sampled. The
+  // rst_axi_n low across one clk_axi rising edge, which is how a pulse of two
+  // clk_axi cycles, less than the minimum low time, appears when its ends are
+  // not sampled. The
   // clk_axi registers are in reset at the third clk_axi edge after the fall
   // alone, and are checked in the clk cycle after it. A write and a read are
   // offered in that cycle, so the first clk_axi edge out of reset sees them.
