@@ -841,24 +841,28 @@ data path draw their current through few bumps, and the north macros lie 30 to
 runs in the following table, each judged by sign-off at the workload's own
 power against 2.4%.
 
-=========  ==============================================  =======  ======  =====  ======
-Run        Grid                                            Power    VDD_SO  VSS    VDD_AO
-=========  ==============================================  =======  ======  =====  ======
-signoff-1  M5, M6 and M7 at 5.4, 5.4 and 10.8 um           87.1 mW  5.44%   4.76%  1.52%
-           everywhere, one feed point at each bump's
-           centre, south bump row at y = 9.72 um
-ir-grid-5  M6 and M7 at 3.6 and 2.7 um, dense M5 over the  86.8 mW  2.30%   2.02%  1.08%
-           register files, feed points under each pad,
-           south bump row at y = 16.86 um
-signoff-3  Grid of section 7.5, register files at the      35.0 mW  1.07%   1.13%  1.48%
-           specification's power
-signoff-6  As signoff-3 at depth 80, south bump row at     34.8 mW  1.27%   1.34%  1.21%
-           y = 18.48 um
-signoff-7  As signoff-6, layout of release 1.1 at 937.5    34.8 mW  1.27%   1.24%  1.21%
-           MHz
-signoff-7  The same layout at 1000 MHz, register files at  37.1 mW  1.35%   1.32%  1.29%
-           2.134 and 1.28 mW (section 14)
-=========  ==============================================  =======  ======  =====  ======
+==========  ==============================================  =======  ======  =====  ======
+Run         Grid                                            Power    VDD_SO  VSS    VDD_AO
+==========  ==============================================  =======  ======  =====  ======
+signoff-1   M5, M6 and M7 at 5.4, 5.4 and 10.8 um           87.1 mW  5.44%   4.76%  1.52%
+            everywhere, one feed point at each bump's
+            centre, south bump row at y = 9.72 um
+ir-grid-5   M6 and M7 at 3.6 and 2.7 um, dense M5 over the  86.8 mW  2.30%   2.02%  1.08%
+            register files, feed points under each pad,
+            south bump row at y = 16.86 um
+signoff-3   Grid of section 7.5, register files at the      35.0 mW  1.07%   1.13%  1.48%
+            specification's power
+signoff-6   As signoff-3 at depth 80, south bump row at     34.8 mW  1.27%   1.34%  1.21%
+            y = 18.48 um
+signoff-7   As signoff-6, layout of release 1.1 at 937.5    34.8 mW  1.27%   1.24%  1.21%
+            MHz
+signoff-7   The same layout at 1000 MHz, register files at  37.1 mW  1.35%   1.32%  1.29%
+            2.134 and 1.28 mW (section 14)
+signoff-10  Clock-gated layout of commit ed34a94, bar top   33.0 mW  1.29%   1.34%  1.22%
+            at y = 20.52 um, bump rows at y = 19.02, 69.02
+            and 119.02 um, at 937.5 MHz
+signoff-10  The same layout at 1000 MHz                     35.2 mW  1.38%   1.42%  1.31%
+==========  ==============================================  =======  ======  =====  ======
 
 Runs signoff-1 and ir-grid-5 still count the kit's placeholder macro power on
 top of the specification's. Run ir-grid-5 is recorded with the other grids tried

@@ -79,3 +79,4 @@ release-1.2,2026-12-21,0225127,trim,0.0316,0.0,0.0250,0,0,6561.4,48275,clean clo
 record-1.2,2026-12-21,0225127,trim,0.0316,0.0,0.0250,0,0,6561.4,48275,record run of the release 1.2 layout in the release clone: signoff run --record at both grades SIGNOFF PASS (30 checks and record not applicable); runs/signoff.csv now holds the release 1.2 figures (32.9593 and 35.161 mW)
 layout-trim-4,2026-12-21,ed34a94,trim,0.0297,0.0,0.0244,0,0,6562.2,48289,leaf-level clock trim: ECO trim by buffer size and threshold and trim of the ECO layout by threshold, both chosen by SCIP under each register's slack; clk_ao 8.8/6.5 ps and clk_axi 3.8/3.4 ps pass at SS and fail at FF; two earlier tries (unbounded sizes; slack by worst path only) misjudged the ECO by up to 3.6 ps or lost setup and were not kept
 signoff-9,2026-12-21,0a505ee,trim,0.0297,0.0,0.0244,0,0,6562.2,48289,clean clone with 8 threads: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS at both grades (98.2 and 31.6 ps setup; 32.961 and 35.163 mW); own checks 10 of 12 (clock-tree fails at both grades: clk_ao 8.8/6.5 ps and clk_axi 3.8/3.4 ps); standby 257.5 and 274.4 uW at TT and 38.82 uW SS leakage pass; not a release
+signoff-10,2026-12-22,1291ec1,trim,0.0297,0.0,0.0244,0,0,6562.2,48289,clean clone with 8 threads after the feed points were generated from the power grid stage: make signoff with SIGNOFF_FLAGS=--release SIGNOFF PASS at both grades; VDD_SO drop 1.29 and 1.38% (1.30 and 1.39% on the old points of the same layout); other figures as signoff-9; own checks 10 of 12 (clock-tree fails at both grades); not a release

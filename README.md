@@ -26,7 +26,9 @@ is in doc/layout_placed.png.
 The figures below are those of release 1.2 (commit 0225127, layout of commit
 8d94fec, which the committed hand-off views come from), from its release run
 (runs/release-1.2.rst), but the gating tests on the RTL, which come from run
-gating-tests-1 and run again in CI. Run records
+gating-tests-1 and run again in CI, and the static IR row, which comes from run
+signoff-10 of the head's layout (commit ed34a94), solved at the feed points
+that the power grid stage wrote for it. Run records
 are in [runs/](runs/), with the run table in runs/runs.csv. A figure in bold
 misses its limit and stands in signoff/pending.
 
@@ -45,7 +47,7 @@ misses its limit and stands in signoff/pending.
 | Port budgets in ps, skew at port registers | met, port skew 10.8 ps | met, port skew 10.8 ps | met, port skew 14.3 ps | sign-off slack, clocks |
 | Clamp enable to the l2_ outputs (486.7 / 420 ps) | met: every output path has at least +136.3 ps at SS | met: at least +69.6 ps | +169.8 / +103.1 ps | sign-off slack |
 | SLVT at most 35% of cells | 2.1% (1,000) | the same | 4.6% | own check-vt |
-| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.30%, VDD_AO 1.22%, VSS 1.34% at 32.96 mW | VDD_SO 1.39%, VDD_AO 1.31%, VSS 1.42% at 35.16 mW | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
+| Static IR at most 3% at 1.25 times workload power (2.4% at its own) | VDD_SO 1.29%, VDD_AO 1.22%, VSS 1.34% at 32.96 mW | VDD_SO 1.38%, VDD_AO 1.31%, VSS 1.42% at 35.16 mW | 1.27 / 1.35% on VDD_SO | sign-off power, ir |
 | Every switched cell in its region, every clamp and always-on flop on VDD_AO | 24,605 switched cells and 10 macros, 8,338 always-on cells (1,527 flops), 725 clamps, no unclamped load | the same | 1,526 always-on flops, 725 clamps | own check-domains |
 | DRC and LVS with both rails | 0 markers beyond the stock rules, 0 shorts, 0 opens, every port labelled | the same GDS | 0 markers beyond the stock rules, 0 opens, 0 shorts | sign-off drc, lvs |
 | Clock-gating tests (PR-1 to PR-3, resets alone, restore, BIST from a gated idle state) | 6 of 6 on the RTL and on the final netlist | the same netlist | not applicable | own gating-tests |
@@ -189,6 +191,15 @@ when one of their leaves takes a new size; that is where the ECO's prediction
 missed. The other own checks passed, standby included: 257.5 / 274.4 uW at
 TT and 38.82 uW of leakage at SS, 1.18 uW within its limit (runs/signoff-9.rst).
 
+Commit 1291ec1 writes the sign-off settings' feed points from the power grid
+stage's output, and CI and the grading fail when they differ from it. A clean
+clone of 1291ec1 ran the same command in 96 minutes (run signoff-10). Both
+sign-offs gave SIGNOFF PASS with 31 checks and the figures of signoff-9, but
+for the VDD_SO drop, now solved at the feed points of the current bump rows
+(1.29 / 1.38%). The own checks passed 10 of 12, with the same two clock-tree
+misses, and `make handoff-check` passed at both grades (runs/signoff-10.rst).
+The head is not a release.
+
 Open or estimated as before:
 
 - The register files have typical-only timing views, so every timing figure that
@@ -229,11 +240,16 @@ grade-design`) is current, and runs the sign-off command's lock, design, bench,
 coverage and mutants checks, its design and bench checks at the 1000 MHz grade,
 the reference model's tests, the four-state power simulations and clock-gating
 tests on the RTL, synthesis, the layout flow through placement, equivalence of
-the placed netlist with the RTL, the early sign-off of the placed layout and the
-floorplan check, in about 17 minutes (17 min 31 s at commit 0a505ee, beside a
-sign-off run, in a clean clone with an empty HOME; 11 of 11 steps passed). `make
-signoff` rebuilds every stage from a clean checkout to GDS, the ECO, the clock
-trim of the ECO layout and the hand-off views included. It then runs the whole sign-off at 937.5 MHz
+the placed netlist with the RTL, the early sign-off of the placed layout, the
+floorplan check and `make check-power-sources`, in about 17 minutes (14 min
+42 s at commit 1291ec1, beside a sign-off run, in a clean clone with an empty
+HOME; 12 of 12 steps passed).
+`make check-power-sources` fails when the feed points of the sign-off settings
+(signoff/antshrike_so.common.toml) are not those that the power grid stage
+wrote for the layout in build/, and `make power-sources` writes them from it.
+`make signoff` rebuilds every stage from a clean checkout to GDS, the ECO, the
+clock trim of the ECO layout and the hand-off views included. It then checks
+the feed points and runs the whole sign-off at 937.5 MHz
 (signoff/antshrike_so.toml) and at 1000 MHz (signoff/antshrike_so_1000.toml), one
 after the other on the same layout, and the project's own checks (scan shift,
 domains, clock trees, threshold mix, flat timing, power-cycle simulations,
