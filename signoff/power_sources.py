@@ -47,6 +47,7 @@ for net in NETS:
             fail(f"{args.grid}: {net} point {point} is not [\"M9\", x, y]")
     text = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for _, x, y in points)
     lines[net] = f"power.sources.{net} = [{text}]"
+counts = ", ".join(f"{len(sources[net])} on {net}" for net in NETS)
 
 with open(args.config) as config_file:
     config = config_file.read()
@@ -74,7 +75,6 @@ if args.check:
             differences += 1
     if differences:
         fail(f"FAIL, {differences} differences from {args.grid} (make power-sources writes them)")
-    counts = ", ".join(f"{len(sources[net])} on {net}" for net in NETS)
     print(f"power_sources.py: {args.config} holds the grid stage's feed points, {counts}")
     sys.exit(0)
 
@@ -89,5 +89,4 @@ for net in NETS:
 with open(args.out, "w") as out:
     out.write(config)
 
-counts = ", ".join(f"{len(sources[net])} on {net}" for net in NETS)
 print(f"power_sources.py: {counts} in {args.out}")
