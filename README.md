@@ -241,9 +241,9 @@ coverage and mutants checks, its design and bench checks at the 1000 MHz grade,
 the reference model's tests, the four-state power simulations and clock-gating
 tests on the RTL, synthesis, the layout flow through placement, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout, the
-floorplan check and `make check-power-sources`, in about 17 minutes (14 min
-42 s at commit 1291ec1, beside a sign-off run, in a clean clone with an empty
-HOME; 12 of 12 steps passed).
+floorplan check and `make check-power-sources`, in about 15 minutes (14 min
+58 s at commit 0c3799c, in a clean clone with an empty HOME; 12 of 12 steps
+passed).
 `make check-power-sources` fails when the feed points of the sign-off settings
 (signoff/antshrike_so.common.toml) are not those that the power grid stage
 wrote for the layout in build/, and `make power-sources` writes them from it.
